@@ -1,0 +1,506 @@
+Tychy-DPM detection scorer: specification
+=========================================
+
+The scorer ``dpm_scorer`` evaluates a two-component deformable part model on
+the HOG feature maps of one fisheye camera. For every root position of a
+stripe it adds the root filter response, the best deformed response of each
+part and a bias, compares the score with a threshold and sends the positions
+that pass to post-processing. The algorithm follows "FPGA-based Pedestrian
+Detection Under Strong Distortions" (section 3, "DPM core"), which in turn
+follows the deformable part model of Felzenszwalb et al.
+
+The block is one flat level on ASAP7, clocked at 1.1 GHz (0.909 ns) in the
+core domain and 400 MHz in the fabric domain. Ports and registers are
+specified in the interface specification (doc/interface.rst). The cycle-timed
+reference model in ``model/`` implements this document, and its traces are the
+expected results of the testbench.
+
+Function
+--------
+
+Maps and stripes
+~~~~~~~~~~~~~~~~
+
+The HOG extraction block sends two feature maps of one stripe in raster order:
+the part-level map, ``W`` cells wide and ``H`` rows high, and the root-level
+map at half resolution, ``Wr = ceil(W/2)`` cells wide and ``Hr = ceil(H/2)``
+rows high. ``W`` is 1 to 64 and ``H`` is 1 to 255. A cell holds 32 unsigned
+8-bit channels; channels 0 to 30 are the HOG feature and channel 31 is
+normally zero.
+
+The model holds two root filters (components 0 and 1) of 6 rows by 10 columns
+of root cells and nine part filters of 6 by 6 part cells. Weights are signed
+8-bit. A smaller root filter is stored padded with zero weights.
+
+Filter responses
+~~~~~~~~~~~~~~~~
+
+Every part-level cell ``(x, y)`` of the stripe is a part position, and every
+root-level cell ``(u, v)`` is a root position. Cells outside the map read as
+zero, so every position is scored.
+
+.. code-block:: text
+
+   S_p(x, y)  = sum over i in 0..5, j in 0..5, ch in 0..31 of
+                F_part(x + j, y + i)[ch] * Wp(p)[i][j][ch]
+   S_c(u, v)  = sum over i in 0..5, j in 0..9, ch of
+                F_root(u + j, v + i)[ch] * Wr(c)[i][j][ch]
+   R = sat16(S >>> shift)
+
+``S`` is exact (at most 29 bits signed). ``shift`` (0 to 15) is one
+configured arithmetic shift for both kinds of response, and ``sat16`` clamps to
+[-32768, 32767], so root and part responses add on one scale.
+
+Distance transform
+~~~~~~~~~~~~~~~~~~
+
+Each part ``p`` has deformation coefficients ``a, b, c, d`` (``a`` and ``c``
+unsigned 8-bit, ``b`` and ``d`` signed 8-bit). The transform takes the best
+response in a 9 by 9 window around each part position, less the cost of the
+displacement:
+
+.. code-block:: text
+
+   cost(dx, dy) = a*dx*dx + b*dx + c*dy*dy + d*dy          dx, dy in -4..4
+   D_p(x, y)    = sat16( max over dx, dy with (x+dx, y+dy) inside the stripe
+                         of R_p(x+dx, y+dy) - cost(dx, dy) )
+
+It is computed separably, first along each row and then along each column:
+
+.. code-block:: text
+
+   Q_p(x, y) = max over dx, 0 <= x+dx < W, of R_p(x+dx, y) - (a*dx*dx + b*dx)
+   D_p(x, y) = sat16( max over dy, 0 <= y+dy < H, of Q_p(x, y+dy) - (c*dy*dy + d*dy) )
+
+``Q`` is kept exact in 17 bits (it lies in [-37356, 33279]), so the separable
+form equals the 81-candidate maximum. The transform evaluates the upper
+envelope of the nine cost parabolas of each pass point by point, one candidate
+a cycle, and needs no stack of intersections: with only nine candidates a
+point, the Felzenszwalb-Huttenlocher envelope would cost a divider and a
+stack-pop loop for no saving in cycles. The model checks every ``D`` against
+the direct 81-candidate maximum.
+
+Score and detection
+~~~~~~~~~~~~~~~~~~~
+
+Part ``p`` has an anchor ``(ax_p, ay_p)`` with ``ax_p`` in 0..14 and ``ay_p``
+in 0..6, in part cells from the part-level position ``(2u, 2v)`` of the root
+position. Each component has a mask of the parts it uses.
+
+.. code-block:: text
+
+   P(u, v, c) = R_c(u, v) + sum over p in mask_c with anchor (2u+ax_p, 2v+ay_p)
+                inside the stripe of D_p(2u + ax_p, 2v + ay_p)
+   score      = sat16( P(u, v, c) + bias_c )
+   detection  if score >= threshold
+
+``P`` is exact in 20 bits (at most ten 16-bit terms). A part whose anchor
+falls outside the stripe adds nothing. ``bias_c`` and ``threshold`` are signed
+16-bit on the response scale.
+
+Formats
+-------
+
+A feature cell arrives in four beats of 64 bits; beat ``k`` carries channels
+``8k`` to ``8k+7``, channel ``8k+i`` in bits ``[8i+7:8i]``. A stored cell of
+256 bits holds channel ``ch`` in bits ``[8ch+7:8ch]``, for features and
+weights alike. The filter memory holds 512 cells, indexed as follows.
+
+=================  ===========================  ============================
+cells              content                      order inside the filter
+=================  ===========================  ============================
+0 to 59            root filter of component 0   ``10*i + j`` (row i, column j)
+60 to 119          root filter of component 1   ``10*i + j``
+120 + 36p to       part filter p, p = 0..8      ``6*i + j``
+155 + 36p
+444 to 511         unused                       
+=================  ===========================  ============================
+
+The detection beat and the end-of-stripe beat are given in the interface
+specification.
+
+Configuration
+-------------
+
+The configuration registers live in the fabric domain. A start copies all of
+them into shadow registers in the core in the cycle that accepts it, and the
+stripe runs on the shadow copy only. The copy is: ``W``, ``H``, ``level``,
+``shift``, ``threshold``, ``bias_0``, ``bias_1``, ``mask_0``, ``mask_1``, and
+for each part ``ax, ay, a, b, c, d``.
+
+The core accepts a start or a filter commit only in a cycle in which it is out
+of reset, the sequencer is idle and the detection FIFO is empty. A start is
+also refused if ``W`` is 0 or over 64 or ``H`` is 0. A commit writes the
+staging cell into filter cell ``index`` (0 to 511) in the accepting cycle.
+
+Memories
+--------
+
+Every memory is a pair of ``fakeram_256x128`` macros with shared address and
+control, read side by side as one 256-bit word (the lower macro holds bits
+127:0). Fourteen macros form seven pairs.
+
+=======================  ==========================  ===========================
+pair                     content                     word of an element
+=======================  ==========================  ===========================
+part feature pair k      part cells of column        ``32*(r mod 6) + c/2``
+(k = 0, 1)               parity k, six rows          for cell ``(c, r)``, c mod 2 = k
+root feature pair        root cells, six rows        ``32*(r mod 6) + c``
+filter pair k            filter cells f, f mod 2 = k ``f/2``
+transform pair k         ``Q`` of eight rows, rows   ``64*(y mod 4) + x``
+(k = 0, 1)               with ``(y mod 8)/4 = k``    for ``(x, y)``
+=======================  ==========================  ===========================
+
+A transform word holds ``Q_p`` of one position for the nine parts, part ``p``
+in bits ``[17p+16:17p]``; bits 255:153 are written as zero. The open partial
+scores ``P`` are kept in flip-flops, not in the transform's spare bits: six
+root rows of 32 positions and two components, 20 bits each (7,680 flops). A
+store in the spare bits would need a read-modify-write through a macro with a
+three-cycle read, in a pair that the column pass already reads eight times in
+nine cycles.
+
+Schedule
+--------
+
+Time is counted in core cycles. The cycle in which a start is accepted is
+``S``; cycle 0 of the stripe is ``S + 1``, the first cycle in which the
+stream inputs may accept a beat. Every rule below is evaluated on the values
+that registers hold at the start of the cycle, so that an event in cycle ``t``
+is seen in cycle ``t + 1``.
+
+Slots
+~~~~~
+
+The sequencer issues one slot a cycle at most. A slot reads one feature cell
+and one filter cell, and at ``NUM_MACS = 32`` feeds all 32 channels of the
+cell to the array. A slot whose feature cell lies outside the map reads no
+feature pair and feeds zero features. Positions are taken in raster order,
+``y`` from 0 to ``H - 1`` and ``x`` from 0 to ``W - 1``. Each position issues
+
+1. the nine part filters in order ``p = 0..8``, each as 36 slots over its
+   cells in the order ``6*i + j`` (feature cell ``(x + j, y + i)``);
+2. then, if ``x`` and ``y`` are both even, the two root filters ``c = 0, 1``,
+   each as 60 slots in the order ``10*i + j`` (root cell
+   ``(x/2 + j, y/2 + i)``).
+
+A position therefore takes 324 slots, or 444 at a root position. A slot
+issued in cycle ``t`` holds its addresses in the pairs' address registers in
+cycle ``t + 1`` and its operands in the array's operand registers in cycle
+``t + 5``. The response of a filter whose last slot was issued in cycle ``t``
+is in the response register in cycle ``t + 12``.
+
+Stream inputs
+~~~~~~~~~~~~~
+
+Each input has a mode (idle, seek or active), a beat counter ``b``, a column
+``c`` and a row ``r``, an assembly register for beats 0 to 2 and a one-cell
+staging register ``S``.
+
+- ``tready`` in cycle ``t`` is 1 when the mode is seek or active and not
+  (``b = 3`` and ``S`` full). It depends on registers only.
+- A start puts both inputs into seek at the end of cycle ``S``. In seek a beat
+  with ``tuser = 0`` is accepted and discarded. A beat with ``tuser = 1``
+  starts the stripe as beat 0 of cell ``(0, 0)`` and the mode becomes active.
+- When beat 3 of a cell is accepted, the cell moves into ``S`` at the end of
+  that cycle, and ``b``, ``c`` and ``r`` advance. After beat 3 of the last
+  cell (``Wm*Hm`` cells, with ``Wm, Hm`` the map's size) the mode becomes idle.
+- A framing error is a beat accepted in active mode with ``tuser = 1``, or with
+  ``tlast`` different from (``b = 3`` and ``c = Wm - 1``), or, in seek, a beat
+  with ``tuser = 1`` and ``tlast = 1``. The beat is discarded, the input
+  becomes idle and the stripe is aborted.
+- A full ``S`` is written to its pair in the first cycle in which its row is
+  free. Part row ``r`` is free once all slots of part rows up to ``r - 6``
+  have been issued (rows done at least ``r - 5``). Root row ``r`` is free once
+  all slots of part rows up to ``2r - 12`` have been issued (rows done at least
+  ``2r - 11``). ``S`` is empty from the next cycle.
+- A write issued in cycle ``t`` is visible to a slot issued in cycle ``t + 1``
+  or later.
+
+Stalls
+~~~~~~
+
+In each cycle the sequencer issues its next slot unless one of these holds:
+
+1. The slot is the first of position ``(x, y)`` and fewer part cells have
+   been written than ``min(y+5, H-1)*W + min(x+5, W-1) + 1``.
+2. The slot is the first of a root position and fewer root cells have been
+   written than ``min(y/2+5, Hr-1)*Wr + min(x/2+9, Wr-1) + 1``.
+3. The slot is the first of a root position and fewer than ``y/2 - 5`` root
+   rows have been swept, so that the partial scores of root row ``y/2 - 6``
+   still hold their slot in the store.
+4. A stream write is issued in this cycle to a pair that the slot reads. The
+   write goes first.
+
+A stalled cycle at or after cycle 0 and before the last slot counts in the
+stall counter. The sequencer is the only place where the array waits; the
+transform, the combiner and the stream inputs never hold it otherwise.
+
+Distance transform
+~~~~~~~~~~~~~~~~~~
+
+The transform keeps the nine part responses of the last nine positions of the
+current row in a window and works in jobs, one for each step ``s`` of a row.
+Step ``s < W`` starts in the cycle in which the response of part 8 of
+position ``(s, y)`` is in the response register. Steps ``W`` to ``W + 3`` of
+the row follow back to back. A job of step ``s``:
+
+1. shifts ``R(s, y)`` into the window (nothing for ``s >= W``);
+2. for output column ``o = s - 4``, if ``0 <= o < W``, computes ``Q(o, y)``
+   for all nine parts over the window, one candidate a cycle (phase A);
+3. computes ``D(o, r)`` for the output rows ``r`` of the row: ``r = y - 4``
+   if ``4 <= y < H - 1``; all of ``max(0, y-4) .. y`` if ``y = H - 1``; none
+   otherwise. Each is a column pass over ``Q(o, r+dy)`` (phase B), reading
+   the rows below ``y`` from the transform pairs;
+4. adds each ``D_p(o, r)`` into the partial score of root position
+   ``((o - ax_p)/2, (r - ay_p)/2)`` for each component whose mask holds
+   ``p``, where both differences are even, not negative and inside the root
+   map (phase C, one part a cycle);
+5. writes ``Q(o, y)`` over ``Q(o, y - 8)`` in the transform pairs.
+
+A job has ``k`` output rows, counted as above when ``0 <= o < W`` and zero
+otherwise. It occupies the transform for ``9*(k + 1)`` cycles from its start
+``J``, and a sweep item processed in cycle ``J + 9*(k + 1) + 24`` or later sees
+all of its additions. The next step's job starts when the transform is free.
+A step below ``W`` always finds it free: outside the last row a job takes at
+most 18 cycles, so the five jobs at the end of a row take at most 90, while
+positions lie at least 261 slots apart; in the last row a job takes up to 54
+cycles, which is still less than the 261 slots to the next position, and the
+four extra steps of the last row have no successor.
+
+Partial scores and sweep
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root response of component ``c`` at ``(u, v)`` is written into the
+partial-score store as ``P`` while it is in the response register. No part
+adds to that entry before, because ``D`` of row ``2v`` is computed four part
+rows later. Root row ``v`` is closed by the
+completion of the job that computes ``D(W - 1, min(2v + 6, H - 1))``. Its
+sweep starts in the cycle of that completion, or in the cycle after the sweep
+of row ``v - 1`` ends, whichever is later.
+
+A sweep takes one item a cycle, in the order ``u = 0..Wr-1`` and, for each
+``u``, component 0 then 1. It computes the item's score. An item that does
+not pass takes its cycle and moves on. An item that passes is pushed into the
+detection FIFO at the end of the cycle, if the FIFO is not full at the start
+of the cycle; otherwise the sweep waits on that item. The row counts as swept
+at the end of the cycle of its last item.
+
+This rule, which reserves FIFO space only when a root row closes, replaces a
+credit taken at issue. Back-pressure then reaches the array only through
+stall 3, when a sweep has not finished two part rows after its close.
+
+End of stripe and abort
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the cycle after the sweep of root row ``Hr - 1`` ends, the end-of-stripe
+beat is pushed if the FIFO is not full, or in the first cycle after that in
+which it is not. The sequencer is idle from the cycle after the push.
+
+A framing error in cycle ``t`` aborts the stripe in cycle ``t + 1``: no slot
+is issued from cycle ``t + 1``, both inputs are idle, and the array, the
+transform and the combiner drop every result of the stripe that has not
+reached the FIFO. The end-of-stripe beat, marked as aborted, is pushed in
+cycle ``t + 1`` or in the first cycle after it in which the FIFO is not full.
+Detections already in the FIFO leave first.
+
+Detection FIFO and output
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 8 beats. ``detect_tvalid`` is 1 while it is not empty and
+``detect_tdata`` is its oldest beat, both from registers. A beat pushed in
+cycle ``t`` can leave in cycle ``t + 1`` at the earliest. A beat leaves in a
+cycle with ``detect_tvalid`` and ``detect_tready`` both 1; a pop does not free
+space for a push in the same cycle. The trace records each beat with the
+cycle in which it leaves, counted from cycle 0 of its stripe.
+
+Throughput
+~~~~~~~~~~
+
+At ``NUM_MACS = 32`` a stripe of ``H`` rows of ``W`` cells issues
+``324*W*H + 120*Wr*Hr`` slots: 84,960 for the 12 by 20 workload. On top of
+that come
+
+- the fill: position ``(0, 0)`` needs 106 part cells, which arrive in 424
+  cycles at one beat a cycle;
+- write stalls, at most one for each cell written while the array runs, and
+  row-start stalls while rows 6 to 11 are written after the row that they
+  replace (about 20 cycles each);
+- the drain after the last slot: 12 cycles to the response, five jobs of the
+  last row of 54 cycles each plus 24, then the sweeps of the root rows that
+  the last row closes and the end-of-stripe beat.
+
+The reference model's count for the workload, from its first accepted beat to
+the end-of-stripe beat leaving, is given in the table of results in the
+README, against the bound of 87,000. The bound for the other MAC counts is the model's count plus the
+same 2,000-cycle allowance, with the slot counts below.
+
+MAC count
+~~~~~~~~~
+
+``NUM_MACS`` is 24, 32 or 40. The array takes ``G = NUM_MACS / 8`` groups of 8
+channels a slot, and a channel gearbox in the operand stage packs the groups of
+consecutive cells of one filter, so that a filter of ``n`` cells takes
+``ceil(4n/G)`` slots and slot ``j`` takes groups ``G*j`` to ``G*j + G - 1``.
+
+- At 24 a part filter takes 48 slots and a root filter 80. Slot ``j`` reads
+  cell ``floor((3j + 2)/4)`` when it differs from the cell read by slot
+  ``j - 1``.
+- At 32 a slot reads one cell and the gearbox passes it unchanged.
+- At 40 a part filter takes 29 slots, and slot ``j`` reads the cells from
+  ``floor(5j/4)`` to ``floor((5j + 4)/4)`` not read before it, at most two,
+  which lie in different pairs of both the part map and the filter memory.
+  Root filters stay at 60 slots of one cell, since the root map has one pair.
+
+The responses do not depend on ``NUM_MACS``. The slot counts change the cycle
+of every detection, so the model writes a trace for each value. The RTL is
+built at ``NUM_MACS = 32``, the value that the first synthesis chose.
+
+Read path
+---------
+
+A filter or feature read takes four cycles from the address register to the
+operand register, each a register stage:
+
+===========  ==========================================  =================
+cycle        register                                    placed
+===========  ==========================================  =================
+``t + 1``    address, one copy for each pair             at the pair's pins
+``t + 2``    macro output (``rd_out``)                   inside the macro
+``t + 3``    read data                                   at the pair's pins
+``t + 4``    transport                                   near the array
+``t + 5``    operand (pair selected, gearbox)            in the array
+===========  ==========================================  =================
+
+A read-data register loads only in the cycle after its pair was read, because
+the macro drives unknown data on ``rd_out`` after a cycle without a read. No
+multicycle path is needed. The testbench asserts the four-cycle latency on
+the hierarchy it can see only through results: a filter whose first cell is
+the only non-zero one gives its response exactly 12 cycles after its last
+slot, which the model's traces encode.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs everything except the AHB-Lite slave and the configuration
+and staging registers, which run on ``fabric_clk``. The clocks are
+asynchronous. Each domain gates its clock by enable groups through the
+``clock_gate`` wrapper, whose test enable is ``scan_en``, and every gate's
+enable includes its domain's reset.
+
+Each reset pin is synchronized in its own domain by a ``reset_synchronizer``
+of two plain flip-flops, which synchronizes both assertion and release, so
+that no register and no clock-gate enable sees the pin's edge directly. A
+reset pin must therefore be held low for at least three cycles of its running
+clock. In ``test_mode`` the internal reset follows the pin. All registers use
+synchronous reset; the macros have none.
+
+A core reset alone
+  stops the stripe, empties the pipeline and the detection FIFO, and holds
+  ``part_tready``, ``root_tready`` and ``detect_tvalid`` low. The fabric
+  registers and the memory contents are kept. A request that reaches the core
+  while it is in reset is refused. In the first cycle out of reset the core
+  pushes an aborted end-of-stripe beat with a count of zero.
+
+A fabric reset alone
+  returns the configuration registers to their defaults and lets a running
+  stripe finish on the shadow copy. While the fabric logic is in reset,
+  including the synchronizer's release cycles, every selected transfer gets
+  the two-cycle ERROR response. While a start or commit request is
+  outstanding, the configuration and staging registers stay unchanged until
+  the core's acknowledge has fallen, so that the core never copies a register
+  that is being reset.
+
+The cycles from each reset pin to each port are tabulated in the interface
+specification.
+
+Crossings
+---------
+
+=================  =============================================  ===========
+crossing           scheme                                         direction
+=================  =============================================  ===========
+``config_sync``    four-phase request and acknowledge for start;  both
+                   configuration held stable by the held transfer
+``filter_load_sync`` four-phase request and acknowledge for       both
+                   commit; staging cell and index held stable
+``status_sync``    levels (busy, in reset) through two-flop       core to
+                   synchronizers; a stripe-end toggle that        fabric
+                   qualifies held counts and flags
+=================  =============================================  ===========
+
+The request is a register in the fabric domain; the acknowledge and a verdict
+bit are registers in the core domain. The core's responder is never held in
+reset: its acknowledge follows the synchronized request, and on a rising
+request it sets the verdict to accept or refuse in the same cycle. The verdict
+is stable before the acknowledge rises and until the request falls. The data
+that a request carries is stable from before the request rises until after
+the acknowledge falls, because the AHB-Lite transfer that raised it is held,
+and writes to those registers wait. The held data paths are bounded by
+``set_max_delay`` of one core period.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``), in 16 chains whose lengths lie
+within 2% of their mean. There is no flip-flop with an asynchronous clear.
+The flow swaps the flip-flops after the floorplan and stitches the chains by
+location after the first global placement. A chain that passes from the
+fabric domain into the core domain does so once, through a ``DLLx1`` lockup
+latch clocked by ``fabric_clk`` and transparent while it is low. No chain ends
+on the first stage of a synchronizer. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` and ``test_mode`` are 1, and both resets are inactive.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.4:1 with its upper-right quarter
+removed for the HOG block. With the synthesized cell area ``A_cell`` and the
+macro area ``A_macro = 14 * 16.72 * 84.0 = 19,662.7 um2``, the L's area is
+``(A_cell + A_macro) / 0.52`` and the bounding rectangle is
+``sqrt(4/3 * L / 1.4)`` high. With about 8,000 um2 of cells this is about
+315 by 225 um. The floorplan script computes the size from the netlist.
+
+The macros stand in seven slots, one pair a slot, along the outer edges of
+the L, each pair two macros deep with their pins facing the core and a 5 um
+channel between them:
+
+===============================  ===================================
+slot                             pair
+===============================  ===================================
+bottom edge, centre              filter pair 0
+bottom edge, right               filter pair 1
+right edge of the lower leg      root feature pair
+top edge of the upper leg        part feature pair 0
+left edge, upper                 part feature pair 1
+left edge, lower                 transform pair 0
+bottom edge, left corner         transform pair 1
+===============================  ===================================
+
+The array lies at the elbow of the L, just inside the notch corner. The part
+stream pins are on the notch's vertical edge and the root stream pins on its
+horizontal edge; the AHB-Lite port, the detection port, clocks, resets and
+test pins are on the bottom edge. Signals use M1 to M7.
+
+The power grid has M1 and M2 rails, straps on M5 and M6 that also reach the
+macros' M4 pins, and a mesh on M8 and M9, fed at points on M9 that stand for
+the SoC's bumps. The static drop on each rail stays within 3% of VDD with
+every macro drawing 3.5 mW.
+
+Budgets
+-------
+
+==========================  =================================================
+item                        budget
+==========================  =================================================
+core clock                  0.909 ns at SS 0.63 V 100 C, 25 ps setup and 8 ps
+                            hold uncertainty, 5% OCV on cells and nets
+fabric clock                2.5 ns, 75 ps setup uncertainty
+stage depth                 about 650 ps of logic and wire at SS
+SRAM                        218 ps clock to output, 50 ps setup and hold,
+                            typical view only, so 10% derate
+port delays                 feature streams 320 ps, detections 500 ps,
+                            AHB-Lite 1.25 ns
+cells                       about 50,000 at ``NUM_MACS = 32``, at most 100,000
+SLVT                        at most 28% of cells
+IR drop                     3% of VDD on each rail
+==========================  =================================================
