@@ -72,8 +72,9 @@ It is computed separably, first along each row and then along each column:
    Q_p(x, y) = max over dx, 0 <= x+dx < W, of R_p(x+dx, y) - (a*dx*dx + b*dx)
    D_p(x, y) = sat16( max over dy, 0 <= y+dy < H, of Q_p(x, y+dy) - (c*dy*dy + d*dy) )
 
-``Q`` is kept exact in 17 bits (it lies in [-37356, 33279]), so the separable
-form equals the 81-candidate maximum. The transform evaluates the upper
+``Q`` is kept exact in 17 bits (it lies in [-32768, 33279], since ``dx = 0``
+is always a candidate), so the separable form equals the 81-candidate
+maximum. The transform evaluates the upper
 envelope of the nine cost parabolas of each pass point by point, one candidate
 a cycle, and needs no stack of intersections: with only nine candidates a
 point, the Felzenszwalb-Huttenlocher envelope would cost a divider and a
@@ -83,9 +84,9 @@ the direct 81-candidate maximum.
 Score and detection
 ~~~~~~~~~~~~~~~~~~~
 
-Part ``p`` has an anchor ``(ax_p, ay_p)`` with ``ax_p`` in 0..14 and ``ay_p``
+Part ``p`` has an anchor ``(ax_p, ay_p)`` with ``ax_p`` in 0..15 and ``ay_p``
 in 0..6, in part cells from the part-level position ``(2u, 2v)`` of the root
-position. Each component has a mask of the parts it uses.
+position. A part with ``ay_p = 7`` adds to no score. Each component has a mask of the parts it uses.
 
 .. code-block:: text
 
@@ -242,7 +243,10 @@ The transform keeps the nine part responses of the last nine positions of the
 current row in a window and works in jobs, one for each step ``s`` of a row.
 Step ``s < W`` starts in the cycle in which the response of part 8 of
 position ``(s, y)`` is in the response register. Steps ``W`` to ``W + 3`` of
-the row follow back to back. A job of step ``s``:
+the row follow back to back once the transform is free. When ``(W - 1, y)`` is
+a root position, step ``W`` also waits for the cycle in which the root
+response of component 1 of that position is in the response register, because
+the last steps can add to that position's own entry. A job of step ``s``:
 
 1. shifts ``R(s, y)`` into the window (nothing for ``s >= W``);
 2. for output column ``o = s - 4``, if ``0 <= o < W``, computes ``Q(o, y)``
@@ -331,8 +335,8 @@ that come
 
 The reference model's count for the workload, from its first accepted beat to
 the end-of-stripe beat leaving, is given in the table of results in the
-README, against the bound of 87,000. The bound for the other MAC counts is the model's count plus the
-same 2,000-cycle allowance, with the slot counts below.
+README, against the bound of 87,000. For the other MAC counts the bound is their slot count plus the same
+2,000-cycle allowance, with the slot counts below.
 
 MAC count
 ~~~~~~~~~
