@@ -1,0 +1,74 @@
+Tychy-DPM detection scorer: design review
+=========================================
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan, and who worked concrete cases through
+it. Each row gives the failing case in short, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers it.
+Runs are those of the testbench (doc/verification.rst, "Runs").
+
+First review
+------------
+
+=====  ==========================================  ========  ===========================================  ==========================
+id     failing case                                severity  fix                                          covered by
+=====  ==========================================  ========  ===========================================  ==========================
+DR-01  a commit samples the staging cell while     serious   start and commit are four-phase handshakes   runs ``commits``,
+       software already writes the next cell; a              whose AHB-Lite transfer is held until the    ``fabric_reset``
+       start while busy overwrites the running               core's verdict; the core decides, and only
+       stripe's configuration                                while idle
+DR-02  part and root responses on different        serious   one configured shift for both, saturation    run ``saturate``
+       scales, and a score that wraps                        to 16 bits, exact 20-bit partial scores and
+                                                             a saturating final add
+DR-03  a core reset at beat 2 of a cell            serious   inputs wait for ``tuser`` after a start;     run ``core_reset``
+       misaligns every later cell and cuts a                 the first beat after a core reset is an
+       stripe without an end beat                            aborted end-of-stripe beat
+DR-04  transfers during a fabric reset end with    serious   two-cycle ERROR while the fabric logic or    run ``fabric_reset``
+       OKAY and are lost                                     its release cycles are in reset
+DR-05  a full detection FIFO drops the second      serious   sweeps push one detection a cycle and wait   run ``backpressure``
+       detection of a position in flight                     on a full FIFO (see R2-01)
+DR-06  the last stripe of a frame never ends       serious   width and height are configured and          runs ``one_row``,
+                                                             shadowed; rows past the height read zero;    ``workload``
+                                                             the transform drains; an end-of-stripe beat
+DR-07  full-map transform at one candidate a       serious   nine part lanes in parallel, jobs of 18      run ``workload``
+       cycle exceeds 87,000 cycles                           cycles a position, the last row's column     (``FIGURE
+                                                             passes done as each column completes         stripe_cycles``)
+DR-08  a MAC count other than 32 cannot be fed     serious   gearbox and slot counts specified for 24     model traces for 24, 32
+                                                             and 40; at 40 both pairs read per slot       and 40; RTL built at 32
+DR-09  open partial scores have no store           serious   7,680 flops (six root rows, 32 positions,    run ``wide``, first
+                                                             two components, 20 bits)                     synthesis cell count
+DR-10  synchronous reset behind functional clock   serious   every clock gate's enable includes its       four-state reset
+       gates misses reset                                    domain's reset                               simulation, run
+                                                                                                          ``core_reset``
+DR-11  SRAM hold time missing from the budgets     minor     50 ps hold named in the budgets; repair      hold at FF after the
+                                                             buffers or an earlier macro clock            clock tree
+DR-12  reset synchronizer flops cannot be scan     minor     superseded by R2-04: the synchronizers are   scan chain check
+       flops                                                 plain flops, so every flop is scanned
+DR-13  the bottom edge's slots leave gaps under    minor     the slots are placed by the floorplan        floorplan check in CI
+       10 um                                                 script from the die size, with no default
+                                                             halo on the bottom edge
+DR-14  a lockup latch on the capturing clock       minor     ``DLLx1`` on ``fabric_clk``, transparent     scan shift simulation
+       does not hold the launching flop's data               while it is low
+=====  ==========================================  ========  ===========================================  ==========================
+
+Second review
+-------------
+
+=====  ==========================================  ========  ===========================================  ==========================
+id     failing case                                severity  fix                                          covered by
+=====  ==========================================  ========  ===========================================  ==========================
+R2-01  a credit taken at issue and held while a    serious   no credit at issue: a root row reserves      runs ``wide``,
+       score stays open needs 387 FIFO entries              FIFO space only when it is swept, and the    ``backpressure``
+       on a 64-cell stripe, or deadlocks                     array waits only for the sweep of the row
+                                                             whose store slot it needs
+R2-02  a stripe sent before its start is framed    serious   inputs accept beats only between an          run ``early_stream``
+       against the previous stripe's width                   accepted start and the stripe's last beat
+R2-03  a framing error leaves the stripe with no   serious   a framing error aborts the stripe: drain,    run ``framing``
+       end, and busy never clears                            aborted end-of-stripe beat, idle
+R2-04  reset assertion reaches register inputs     serious   both edges of each reset pass two plain      four-state reset
+       and gate enables unsynchronized                       flip-flops; in ``test_mode`` the pin         simulation, run
+                                                             drives the reset directly                    ``core_reset``
+R2-05  a fabric reset during a start changes the   serious   while a request is outstanding the           run ``fabric_reset``
+       configuration while the core copies it                configuration and staging registers keep
+                                                             their values until the acknowledge falls
+=====  ==========================================  ========  ===========================================  ==========================
