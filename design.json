@@ -9,9 +9,13 @@
     "rtl/stream_in.sv",
     "rtl/feature_buffer.sv",
     "rtl/filter_memory.sv",
+    "rtl/mac_lane.sv",
     "rtl/mac_array.sv",
     "rtl/sequencer.sv",
+    "rtl/response_window.sv",
     "rtl/distance_transform.sv",
+    "rtl/partial_score_store.sv",
+    "rtl/detection_fifo.sv",
     "rtl/combiner.sv",
     "rtl/ahb_slave.sv",
     "rtl/config_registers.sv",
@@ -22,16 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dpm_scorer_tb",
-    "files": ["tb/dpm_scorer_tb.sv"],
+    "files": [
+      "tb/dpm_scorer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -50,9 +76,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dpm_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_stripe_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FPGA-based Pedestrian Detection Under Strong Distortions"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stripe_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA-based Pedestrian Detection Under Strong Distortions"
+    ]
+  }
 }
