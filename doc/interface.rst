@@ -98,9 +98,11 @@ Registers
 ---------
 
 Registers are 32-bit words at ``ahb_haddr[15:2]``. Every transfer is
-zero-wait except a write to ``CONTROL`` or ``COMMIT``. A transfer with
-``ahb_hsize`` other than word, or to an address not listed, gets the two-cycle
-ERROR response and has no effect. Fields not listed read 0.
+zero-wait except a write to ``CONTROL``, which takes at least one wait state,
+and a write to ``COMMIT``. A transfer with ``ahb_hsize`` other than word, with
+``ahb_haddr[1:0]`` not zero, or to an address not listed, gets the two-cycle
+ERROR response and has no effect. Fields not listed read 0. ``CONTROL`` and
+``COMMIT`` read 0, and writes to read-only registers are ignored with OKAY.
 
 ==========  =============  ======  ==========  ===============================
 offset      register       access  reset       fields
@@ -141,8 +143,8 @@ STATUS bit  meaning
 ==========  ================================================================
 
 Bits 0 and 1 pass through two-flop synchronizers, so they lag the core by two
-to three fabric cycles. Bits 4 to 15 and ``LAST_COUNT`` and ``LAST_STALLS``
-change together, two to three fabric cycles after the stripe's end-of-stripe
+to four fabric cycles. Bits 4 to 15 and ``LAST_COUNT`` and ``LAST_STALLS``
+change together, three to four fabric cycles after the stripe's end-of-stripe
 beat is queued, and never show a mix of two stripes.
 
 Start and commit
@@ -150,12 +152,14 @@ Start and commit
 
 A write of 1 to ``CONTROL`` bit 0 or any write to ``COMMIT`` raises a request
 to the core and holds the transfer with ``ahb_hreadyout`` low until the core's
-verdict returns and its acknowledge has fallen again, about 10 ns. The
+verdict returns and its acknowledge has fallen again, ten fabric cycles
+(25 ns) in all. The
 transfer then ends with OKAY if the core accepted it, or with the two-cycle
 ERROR response and the matching ``STATUS`` bit if it refused. The core accepts
 only while it is out of reset, no stripe runs and the detection FIFO is empty;
 a start is also refused if ``W`` is 0 or over 64 or ``H`` is 0. A write of 0
-to ``CONTROL`` bit 0 has no effect.
+to ``CONTROL`` bit 0 has no effect. A transfer held across a fabric reset
+still ends on the core's verdict.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -204,7 +208,7 @@ pin event                port response                                    edge
                          ``detect_tvalid`` high
 ``core_rst_n`` rises     ``tready`` stays low until a start               
 ``fabric_rst_n`` falls   address phases sampled from this edge get ERROR   2
-``fabric_rst_n`` falls   configuration registers at their defaults         2, or
+``fabric_rst_n`` falls   configuration registers at their defaults         3, or
                                                                           when an
                                                                           outstanding
                                                                           request
