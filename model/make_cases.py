@@ -181,7 +181,7 @@ def case_one_row():
     random = Random(606)
     filters = random_filters(random)
     stripes = []
-    for width, height in ((1, 1), (20, 1), (3, 2)):
+    for width, height in ((1, 1), (20, 1), (1, 140), (3, 2)):
         stripe = make_stripe(random, width, height, shift=5, level=0, anchors=spread_anchors(random),
                              costs=random_costs(random), mask=(0x1FF, 0x0FF))
         set_threshold(stripe, filters, max(1, (width + 1) // 2), threshold=100)
@@ -323,7 +323,7 @@ NOTES = {
     "saturate": "Stripe 0 saturates every response and both scores at both limits. Stripe 1 mixes "
                 "saturated and exact values and uses channel 31.",
     "wide": "Anchors at ax 14 and 15 and ay 6 and 7. Parts 2, 3 and 7 have ay 7 and add nothing.",
-    "one_row": "Stripes of 1 by 1, 20 by 1 and 3 by 2.",
+    "one_row": "Stripes of 1 by 1, 20 by 1, 1 by 140 (row counts past 127) and 3 by 2.",
     "framing": "Part beat 81 of stripe 0 (beat 1 of cell (2, 3)) carries tlast and aborts the stripe. "
                "The remaining beats of stripe 0 are not presented again.",
     "core_reset": "The core reset of stripe 0 starts in the cycle in which beat 2 of part cell (1, 1) "
