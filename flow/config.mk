@@ -1,0 +1,66 @@
+export DESIGN_NAME = dpm_scorer
+export DESIGN_NICKNAME = dpm_scorer
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# design inputs
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# the flow drops SDC_FILE after the floorplan, and the clock tree hook reads it again
+export FUNC_SDC_FILE = $(SDC_FILE)
+# RVT is read for the inputs' driving cell alone, so RVT cells must be barred
+# in DONT_USE_CELLS, which only make's command line can set
+export ASAP7_USE_VT ?= LVT SLVT RVT
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+export START_UTILIZATION = 0.52
+export OUTLINE_ASPECT = 1.4
+export CORE_MARGIN_UM = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_CHANNEL_UM = 5.0
+export MACRO_PLACE_HALO = 0 0
+export CORNER_BLOCKAGE_UM = 15
+export CORNER_DENSITY = 40
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export TAP_DISTANCE_UM = 25
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = 16
+export SCAN_BALANCE = 0.02
+export SCAN_ENABLE_FANOUT = 24
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 3
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
+
+# reports
+export SKIP_REPORT_METRICS = 1

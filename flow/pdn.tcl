@@ -1,0 +1,34 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run horizontally, so the mesh is joined to the M5 straps by
+# stacked vias where they cross. The default via arrays on V6 and V8 break the
+# kit's cut spacing, so both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros
+# The macros' supply pins are M4 bars across the short side. Upright macros
+# meet the vertical M5 straps, turned ones the horizontal M6 straps.
+define_pdn_grid -name macro_upright -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macro_upright -layers {M4 M5}
+
+define_pdn_grid -name macro_turned -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R90 R270 MXR90 MYR90} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macro_turned -layers {M4 M6}

@@ -1,0 +1,108 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+
+set corner_clearance 5.0
+set ::pin_length 0.384
+set macro [[ord::get_db] findMaster fakeram_256x128]
+set slot_depth [expr {2.0 * [$macro getWidth] / $dbu + $::env(MACRO_CHANNEL_UM) + $::env(CORE_MARGIN_UM)}]
+
+# track origin, pitch and least width of each pin layer
+set tech [[ord::get_db] getTech]
+set ::pin_tracks {}
+foreach name {M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] == "VERTICAL"} {
+    set coordinates [lrange [$grid getGridX] 0 1]
+  } else {
+    set coordinates [lrange [$grid getGridY] 0 1]
+  }
+  lassign $coordinates first second
+  dict set ::pin_tracks $name [list [expr {double($first) / $dbu}] [expr {double($second - $first) / $dbu}] \
+    [expr {double([$layer getWidth]) / $dbu}]]
+}
+
+proc bus_order {names} {
+  lsort -command {apply {{a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> base_a index_a
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> base_b index_b
+    set order [string compare $base_a $base_b]
+    if {$order != 0} {
+      return $order
+    }
+    expr {[scan "0$index_a" %d] - [scan "0$index_b" %d]}
+  }}} $names
+}
+
+proc snap_to_track {value layer} {
+  lassign [dict get $::pin_tracks $layer] offset pitch
+  expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
+# Pins are spread evenly over one stretch of an edge, alternating between two
+# layers so that neighbours on one layer stand two pitches apart.
+proc place_edge {names edge fixed from to layers} {
+  set count [llength $names]
+  set pitch [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set width [lindex [dict get $::pin_tracks $layer] 2]
+    set along [snap_to_track [expr {$from + ($index + 0.5) * $pitch}] $layer]
+    set half [expr {$::pin_length / 2}]
+    switch $edge {
+      bottom {
+        set location [list $along $half]
+        set size [list $width $::pin_length]
+      }
+      notch_horizontal {
+        set location [list $along [expr {$fixed - $half}]]
+        set size [list $width $::pin_length]
+      }
+      notch_vertical {
+        set location [list [expr {$fixed - $half}] $along]
+        set size [list $::pin_length $width]
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+# ports by edge
+set part {}
+set root {}
+set detect {}
+set ahb {}
+set other {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  switch -glob $name {
+    part_t* {lappend part $name}
+    root_t* {lappend root $name}
+    detect_t* {lappend detect $name}
+    ahb_h* {lappend ahb $name}
+    default {lappend other $name}
+  }
+}
+
+# feature streams on the notch edges
+place_edge [bus_order $part] notch_vertical $notch_x \
+  [expr {$notch_y + $corner_clearance}] [expr {$height - $slot_depth - $corner_clearance}] {M4 M6}
+place_edge [bus_order $root] notch_horizontal $notch_y \
+  [expr {$notch_x + $corner_clearance}] [expr {$width - $corner_clearance}] {M5 M7}
+
+# The bottom edge lies over the macro row, so its pins use M5 and M7, which
+# pass over the macros' M1 to M4 obstructions.
+set bottom [concat [bus_order $detect] [bus_order $other] [bus_order $ahb]]
+place_edge $bottom bottom 0 $corner_clearance [expr {$width - $corner_clearance}] {M5 M7}
+
+utl::info FLW 921 "placed [llength $part] pins on the notch's vertical edge, [llength $root] on its horizontal edge, [llength $bottom] on the bottom edge"

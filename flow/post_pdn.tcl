@@ -1,0 +1,3 @@
+# The router's database is not readable by other tools, so every stage that
+# later checks read also leaves a DEF.
+write_def $::env(RESULTS_DIR)/2_floorplan.def
