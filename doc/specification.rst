@@ -377,10 +377,10 @@ cycle        register                                    placed
 
 A read-data register loads only in the cycle after its pair was read, because
 the macro drives unknown data on ``rd_out`` after a cycle without a read. No
-multicycle path is needed. The testbench asserts the four-cycle latency on
-the hierarchy it can see only through results: a filter whose first cell is
-the only non-zero one gives its response exactly 12 cycles after its last
-slot, which the model's traces encode.
+multicycle path is needed. Concurrent assertions in the RTL check that a
+slot's operands reach the operand registers four cycles after its addresses
+reach the address registers, and that a response follows the filter's last
+slot by exactly 12 cycles; every run of the testbench evaluates them.
 
 Clocks and resets
 -----------------
@@ -395,8 +395,11 @@ Each reset pin is synchronized in its own domain by a ``reset_synchronizer``
 of two plain flip-flops, which synchronizes both assertion and release, so
 that no register and no clock-gate enable sees the pin's edge directly. A
 reset pin must therefore be held low for at least three cycles of its running
-clock. In ``test_mode`` the internal reset follows the pin. All registers use
-synchronous reset; the macros have none.
+clock. In ``test_mode`` the internal reset follows the pin. Control registers
+use synchronous reset. Data registers whose contents are qualified by a valid
+bit or a handshake (operands, read data, the staging cell, the partial-score
+store, FIFO entries, synchronizer stages) and the core's handshake responders
+have none, and neither have the macros.
 
 A core reset alone
   stops the stripe, empties the pipeline and the detection FIFO, and holds
