@@ -1,4 +1,4 @@
-include = "signoff/dpm_scorer.limits.toml"
+include = ["signoff/dpm_scorer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
