@@ -158,8 +158,11 @@ transfer then ends with OKAY if the core accepted it, or with the two-cycle
 ERROR response and the matching ``STATUS`` bit if it refused. The core accepts
 only while it is out of reset, no stripe runs and the detection FIFO is empty;
 a start is also refused if ``W`` is 0 or over 64 or ``H`` is 0. A write of 0
-to ``CONTROL`` bit 0 has no effect. A transfer held across a fabric reset
-still ends on the core's verdict.
+to ``CONTROL`` bit 0 has no effect. A fabric reset withdraws an outstanding
+request and ends the transfer that it held with the two-cycle ERROR response;
+a start or commit that the core accepted before it saw the request fall still
+takes effect, and ``STATUS`` shows it. A transfer that arrives while a
+withdrawn request's acknowledge is still high waits until it has fallen.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -215,6 +218,9 @@ pin event                port response                                    edge
                                                                           has ended
 ``fabric_rst_n`` rises   address phases sampled from this edge are served  3
 =======================  ===============================================  =========
+
+From power-up with both reset pins low, every control output is known from
+the fourth rising edge of its clock.
 
 A core reset alone keeps the fabric registers and every memory. A fabric reset
 alone lets a running stripe finish, and its end is still counted in
