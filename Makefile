@@ -67,3 +67,50 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) early
+
+# project checks beyond sign-off
+# the routed DEF and GDS are those of the sign-off configuration, and the routed netlist
+# is expected beside them
+CHECKS_DIR := $(BUILD)/checks
+FINAL_DEF ?= $(BUILD)/layout/final.def
+FINAL_GDS ?= $(BUILD)/layout/final.gds
+FINAL_NETLIST ?= $(BUILD)/layout/final.v
+
+SLVT_FILES ?= $(SYNTH_NETLIST) $(PLACED_NETLIST)
+WITHDRAWN_REQUIRED ?= $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/gds $(PLATFORM_DIR)/verilog \
+                      $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def $(PLACED_DEF) $(PLACED_NETLIST)
+WITHDRAWN_SEARCHED := $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_RESULTS) $(PLACED_DIR)
+
+.PHONY: checks checks-final test-checks check-slvt check-withdrawn-macro
+
+include tools/simulation.mk
+
+test-checks:
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py
+
+check-slvt: $(SLVT_FILES)
+	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
+
+check-withdrawn-macro: $(PLATFORM_READY) $(filter-out $(PLATFORM_DIR)/%,$(WITHDRAWN_REQUIRED))
+	$(PYTHON) scripts/check_withdrawn_macro.py $(addprefix --require ,$(WITHDRAWN_REQUIRED)) \
+	  $(addprefix --search ,$(WITHDRAWN_SEARCHED))
+
+# every check runs, and the target fails at the end if any of them failed
+define run-checks
+	@failed=""; \
+	for check in $(1); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(2) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+endef
+
+checks:
+	$(call run-checks,test-checks check-slvt check-withdrawn-macro check-reset-x-rtl check-reset-x-netlist check-scan-shift)
+
+# the same checks on the routed block, for the sign-off run
+checks-final:
+	$(call run-checks,check-slvt check-withdrawn-macro check-reset-x-netlist check-scan-shift,\
+	  SLVT_FILES="$(FINAL_DEF) $(FINAL_NETLIST)" RESET_X_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	  WITHDRAWN_REQUIRED="$(WITHDRAWN_REQUIRED) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)")
