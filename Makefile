@@ -67,6 +67,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) checks
 
 # project checks beyond sign-off
 # the routed DEF and GDS are those of the sign-off configuration, and the routed netlist
