@@ -35,6 +35,8 @@ routing, GDS and a whole sign-off run are in progress.
 | equivalence | placed netlist equals the RTL | proved (RTL to synthesized, synthesized to placed) | ci-1, cb7117c |
 | no 256x256 macro | none in the build | synthesis refuses it (`make check-platform`) | ci-1, cb7117c |
 | read latency | four cycles, address to operand register | RTL assertion holds in all twelve runs | bench, cb7117c |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and synthesized netlist | `make checks`, 585ffc2 |
+| scan shift | every chain shifts | 16 chains flushed, 19,445 flops | `make checks`, cb7117c layout |
 | coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | ci-1, cb7117c |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 80% | ci-1, cb7117c |
 | IR drop | at most 3% of VDD per rail | not measured yet | |
@@ -49,8 +51,11 @@ needs. It runs the model's and the floorplan check's tests, the platform
 set-up test, the sign-off command's lock, design, bench, mutant and coverage
 checks, synthesis and the layout flow through placement, the floorplan and
 scan check on the placed design, equivalence of the placed netlist with the
-RTL, and the sign-off command's early check of constraints and taps on the
-placed design. It takes about 15 minutes on 8 cores.
+RTL, the sign-off command's early check of constraints and taps on the placed
+design, and the project's own checks (`make checks`): a four-state reset
+simulation of the RTL and the synthesized netlist, the SLVT share, the absence
+of the 256x256 macro from every file of the build, and a shift simulation
+through all 16 scan chains. It takes about 15 minutes on 8 cores.
 
 | target | does |
 |---|---|
@@ -60,6 +65,7 @@ placed design. It takes about 15 minutes on 8 cores.
 | `make equivalence` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | the sign-off command's early check on the placed DEF |
 | `make check-platform` | the withdrawn 256x256 macro stops synthesis |
+| `make checks` | reset from unknown state, SLVT share, withdrawn macro, scan shift |
 | `make ci` | all of the above and the bench |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
