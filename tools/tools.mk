@@ -34,8 +34,10 @@ synth: $(SYNTH_NETLIST)
 # layout, by the stock flow on the router
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+# LAYOUT_THREADS can lower the thread count while other jobs share the machine
+LAYOUT_THREADS ?= $(THREADS)
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-       PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+       PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
        DONT_USE_CELLS="$(DONT_USE_CELLS)" \
        SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -58,8 +60,60 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/inputs.ready
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/inputs.ready
 	$(ORFS) place
 
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) route
+
+# ECO rounds on the routed design, as the flow variant eco, whose final report
+# and GDS merge are the flow's own. The flow repairs in functional mode alone,
+# so a round in shift mode mends the scan paths, and a last functional round
+# checks what that did.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
+# -hold_missed_only pads only the ends under the margin, where laypnr would
+# otherwise keep slack in hand at every end near it: at a margin of 4 ps the
+# ECO took 5,800 hold buffers without it and 370 with it
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_HOLD_ARGS=-hold_missed_only
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco \
+	       $(FLOW_WORK)/objects/asap7/$(DESIGN)/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(FUNC_SDC) $(ECO_RESULTS)/func.sdc
+	cp $(SHIFT_SDC) $(ECO_RESULTS)/shift.sdc
+	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_func ECO_IN=5_route ECO_SDC=func.sdc ECO_OUT=6_0_eco_func
+	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_shift ECO_IN=6_0_eco_func ECO_SDC=shift.sdc ECO_OUT=6_0_eco_shift
+	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_check ECO_IN=6_0_eco_shift ECO_SDC=func.sdc ECO_OUT=6_1_fill
+	@test -f $@ || { echo "eco: no routed database written"; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# final layout for sign-off and hand-off
+LAYOUT_DIR := $(BUILD)/layout
+FINAL_FILES := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.sdc
+
+$(FINAL_FILES) &: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
+	$(PYTHON) scripts/layout_image.py --view routing $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.png
+
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+eco: $(ECO_RESULTS)/6_1_fill.odb
+final: $(FINAL_FILES)
 
 # placed design as DEF and netlist
 # PLACED_ODB can name an earlier step, such as 3_1_place_gp_skip_io before the chains are stitched
@@ -135,23 +189,35 @@ $(STAMPS)/eq_placed.sha: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # both netlists lose scan_out, which the rtl ties low and the chains drive
 UNSCANNED = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) $(LAYPNR) -exit tools/unscanned_outputs.tcl
 
-$(EQ_DIR)/placed/passed: $(STAMPS)/eq_placed.sha
+# the synthesized netlist against a netlist of the layout: $(1) folder, $(2) netlist
+define netlist-equivalence
 	@cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
 	  || { echo "equivalence: FAIL, the layout was not made from the current netlist"; exit 1; }
-	rm -rf $(EQ_DIR)/placed
-	mkdir -p $(EQ_DIR)/placed/in
-	NETLIST_IN=$(SYNTH_NETLIST) NETLIST_OUT=$(EQ_DIR)/placed/in/golden.v $(UNSCANNED) > $(EQ_DIR)/placed/golden.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/placed/golden.log; exit 1; }
-	NETLIST_IN=$(PLACED_NETLIST) NETLIST_OUT=$(EQ_DIR)/placed/in/net.v $(UNSCANNED) > $(EQ_DIR)/placed/net.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/placed/net.log; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	NETLIST_IN=$(SYNTH_NETLIST) NETLIST_OUT=$(1)/in/golden.v $(UNSCANNED) > $(1)/golden.log 2>&1 \
+	  || { tail -20 $(1)/golden.log; exit 1; }
+	NETLIST_IN=$(2) NETLIST_OUT=$(1)/in/net.v $(UNSCANNED) > $(1)/net.log 2>&1 \
+	  || { tail -20 $(1)/net.log; exit 1; }
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v']"; \
 	  echo "  - ['in/net.v']"; \
-	  $(job-common) } > $(EQ_DIR)/placed/job.yaml
-	$(call run-eqcheck,$(EQ_DIR)/placed)
+	  $(job-common) } > $(1)/job.yaml
+	$(call run-eqcheck,$(1))
+endef
+
+$(EQ_DIR)/placed/passed: $(STAMPS)/eq_placed.sha
+	$(call netlist-equivalence,$(EQ_DIR)/placed,$(PLACED_NETLIST))
+
+$(STAMPS)/eq_final.sha: FORCE $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST)
+	$(call stamp,$(LAYOUT_DIR)/final.v $(SYNTH_NETLIST) tools/tools.mk tools/unscanned_outputs.tcl,$(shell $(EQCHECK) --version) $(shell $(LAYPNR) --version))
+
+$(EQ_DIR)/final/passed: $(STAMPS)/eq_final.sha
+	$(call netlist-equivalence,$(EQ_DIR)/final,$(LAYOUT_DIR)/final.v)
 
 equivalence-synth: $(EQ_DIR)/synth/passed
 equivalence: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed
+equivalence-final: $(EQ_DIR)/synth/passed $(EQ_DIR)/final/passed
 
 # the withdrawn macro must stop synthesis
 CHECK_DIR := $(BUILD)/check-platform
