@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place equivalence equivalence-synth ci check-floorplan early check-platform platform clean FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -46,12 +46,16 @@ platform: $(PLATFORM_READY)
 
 include tools/tools.mk
 
+# routed layout, DEF, GDS and netlist for sign-off
+layout: final
+
 # early constraint check on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/stamps $(BUILD)/synth $(BUILD)/flow $(BUILD)/placed $(BUILD)/equivalence $(BUILD)/check-platform
+	rm -f $(BUILD)/layout/final.*
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

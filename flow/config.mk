@@ -7,7 +7,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # design inputs
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 # the flow drops SDC_FILE after the floorplan, and the clock tree hook reads it again
-export FUNC_SDC_FILE = $(SDC_FILE)
+export FUNC_SDC_FILE := $(SDC_FILE)
 # RVT is read for the inputs' driving cell alone, so RVT cells must be barred
 # in DONT_USE_CELLS, which only make's command line can set
 export ASAP7_USE_VT ?= LVT SLVT RVT
@@ -51,16 +51,42 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
+# The skew bound keeps the port registers within sign-off's window and stops the
+# tree builder from spending skew on timing. The slew aim at the slow corner
+# leaves the clock pins well under the typical corner's limit of 60 ps.
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 3
-export SETUP_SLACK_MARGIN = 0.0
+
+# macro clocks and the fabric tree, in ps
+export SRAM_CLOCK_LEAD = 80
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 10
+
+# repair margins, in ps
+# A hold margin just under zero stops the padding of ends that meet hold
+# narrowly, most of them scan hops, and the ECO mends the ends that the
+# extracted routes show short. Setup keeps 10 ps for what extraction adds.
+export HOLD_SLACK_MARGIN = -1
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
+
+# ECO
+# The ECO's extraction read hold about 4 ps better than sign-off, whose
+# typical corner the flow does not load, so its hold repair aims that far.
+export ECO_HOLD_MARGIN = 4
+# options of the router's own for the ECO's hold repair
+export ECO_HOLD_ARGS ?=
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -57,29 +57,35 @@ set notch_x [expr {$width / 2 - $margin}]
 set notch_y [expr {$height / 2 - $margin}]
 set elbow [list [expr {$width / 2}] [expr {$height / 2}]]
 
-# Slots are given as {side x y} of the pair's lower left corner. On the bottom
-# edge the three pairs share the length left over by the corner slots evenly.
-set bottom_gap [expr {($right - $depth - $left - 3 * $macro_long) / 3}]
-set left_gap [expr {($top - $macro_long - $bottom - $depth - $macro_long) / 2}]
-set top_gap $bottom_gap
+# Slots are given as {facing x y}: the side that the pins of both macros face,
+# and the pair's lower left corner. Every macro stands upright with its pins on
+# a vertical edge, because the pins are M4 squares that the router can enter
+# only along the horizontal M4 tracks. The left and right columns hold their
+# pairs against the die edge. On the bottom edge the three pairs stand between
+# the columns with even gaps, which puts filter pair 0 under the elbow. Part
+# pair 0 hangs from the top edge one gap from part pair 1, which leaves the
+# wider space to the part stream logic at the notch.
+set bottom_gap [expr {($right - $left - 5 * $depth) / 4}]
+set left_gap [expr {($top - $bottom - 2 * $macro_long) / 4}]
+set top_gap [expr {($notch_x - $left - 3 * $depth) / 2}]
 set slots [dict create \
-  transform1 [list bottom $left $bottom] \
-  filter0 [list bottom [expr {$left + $macro_long + $bottom_gap}] $bottom] \
-  filter1 [list bottom [expr {$left + 2 * ($macro_long + $bottom_gap)}] $bottom] \
-  root [list right [expr {$right - $depth}] $bottom] \
-  transform0 [list left $left [expr {$bottom + $depth + $left_gap}]] \
-  part1 [list left $left [expr {$top - $macro_long}]] \
-  part0 [list top [expr {$notch_x - $top_gap - $macro_long}] [expr {$top - $depth}]]]
+  transform1 [list left [expr {$left + $depth + $bottom_gap}] $bottom] \
+  filter0 [list right [expr {$left + 2 * $depth + 2 * $bottom_gap}] $bottom] \
+  filter1 [list left [expr {$left + 3 * $depth + 3 * $bottom_gap}] $bottom] \
+  root [list left [expr {$right - $depth}] $bottom] \
+  transform0 [list right $left [expr {$top - 2 * $macro_long - $left_gap}]] \
+  part1 [list right $left [expr {$top - $macro_long}]] \
+  part0 [list right [expr {$left + $depth + $top_gap}] [expr {$top - $macro_long}]]]
 
 set minimum_gap 2.0
-foreach {name gap} [list bottom $bottom_gap left $left_gap top [expr {$notch_x - $top_gap - $macro_long - $left - $depth}]] {
+foreach {name gap} [list bottom $bottom_gap left $left_gap top $top_gap] {
   if {$gap < $minimum_gap} {
     utl::error FLW 933 [format "the outline leaves %.2f um between the macro slots on the %s edge" $gap $name]
   }
 }
 
-# The pins of each macro must face the core. Of the orientations that do so,
-# the one that brings the read data pins nearest the array at the elbow is kept.
+# Of the orientations that turn the pins to the slot's side, the one that
+# brings the read data pins nearest the array at the elbow is kept.
 proc pin_side {inst} {
   set box [$inst getBBox]
   set pin [[$inst findITerm rd_out[64]] getBBox]
@@ -100,11 +106,12 @@ proc read_pins_distance {inst point} {
 }
 
 # Snapping to the tracks can push a macro past the core edge by a fraction of
-# a pitch, so such a macro is moved back by whole M4 pitches.
+# a pitch, so such a macro is moved back by 144 nm steps, a whole number of
+# both M4 pitches.
 proc keep_in_core {inst} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set pitch [expr {round(0.048 * [$block getDefUnits])}]
+  set pitch [expr {round(0.144 * [$block getDefUnits])}]
   set box [$inst getBBox]
   lassign [$inst getLocation] x y
   if {[$box xMax] > [$core xMax]} {
@@ -123,12 +130,39 @@ proc keep_in_core {inst} {
   $inst setLocation $x $y
 }
 
-set facing {bottom top top bottom left right right left}
+# Pins on tracks
+# The macro pins are 24 nm squares on M4, which the router enters only along
+# an M4 track. An upright macro's pins must lie on the horizontal M4 tracks,
+# and a turned macro's, which line a horizontal edge, on the vertical ones.
+# place_macro leaves the turned macros off that grid, so each macro is moved
+# onto it here by under one pitch.
+proc on_grid {value pattern} {
+  lassign $pattern origin count step
+  return [expr {round(double($value - $origin) / $step) * $step + $origin - $value}]
+}
+
+proc pins_on_tracks {inst} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  set pin [[$inst findITerm rd_out[0]] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set dx 0
+  set dy 0
+  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    set dx [on_grid $x [$grid getGridPatternX 0]]
+  } else {
+    set dy [on_grid $y [$grid getGridPatternY 0]]
+  }
+  lassign [$inst getLocation] left bottom
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+}
+
 set placed {}
 dict for {pair slot} $slots {
-  lassign $slot side x y
+  lassign $slot want x y
   lassign [dict get $pairs $pair] inner outer
-  set want [dict get $facing $side]
   set best_orient ""
   set best_distance 0
   foreach orient {R0 R90 R180 R270 MX MY MXR90 MYR90} {
@@ -147,12 +181,10 @@ dict for {pair slot} $slots {
     utl::error FLW 934 "no orientation turns the pins of pair $pair to the $want"
   }
 
-  # outer macro on the die edge, inner one a channel nearer the core
-  switch $side {
-    bottom {set offsets [list 0 0 0 [expr {$macro_short + $channel}]]}
-    top {set offsets [list 0 [expr {$macro_short + $channel}] 0 0]}
-    left {set offsets [list 0 0 [expr {$macro_short + $channel}] 0]}
-    right {set offsets [list [expr {$macro_short + $channel}] 0 0 0]}
+  # outer macro behind the inner one, whose pins face the logic
+  switch $want {
+    left {set offsets [list [expr {$macro_short + $channel}] 0 0 0]}
+    right {set offsets [list 0 0 [expr {$macro_short + $channel}] 0]}
   }
   lassign $offsets outer_dx outer_dy inner_dx inner_dy
   place_macro -macro_name [$outer getName] -orientation $best_orient \
@@ -160,6 +192,7 @@ dict for {pair slot} $slots {
   place_macro -macro_name [$inner getName] -orientation $best_orient \
     -location [list [expr {$x + $inner_dx}] [expr {$y + $inner_dy}]]
   foreach inst [list $inner $outer] {
+    pins_on_tracks $inst
     keep_in_core $inst
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
@@ -167,7 +200,7 @@ dict for {pair slot} $slots {
       [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
       [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] $best_orient]
   }
-  utl::info FLW 935 [format "pair %s on the %s edge at %.2f %.2f, %s" $pair $side $x $y $best_orient]
+  utl::info FLW 935 [format "pair %s at %.2f %.2f, pins to the %s, %s" $pair $x $y $want $best_orient]
 }
 
 # Each slot, with the channel between its two macros and the row halo, is

@@ -100,6 +100,29 @@ place_edge [bus_order $part] notch_vertical $notch_x \
 place_edge [bus_order $root] notch_horizontal $notch_y \
   [expr {$notch_x + $corner_clearance}] [expr {$width - $corner_clearance}] {M5 M7}
 
+# pins off the notch
+# The router takes the notch for a wide obstruction, so a pin that ends on it
+# breaks the spacing of its layer, and no wire can mend that. The notch pins
+# are pulled 96 nm into the die, the 72 nm that wide metal asks on M4 to M7
+# rounded up to two M4 pitches.
+set inset [expr {round(0.096 * $dbu)}]
+foreach name [concat $part $root] {
+  set bterm [$block findBTerm $name]
+  set shift [expr {$name in $part ? [list -$inset 0] : [list 0 -$inset]}]
+  lassign $shift dx dy
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach entry $boxes {
+      lassign $entry layer x0 y0 x1 y1
+      odb::dbBox_create $moved $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 # The bottom edge lies over the macro row, so its pins use M5 and M7, which
 # pass over the macros' M1 to M4 obstructions.
 set bottom [concat [bus_order $detect] [bus_order $other] [bus_order $ahb]]

@@ -137,6 +137,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $port connect $net
   }
 
+  # port buffer beside the chain's first flop
+  # Functional mode holds no timing on scan_in, so repair would take the buffer
+  # out again, and it is kept from repair.
+  set head [lindex $order 0 2]
+  set buffer [new_cell BUFx2[vt_suffix $head] "scan_in_buffer_$chain" $head]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
+
   set previous ""
   set lockups 0
   foreach entry $order {
@@ -191,7 +201,8 @@ utl::info FLW 959 "stitched $total flops into $chain_count chains of [tcl::mathf
 # The enable is held constant in the functional constraints, so timing repair
 # sees no load limit on it and would leave every scan flop on one net, or take
 # buffers out of a tree as it sees fit. The tree is built here by location, a
-# level at a time, and kept from repair.
+# level at a time, and its buffers and lowest nets are kept from repair. The
+# nets above run across the die and are left to repair for their slew.
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set level 0
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -230,7 +241,10 @@ while {1} {
     }
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $scan_enable
-    lappend tree $buffer $net
+    lappend tree $buffer
+    if {$level == 0} {
+      lappend tree $net
+    }
   }
   utl::info FLW 960 "scan enable level $level: $groups buffers"
   incr level

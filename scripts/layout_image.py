@@ -11,6 +11,7 @@ import tempfile
 VIEWS = {
     "all": [],
     "placement": ["Nets/Power", "Nets/Ground", "Shape Types/Routing/*"],
+    "routing": ["Nets/Power", "Nets/Ground"],
     "macros": ["Nets/Power", "Nets/Ground", "Nets/Signal", "Nets/Clock", "Instances/StdCells/*"],
     "power": ["Nets/Signal", "Nets/Clock", "Instances/StdCells/*"],
 }
