@@ -72,3 +72,19 @@ R2-05  a fabric reset during a start changes the   serious   while a request is 
        configuration while the core copies it                configuration and staging registers keep
                                                              their values until the acknowledge falls
 =====  ==========================================  ========  ===========================================  ==========================
+
+Changes after the reviews
+-------------------------
+
+The change below alters the plan's floorplan. It has not had an independent
+review.
+
+=====  ==========================================  ========  ===========================================  ==========================
+id     failing case                                severity  fix                                          covered by
+=====  ==========================================  ========  ===========================================  ==========================
+C-01   the pairs that lie two deep along the       serious   every macro upright with its pins on a       routing with no router
+       bottom and top edges turn their pins onto             vertical edge; the bottom row holds          violation, floorplan check
+       a horizontal edge, where the router finds             transform pair 1 and both filter pairs,      in CI
+       no access point for any of their 2,033                part feature pair 0 stands at the top edge
+       pins
+=====  ==========================================  ========  ===========================================  ==========================

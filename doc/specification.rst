@@ -467,25 +467,38 @@ macro area ``A_macro = 14 * 16.72 * 84.0 = 19,662.7 um2``, the L's area is
 ``sqrt(4/3 * L / 1.4)`` high. With about 8,000 um2 of cells this is about
 315 by 225 um. The floorplan script computes the size from the netlist.
 
-The macros stand in seven slots, one pair a slot, along the outer edges of
-the L, each pair two macros deep with their pins facing the core and a 5 um
-channel between them:
+The macros stand in seven slots, one pair a slot, along the outer edges of the
+L. Every macro stands upright, 84 um tall, with its pins on a vertical edge
+facing the core, and the two macros of a pair stand side by side with a 5 um
+channel, 38.4 um wide in all. The pins of ``fakeram_256x128`` are 24 nm
+squares on M4 along one long edge, inside an M4 obstruction over the whole
+macro, and the router enters them only along a horizontal M4 track. A macro
+turned to lie along a horizontal edge leaves its pins on no such track, and
+in the first routed layout none of the 2,033 pins of the eight turned macros
+had an access point, so the plan's pairs lying two deep along the bottom and
+top edges could not be kept.
 
-===============================  ===================================
-slot                             pair
-===============================  ===================================
-bottom edge, centre              filter pair 0
-bottom edge, right               filter pair 1
-right edge of the lower leg      root feature pair
-top edge of the upper leg        part feature pair 0
-left edge, upper                 part feature pair 1
-left edge, lower                 transform pair 0
-bottom edge, left corner         transform pair 1
-===============================  ===================================
+================================  ===========================  ===========
+slot                              pair                         pins face
+================================  ===========================  ===========
+bottom edge, left                 transform pair 1             left
+bottom edge, under the elbow      filter pair 0                right
+bottom edge, right                filter pair 1                left
+right edge of the lower leg       root feature pair            left
+left edge, lower                  transform pair 0             right
+left edge, upper                  part feature pair 1          right
+top edge of the upper leg         part feature pair 0          right
+================================  ===========================  ===========
+
+The bottom row keeps the filter pairs below the array, with filter pair 0
+under the elbow, and the slots are spaced evenly between the edge columns by
+the floorplan script. Each orientation is the one of those facing the core
+that brings the read-data pins nearest the elbow.
 
 The array lies at the elbow of the L, just inside the notch corner. The part
 stream pins are on the notch's vertical edge and the root stream pins on its
-horizontal edge; the AHB-Lite port, the detection port, clocks, resets and
+horizontal edge, 96 nm inside the die because the router treats the notch as
+an obstruction; the AHB-Lite port, the detection port, clocks, resets and
 test pins are on the bottom edge. Signals use M1 to M7.
 
 The power grid has M1 and M2 rails, straps on M5 and M6 that also reach the

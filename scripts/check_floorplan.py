@@ -19,6 +19,13 @@ LOCKUP = re.compile(r"^DLLx")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 SYNCHRONIZER = re.compile(r"(^|[./])u_[^./]*sync[^./]*[./]")
+# every macro stands upright with its pins on a vertical edge, facing the core
+SLOT_FACING = {"transform1": "left", "filter0": "right", "filter1": "left", "root": "left",
+               "transform0": "right", "part1": "right", "part0": "right"}
+
+# the router takes the notch as an obstruction, so notch pins sit up to 0.2 um inside it
+NOTCH_INSET_UM = 0.2
+
 UNIT_SLOTS = {
     "transform1": r"u_distance_transform[./]u_pair1[./]",
     "filter0": r"u_filter_memory[./]u_pair0[./]",
@@ -349,15 +356,10 @@ def check_macros(report, design, sizes, pin_boxes, settings):
     for slot, (lower, upper) in pairs.items():
         rects = [component_rect(macro, sizes, dbu) for macro in (lower, upper)]
         box = union(*rects)
-        edges = {"left": box.x0 <= margin, "right": box.x1 >= width - margin,
-                 "bottom": box.y0 <= margin, "top": box.y1 >= height - margin}
-        wide = box.x1 - box.x0 > box.y1 - box.y0
-        edge = None
-        if wide:
-            edge = "bottom" if edges["bottom"] else "top" if edges["top"] else None
-        else:
-            edge = "left" if edges["left"] else "right" if edges["right"] else None
-        slots[slot] = (box, edge, rects)
+        edges = {name for name, touches in (("left", box.x0 <= margin), ("right", box.x1 >= width - margin),
+                                            ("bottom", box.y0 <= margin), ("top", box.y1 >= height - margin))
+                 if touches}
+        slots[slot] = (box, edges, rects)
 
         core = Rect(margin, margin, width - margin, height - margin)
         inside = all(core.x0 <= r.x0 and r.x1 <= core.x1 and core.y0 <= r.y0 and r.y1 <= core.y1
@@ -369,41 +371,40 @@ def check_macros(report, design, sizes, pin_boxes, settings):
         fixed = all(macro.status == "FIXED" for macro in (lower, upper))
         report.check(f"{slot} fixed", fixed, " ".join(f"{m.name} {m.status}" for m in (lower, upper)))
 
-        if wide:
-            stacked = rects[0].x0 == rects[1].x0 and rects[0].x1 == rects[1].x1
-            gap = max(rects[0].y0, rects[1].y0) - min(rects[0].y1, rects[1].y1)
-        else:
-            stacked = rects[0].y0 == rects[1].y0 and rects[0].y1 == rects[1].y1
-            gap = max(rects[0].x0, rects[1].x0) - min(rects[0].x1, rects[1].x1)
-        report.check(f"{slot} pair", stacked and abs(gap - channel) <= 0.5 * dbu,
-                     f"two macros deep, {gap / dbu:.3f} um apart")
+        upright = all(r.y1 - r.y0 > r.x1 - r.x0 for r in rects)
+        side_by_side = rects[0].y0 == rects[1].y0 and rects[0].y1 == rects[1].y1
+        gap = max(rects[0].x0, rects[1].x0) - min(rects[0].x1, rects[1].x1)
+        report.check(f"{slot} pair", upright and side_by_side and abs(gap - channel) <= 0.5 * dbu,
+                     f"upright side by side, {gap / dbu:.3f} um apart")
 
-        facing = {"bottom": "top", "top": "bottom", "left": "right", "right": "left"}.get(edge)
         sides = {ROTATED_SIDE[macro.orient][side] for macro in (lower, upper)}
-        report.check(f"{slot} orientation", facing is not None and sides == {facing},
-                     f"on the {edge} edge, pins to the {'/'.join(sorted(sides))} "
-                     f"({lower.orient}, {upper.orient})")
+        facing = SLOT_FACING[slot]
+        report.check(f"{slot} orientation", sides == {facing},
+                     f"pins to the {'/'.join(sorted(sides))} ({lower.orient}, {upper.orient}), expected {facing}")
 
     def where(slot):
-        return slots[slot] if slot in slots else (None, None, None)
+        return slots[slot] if slot in slots else (None, set(), None)
+
+    def right_of(slot, box):
+        other = where(slot)[0]
+        return other is not None and box.x0 > other.x1
 
     expected = {
-        "transform1": ("bottom", lambda box: box.x0 <= margin),
-        "filter0": ("bottom", lambda box: where("transform1")[0] is not None and box.x0 > where("transform1")[0].x1),
-        "filter1": ("bottom", lambda box: where("filter0")[0] is not None and box.x0 > where("filter0")[0].x1),
-        "root": ("right", lambda box: box.y0 <= margin and box.y1 <= notch.y0
-                 and where("filter1")[0] is not None and box.x0 > where("filter1")[0].x1),
-        "transform0": ("left", lambda box: where("transform1")[0] is not None and box.y0 > where("transform1")[0].y1),
-        "part1": ("left", lambda box: where("transform0")[0] is not None and box.y0 > where("transform0")[0].y1),
-        "part0": ("top", lambda box: box.x1 <= notch.x0 and where("part1")[0] is not None
-                  and box.x0 > where("part1")[0].x1),
+        "transform1": ({"bottom"}, lambda box: right_of("transform0", box)),
+        "filter0": ({"bottom"}, lambda box: right_of("transform1", box) and box.x0 < notch.x0 < box.x1 + (box.x1 - box.x0)),
+        "filter1": ({"bottom"}, lambda box: right_of("filter0", box)),
+        "root": ({"bottom", "right"}, lambda box: box.y1 <= notch.y0 and right_of("filter1", box)),
+        "transform0": ({"left"}, lambda box: where("part1")[0] is not None and box.y1 < where("part1")[0].y0),
+        "part1": ({"left", "top"}, lambda box: True),
+        "part0": ({"top"}, lambda box: box.x1 <= notch.x0 and right_of("part1", box)),
     }
-    for slot, (edge, rule) in expected.items():
-        box, found_edge, _ = where(slot)
-        passed = box is not None and found_edge == edge and rule(box)
+    for slot, (wanted, rule) in expected.items():
+        box, edges, _ = where(slot)
+        passed = box is not None and wanted <= edges and rule(box)
         detail = "not found" if box is None else (
-            f"{found_edge} edge, {box.x0 / dbu:.3f} {box.y0 / dbu:.3f} {box.x1 / dbu:.3f} {box.y1 / dbu:.3f} um")
-        report.check(f"{slot} slot", passed, f"{detail}, expected the {edge} edge")
+            f"{'/'.join(sorted(edges)) or 'no'} edge, {box.x0 / dbu:.3f} {box.y0 / dbu:.3f} "
+            f"{box.x1 / dbu:.3f} {box.y1 / dbu:.3f} um")
+        report.check(f"{slot} slot", passed, f"{detail}, expected the {'/'.join(sorted(wanted))} edge")
     return [box for box, _, _ in slots.values()]
 
 
@@ -458,10 +459,12 @@ def check_pins(report, design, sizes):
         rect = pin.rect
         if pin.name.startswith("part_t"):
             edge = "notch vertical"
-            passed = rect.x1 == notch.x0 and rect.y0 >= notch.y0 and rect.y1 <= height and pin.layer in HORIZONTAL_LAYERS
+            passed = (notch.x0 - NOTCH_INSET_UM * dbu <= rect.x1 <= notch.x0 and rect.y0 >= notch.y0 and rect.y1 <= height
+                      and pin.layer in HORIZONTAL_LAYERS)
         elif pin.name.startswith("root_t"):
             edge = "notch horizontal"
-            passed = rect.y1 == notch.y0 and rect.x0 >= notch.x0 and rect.x1 <= width and pin.layer in VERTICAL_LAYERS
+            passed = (notch.y0 - NOTCH_INSET_UM * dbu <= rect.y1 <= notch.y0 and rect.x0 >= notch.x0 and rect.x1 <= width
+                      and pin.layer in VERTICAL_LAYERS)
         else:
             edge = "bottom"
             over_macro = any(m.x0 <= rect.x0 and rect.x1 <= m.x1 for m in bottom_macros)

@@ -15,13 +15,13 @@ CHAIN_LENGTH = 1723
 
 # pair, inner and outer origin, orientation (taken from a floorplan of this outline)
 MACROS = [
-    ("u_distance_transform.u_pair1", (1080, 22800), (1080, 1080), "FE"),
-    ("u_filter_memory.u_pair0", (96411, 22800), (96411, 1080), "FE"),
-    ("u_filter_memory.u_pair1", (191741, 22800), (191741, 1080), "E"),
+    ("u_distance_transform.u_pair1", (73712, 1080), (95432, 1080), "FS"),
+    ("u_filter_memory.u_pair0", (168064, 1080), (146344, 1080), "S"),
+    ("u_filter_memory.u_pair1", (218976, 1080), (240696, 1080), "FS"),
     ("u_feature_buffer.u_root_pair", (287072, 1080), (308792, 1080), "FS"),
-    ("u_distance_transform.u_pair0", (22800, 51864), (1080, 51864), "S"),
-    ("u_feature_buffer.u_part_pair1", (22800, 148176), (1080, 148176), "FN"),
-    ("u_feature_buffer.u_part_pair0", (66885, 193760), (66885, 215480), "W"),
+    ("u_distance_transform.u_pair0", (22800, 50856), (1080, 50856), "S"),
+    ("u_feature_buffer.u_part_pair1", (22800, 148200), (1080, 148200), "FN"),
+    ("u_feature_buffer.u_part_pair0", (85282, 148200), (63562, 148200), "FN"),
 ]
 
 
@@ -30,7 +30,7 @@ def layout(**changes):
         "macros": {f"{pair}.{half}.u_macro": (origin, orient)
                    for pair, inner, outer, orient in MACROS
                    for half, origin in (("u_lower", inner), ("u_upper", outer))},
-        "cell_place": (100000, 80000),
+        "cell_place": (120000, 100000),
         "pins": {"part_tdata[0]": ("M4", (163104, 150000), "vertical"),
                  "root_tdata[0]": ("M5", (200000, 116448), "horizontal"),
                  "detect_tvalid": ("M5", (5772, 192), "horizontal"),
@@ -186,7 +186,7 @@ def test_cell_in_notch_fails(tmp_path):
 
 
 def test_cell_in_channel_fails(tmp_path):
-    code, output = run_check(tmp_path, layout(cell_place=(40000, 19000)))
+    code, output = run_check(tmp_path, layout(cell_place=(92000, 19000)))
     assert code == 1
     assert any("macro halos" in line for line in failures(output)), output
 
