@@ -395,7 +395,9 @@ Each reset pin is synchronized in its own domain by a ``reset_synchronizer``
 of two plain flip-flops, which synchronizes both assertion and release, so
 that no register and no clock-gate enable sees the pin's edge directly. A
 reset pin must therefore be held low for at least three cycles of its running
-clock. In ``test_mode`` the internal reset follows the pin. Control registers
+clock. In ``test_mode`` the second flop takes the pin directly, so the
+internal reset follows the pin one edge later and the pin reaches no other
+register. Control registers
 use synchronous reset. Data registers whose contents are qualified by a valid
 bit or a handshake (operands, read data, the staging cell, the partial-score
 store, FIFO entries, synchronizer stages) and the core's handshake responders
