@@ -65,3 +65,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flip-flops and stitches the chains, and functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from the fabric clock into the core clock"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the slave answers every transfer alike, so the AHB-Lite burst and protection signals carry nothing that it needs"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.commit_request", "u_ahb_slave.start_request", "u_config_sync.accepted", "u_config_sync.acknowledge", "u_filter_load_sync.accepted", "u_filter_load_sync.acknowledge", "u_status_sync.busy_register", "u_status_sync.copied", "u_status_sync.toggle"]
+reason = "four-phase requests, acknowledges and verdicts, the busy level and the stripe-end toggle each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.first_stage"]
+reason = "an outside pin, synchronized on both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "an outside pin, synchronized on both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the core's synchronized reset, passed to the fabric side's status through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.held_value"]
+to = ["u_status_sync.status_aborted", "u_status_sync.status_last_count", "u_status_sync.status_last_stalls", "u_status_sync.status_part_error", "u_status_sync.status_root_error"]
+reason = "held in the core from one stripe end to the next and copied on a change of the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.g_staging[*].staging_value", "u_config_registers.commit_index"]
+to = ["u_filter_memory.write_data", "u_filter_memory.address", "u_filter_memory.chip_enable", "u_filter_memory.write_enable"]
+reason = "the held commit transfer keeps the staging cell and index stable until the acknowledge falls; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.reg_*", "u_config_registers.g_part[*].cost", "u_config_registers.g_part[*].anchor_x", "u_config_registers.g_part[*].anchor_y"]
+reason = "the held start transfer keeps the configuration stable until the acknowledge falls; the core copies and checks it on the synchronized request"
