@@ -229,7 +229,7 @@ check-platform: $(PLATFORM_READY)
 	SYNTH_TOP=current_macro SYNTH_RTL=tests/cases/current_macro.sv SYNTH_OUT=$(CHECK_DIR)/current \
 	  $(CHECK_SYNTH) > $(CHECK_DIR)/current.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/current.log; echo "check-platform: FAIL, a design on fakeram_256x128 does not synthesize"; exit 1; }
-	if SYNTH_TOP=withdrawn_macro SYNTH_RTL=tests/cases/withdrawn_macro.sv SYNTH_OUT=$(CHECK_DIR)/withdrawn \
+	@if SYNTH_TOP=withdrawn_macro SYNTH_RTL=tests/cases/withdrawn_macro.sv SYNTH_OUT=$(CHECK_DIR)/withdrawn \
 	  $(CHECK_SYNTH) > $(CHECK_DIR)/withdrawn.log 2>&1; then \
 	  echo "check-platform: FAIL, synthesis accepted fakeram7_256x256"; exit 1; fi
 	grep -h 'ERROR.*fakeram7_256x256' $(CHECK_DIR)/withdrawn.log \
