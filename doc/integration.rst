@@ -47,11 +47,13 @@ Power
 -----
 
 The block has one supply, ``VDD``, and ``VSS``. Its grid has M1 and M2 rails,
-M5 and M6 straps that also reach the SRAMs' M4 pins, and a mesh of M8 and M9
-straps, 1.6 um wide at a 12 um pitch, on which the SoC's bumps land. The
-static drop analysis of the block feeds each rail at one point under each bump
-of a 50 um bump array a rail, the rails offset by half a pitch
-(``scripts/power_sources.py``), with every SRAM drawing 3.5 mW. The drop limit
+M5 and M6 straps that also reach the SRAMs' M4 pins, M7 straps 0.544 um wide
+at a 12 um pitch that join M6 to M8, and a mesh of M8 and M9 straps, 1.6 um
+wide at a 12 um pitch, on which the SoC's bumps land. The static drop analysis
+of the block assumes a bump array of 50 um pitch for each rail, the rails
+offset by half a pitch, with pads 16 um wide, and feeds each rail on every
+strap of its net under each pad (``scripts/power_sources.py``), with every
+SRAM drawing 3.5 mW. The drop limit
 of 3% of VDD is the block's own share; the SoC's grid above M9 and the
 package come on top and must be budgeted at the top.
 

@@ -70,12 +70,34 @@ if {$total < $chain_count} {
 # Chains are consecutive pieces of the serpentine order. In each one the
 # fabric flops come first, so that it crosses into the core domain once.
 set chains {}
+set carried {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set piece [lrange $flops $first $last]
   set fabric [lsearch -all -inline -index 3 $piece fabric_clk]
   set core [lsearch -all -inline -index 3 $piece core_clk]
+
+  # The last fabric flop drives the lockup latch, whose data input is no scan
+  # pin that scan_en turns off, so a synchronizer there would feed logic other
+  # than its next stage. A chain whose fabric flops are all synchronizers hands
+  # them to the chain before, whose fabric flops already end on another flop.
+  set fabric [concat $carried $fabric]
+  set carried {}
+  if {[llength $core] > 0 && [llength $fabric] > 0 && [lindex $fabric end 4]} {
+    set index [lsearch -index 4 $fabric 0]
+    if {$index >= 0} {
+      set entry [lindex $fabric $index]
+      set fabric [lreplace $fabric $index $index [lindex $fabric end]]
+      set fabric [lreplace $fabric end end $entry]
+    } elseif {[llength $chains] > 0} {
+      lset chains end [concat $fabric [lindex $chains end]]
+      set fabric {}
+    } else {
+      set carried $fabric
+      set fabric {}
+    }
+  }
   set order [concat $fabric $core]
 
   # A chain must not end on a synchronizer, whose first stage would then
@@ -221,6 +243,10 @@ while {1} {
   }
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
   set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+
+  # buffers above the lowest level drive nets across the die, and BUFx4 left
+  # 0.42 ns of slew on them at the slow corner
+  set strength [expr {$level == 0 ? "BUFx4" : "BUFx12f"}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $fanout}] [expr {($group + 1) * $fanout - 1}]]
     set sum_x 0
@@ -231,7 +257,7 @@ while {1} {
       incr sum_y $y
     }
     set first [[lindex $members 0 2] getInst]
-    set buffer [new_cell BUFx4[vt_suffix $first] "scan_enable_buffer_${level}_$group" $first]
+    set buffer [new_cell $strength[vt_suffix $first] "scan_enable_buffer_${level}_$group" $first]
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     set net [odb::dbNet_create $block "scan_enable_${level}_$group"]
     foreach member $members {
