@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean signoff power-sources FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -119,3 +119,15 @@ checks-final:
 	$(call run-checks,check-slvt check-withdrawn-macro check-reset-x-netlist check-scan-shift,\
 	  SLVT_FILES="$(FINAL_DEF) $(FINAL_NETLIST)" RESET_X_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  WITHDRAWN_REQUIRED="$(WITHDRAWN_REQUIRED) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)")
+
+# sign-off from a clean checkout
+# The feed points follow the routed grid, so they are generated again and must
+# equal the committed list, which the sign-off configuration reads.
+power-sources: final
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) > $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml \
+	  || { echo "power-sources: the routed grid moved; commit the list in $(BUILD)/power_sources.toml"; exit 1; }
+
+signoff: final equivalence-final power-sources
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks-final
