@@ -82,9 +82,9 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
 
 # ECO
-# The ECO's extraction read hold about 4 ps better than sign-off, whose
-# typical corner the flow does not load, so its hold repair aims that far.
-export ECO_HOLD_MARGIN = 4
+# The ECO's extraction read hold about 4 ps better than sign-off in function
+# and 5 ps in shift, so its hold repair aims 8 ps past zero.
+export ECO_HOLD_MARGIN = 8
 # options of the router's own for the ECO's hold repair
 export ECO_HOLD_ARGS ?=
 

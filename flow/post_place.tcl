@@ -3,6 +3,7 @@
 # the timing-driven placer leaves short are mended here. This step of the flow
 # does not bar the cells of DONT_USE_CELLS by itself.
 set_dont_use $::env(DONT_USE_CELLS)
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -71,6 +71,7 @@ if {$total < $chain_count} {
 # fabric flops come first, so that it crosses into the core domain once.
 set chains {}
 set carried {}
+set crossing_chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -81,7 +82,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # The last fabric flop drives the lockup latch, whose data input is no scan
   # pin that scan_en turns off, so a synchronizer there would feed logic other
   # than its next stage. A chain whose fabric flops are all synchronizers hands
-  # them to the chain before, whose fabric flops already end on another flop.
+  # them to an earlier chain whose fabric flops end on another flop.
   set fabric [concat $carried $fabric]
   set carried {}
   if {[llength $core] > 0 && [llength $fabric] > 0 && [lindex $fabric end 4]} {
@@ -90,13 +91,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set entry [lindex $fabric $index]
       set fabric [lreplace $fabric $index $index [lindex $fabric end]]
       set fabric [lreplace $fabric end end $entry]
-    } elseif {[llength $chains] > 0} {
-      lset chains end [concat $fabric [lindex $chains end]]
+    } elseif {[llength $crossing_chains] > 0} {
+      set target [lindex $crossing_chains end]
+      lset chains $target [concat $fabric [lindex $chains $target]]
       set fabric {}
     } else {
       set carried $fabric
       set fabric {}
     }
+  }
+  if {[llength $fabric] > 0 && ![lindex $fabric end 4]} {
+    lappend crossing_chains $chain
   }
   set order [concat $fabric $core]
 
@@ -117,6 +122,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   lappend chains $order
+}
+if {[llength $carried] > 0} {
+  utl::error FLW 958 "no chain can take the fabric synchronizers ahead of its lockup latch"
 }
 
 proc output_net {inst pin} {
