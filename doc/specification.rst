@@ -526,3 +526,10 @@ cells                       about 50,000 at ``NUM_MACS = 32``, at most 100,000
 SLVT                        at most 28% of cells
 IR drop                     3% of VDD on each rail
 ==========================  =================================================
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ced6ee7. A later change to it needs a reason
+from a report, a review finding or a failing test, and the same review as a
+change of the plan.
