@@ -24,12 +24,29 @@ proc timing_summary {label} {
   return [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $slews + $loads + $fanouts > 0}]
 }
 
+# bare input ports
+# Repair before the ECO can fold an input port's buffer into the logic behind
+# it, which leaves the port driving that logic directly.
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports $net
+      break
+    }
+  }
+}
+
 # timing on the extracted routes
 # The database is written ahead of each extraction, which drops the router's
 # patches.
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
-if {![timing_summary "routed"]} {
+if {![timing_summary "routed"] && [llength $bare_ports] == 0} {
   utl::info FLW 972 "nothing to mend, the routed design is kept as it is"
   exit
 }
@@ -46,6 +63,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(DESIGN_DIR)/pre_global_route.tcl
 remove_fillers
 global_route -start_incremental
+foreach net $bare_ports {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -buffer_name port_buffer -net_name port_net]
+  $buffer setDoNotTouch 1
+  utl::info FLW 973 "[$net getName] gets a port buffer"
+}
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
   repair_design
 }
