@@ -12,12 +12,12 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_CONFIG := flow/config.mk
-FLOW_FILES := $(shell find flow -type f 2>/dev/null | sort)
+FLOW_FILES := $(filter-out flow/views.tcl,$(shell find flow -type f 2>/dev/null | sort))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean signoff power-sources FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean signoff power-sources views FORCE
 .DELETE_ON_ERROR:
 
 all: synth
