@@ -73,8 +73,8 @@ reason = "DLLx1 lockup latches where a scan chain passes from the fabric clock i
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "the slave answers every transfer alike, so the AHB-Lite burst and protection signals carry nothing that it needs"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alike, NONSEQ and SEQ included, so the AHB-Lite burst and protection signals and the low bit of htrans carry nothing that it needs"
 
 # clock-domain crossings
 [[crossing]]
@@ -85,14 +85,14 @@ reason = "four-phase requests, acknowledges and verdicts, the busy level and the
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_fabric_reset_sync.first_stage"]
-reason = "an outside pin, synchronized on both edges"
+to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage"]
+reason = "an outside pin, synchronized on both edges; the second stage takes it only in test mode"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.first_stage"]
-reason = "an outside pin, synchronized on both edges"
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "an outside pin, synchronized on both edges; the second stage takes it only in test mode"
 
 [[crossing]]
 scheme = "reset"
