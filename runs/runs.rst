@@ -21,6 +21,8 @@ signoff-1       212e069  whole sign-off  +34.4                       +1.5      0
 partial-1       pre      sign-off, part  +27.8                       -1.0                 0
 signoff-2       c0dd292  whole sign-off  +24.8                       -1.1      0          0      70,440  12,288
 signoff-3       9e297c9  whole sign-off  +39.2                       +3.6      0          0      76,389  12,703
+signoff-4       271cb7f  whole sign-off  +39.2                       +3.5      0          0      76,400  12,704
+signoff-5       9c11a94  whole sign-off  +39.2                       +3.5      0          0      76,400  12,704
 ==============  =======  ==============  ========  ========  ========  =========  =====  ======  ===========
 
 Notes:
@@ -40,4 +42,5 @@ Notes:
   layout of ced6ee7 with the grid change before it was committed.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
-signoff-1.rst, signoff-3.rst.
+signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.txt
+(the last run's report lines).

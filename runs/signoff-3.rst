@@ -1,4 +1,4 @@
-Second and third whole sign-off runs
+Second to fourth whole sign-off runs
 ====================================
 
 The second whole run (signoff-2, layout of c0dd292) passed 26 checks. It
@@ -41,3 +41,16 @@ global placement on did not hold it, because the tree stage's repair took it
 out again; the ECO now gives every input port that reaches logic directly a
 buffer of its own before its repair round. Placed cells grew by 5,949 from
 signoff-2 to signoff-3, whose main change is the ECO's tighter hold aim.
+
+The fourth run (signoff-4, layout of 271cb7f, with the ECO's port buffers)
+found a buffer at every switching port, and its only failing item was the
+open-items row for the port buffer, which no longer had anything under it:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/port_buffers: nothing fails under the pending row dpm_scorer:electrical:port_buffers: remove the row
+   SIGNOFF FAIL dpm_scorer (not signed off): 28 passed; failed: electrical
+
+The row was removed for the next run. Setup stayed at +39.2 ps and hold at
++3.5 ps; the three ECO rounds inserted 11 port buffers in all.

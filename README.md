@@ -9,40 +9,62 @@ position whose score passes the threshold to post-processing over an
 AXI4-Stream output. Software configures it over AHB-Lite. It is one flat
 ASAP7 block, L-shaped, with fourteen 256x128 SRAMs, clocked at 1.1 GHz.
 
-![placed block](runs/placement.png)
+![routed block](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the test plan in
-[doc/verification.rst](doc/verification.rst) and the review findings in
-[doc/design_review.rst](doc/design_review.rst). Runs and their records are in
+[doc/verification.rst](doc/verification.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst) and the macro map before and after
+the rebank in [doc/macro_map.rst](doc/macro_map.rst). Runs and their records are in
 [runs/](runs/runs.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench
-and the flow through placement are complete and pass CI; the clock tree,
-routing, GDS and a whole sign-off run are in progress.
+The last whole run of the sign-off command (signoff-5, on the layout built
+from 9c11a94) gave **SIGNOFF PASS**: every check passed or had nothing to
+judge, and the project's own checks passed on the same layout. The RTL is
+frozen at ced6ee7.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | bench run `workload`, cb7117c |
-| core clock | 0.909 ns at SS 0.63 V 100 C, 5% OCV | no setup violation after placement, ideal clocks | ci-1, cb7117c |
-| hold | met at SS and FF | not measured yet | |
-| cells | about 50,000, at most 100,000 | 53,374 synthesized | ci-1, cb7117c |
-| SLVT share | at most 28% of cells | 0.9% synthesized | ci-1, cb7117c |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-5, 9c11a94 |
+| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +39.2 ps | signoff-5, 9c11a94 |
+| hold | met at SS, TT and FF in both modes | +3.5 ps worst | signoff-5, 9c11a94 |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 14.9 ps port skew, 41.4 ps slew | signoff-5, 9c11a94 |
+| cells | about 50,000, at most 100,000 | 53,254 synthesized, 76,400 placed | signoff-5, 9c11a94 |
+| IR drop | at most 3% of VDD per rail | 2.29% (16.0 mV) | signoff-5, 9c11a94 |
+| power | for information | 107.4 mW on the workload | signoff-5, 9c11a94 |
+| equivalence | final netlist equals the RTL | proved (equiv and rtl checks) | signoff-5, 9c11a94 |
+| read latency | four cycles, address to operand register | RTL assertion holds in all twelve runs | signoff-5, 9c11a94 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | signoff-5, 9c11a94 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 80% | signoff-5, 9c11a94 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-5, 9c11a94 |
+| SLVT share | at most 28% of cells | 2.87% of the routed block's standard cells | `make checks-final`, signoff-5 layout |
 | utilization at placement | 52% of the L | 52.07% | ci-1, cb7117c |
-| scan | 16 chains within 2% | 16 chains of 1,215 or 1,216 flops | ci-1, cb7117c |
-| equivalence | placed netlist equals the RTL | proved (RTL to synthesized, synthesized to placed) | ci-1, cb7117c |
-| no 256x256 macro | none in the build | synthesis refuses it (`make check-platform`) | ci-1, cb7117c |
-| read latency | four cycles, address to operand register | RTL assertion holds in all twelve runs | bench, cb7117c |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and synthesized netlist | `make checks`, 585ffc2 |
-| scan shift | every chain shifts | 16 chains flushed, 19,445 flops | `make checks`, cb7117c layout |
-| coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | ci-1, cb7117c |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 80% | ci-1, cb7117c |
-| IR drop | at most 3% of VDD per rail | not measured yet | |
-| DRC, LVS, antennas | clean | not routed yet | |
+| scan | 16 chains within 2%, shifting | 16 chains, spread 0.16%, all 16 flushed in simulation | `make checks-final`, signoff-5 layout |
+| no 256x256 macro | none in the build | synthesis refuses it; none in any netlist, LEF, DEF, Liberty or GDS | `make checks-final`, signoff-5 layout |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks-final`, signoff-5 layout |
 
-Open items are listed with their figures in [signoff/pending](signoff/pending).
+Open items and their figures are listed in [signoff/pending](signoff/pending),
+and what remains undone is listed below. The main figures of the last whole
+run are recorded in [runs/signoff.csv](runs/signoff.csv).
+
+Not done yet:
+
+- `make signoff` was not run as one command from a clean checkout; its
+  steps (`make final`, the whole run, `make checks-final`) were run one by
+  one on the build of 9c11a94.
+
+- The channel gearbox for 24 and 40 MACs is not built, so only 32 MACs were
+  synthesized. By an estimate, 24 MACs would come nearer the planned 50,000
+  cells, but would miss the workload bound (runs/first-synthesis.rst).
+- The floorplan's upright macros depart from the plan's slot table and have
+  had no independent review (doc/design_review.rst, C-01).
+- Hold repair takes about twice the estimated buffers, most of them on scan
+  hops between flops under different clock gates.
+- The drop analysis assumes the SoC's bump array (doc/integration.rst); the
+  SoC's own share of the drop is not analysed.
 
 ## Building and testing
 
@@ -66,6 +88,9 @@ through all 16 scan chains. It takes about 15 minutes on 8 cores.
 | `make early` | the sign-off command's early check on the placed DEF |
 | `make check-platform` | the withdrawn 256x256 macro stops synthesis |
 | `make checks` | reset from unknown state, SLVT share, withdrawn macro, scan shift |
+| `make final` | clock tree, routing, ECO, fill and GDS into `build/layout/` |
+| `make signoff` | the final layout, equivalence, the whole sign-off run and the project's checks on the routed block |
+| `make views` | hand-off views: LEF abstract, Liberty models at SS, TT and FF, SPEF, SDC, GDS, netlist |
 | `make ci` | all of the above and the bench |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
