@@ -8,17 +8,16 @@ import os
 import re
 import sys
 
+from check_netlist import BUFFER, INVERTER, LOCKUP, SCAN_FLOP
+
 Rect = collections.namedtuple("Rect", "x0 y0 x1 y1")
 Component = collections.namedtuple("Component", "name master status x y orient")
 Pin = collections.namedtuple("Pin", "name net use layer rect")
 
 MACRO = "fakeram_256x128"
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-SCAN_FLOP = re.compile(r"^SDFH")
-LOCKUP = re.compile(r"^DLLx")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
 SYNCHRONIZER = re.compile(r"(^|[./])u_[^./]*sync[^./]*[./]")
+
 # every macro stands upright with its pins on a vertical edge, facing the core
 SLOT_FACING = {"transform1": "left", "filter0": "right", "filter1": "left", "root": "left",
                "transform0": "right", "part1": "right", "part0": "right"}

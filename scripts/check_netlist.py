@@ -27,6 +27,12 @@ class Module:
     widths: dict = field(default_factory=dict)
 
 
+# cell classes of the scan and buffer trees
+SCAN_FLOP = re.compile(r"^SDF[HL]")
+LOCKUP = re.compile(r"^(DLL|DHL)")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<comment>//[^\n]*|/\*.*?\*/)

@@ -7,13 +7,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from check_netlist import NetlistError, read_verilog, top_module
+from check_netlist import BUFFER, INVERTER, LOCKUP, SCAN_FLOP, NetlistError, read_verilog, top_module
 
-SCAN_FLOP = re.compile(r"^SDF[HL]")
 PLAIN_FLOP = re.compile(r"^DFF")
-LATCH = re.compile(r"^(DLL|DHL)")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^(INV|CKINV)")
 
 REPORT_CHAIN = re.compile(r"^chain (\d+) length (\d+) lockups (\d+) head (\S+) tail (\S+)$")
 REPORT_TOTAL = re.compile(r"^flops (\d+) mean ([0-9.]+) spread ([0-9.]+)$")
@@ -91,7 +87,7 @@ class Connectivity:
                 if SCAN_FLOP.match(master) and pin == "SI":
                     routes[instance.name].add(inversions)
                     targets[instance.name] = ("flop", instance)
-                elif LATCH.match(master) and pin == "D":
+                elif LOCKUP.match(master) and pin == "D":
                     routes[instance.name].add(inversions)
                     targets[instance.name] = ("latch", instance)
                 elif BUFFER.match(master) and pin == "A":
