@@ -226,7 +226,7 @@ CHECK_SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" SY
 check-platform: $(PLATFORM_READY)
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	SYNTH_TOP=current_macro SYNTH_RTL=tests/cases/current_macro.sv SYNTH_OUT=$(CHECK_DIR)/current \
+	SYNTH_TOP=sram_256x128 SYNTH_RTL=rtl/sram_256x128.sv SYNTH_OUT=$(CHECK_DIR)/current \
 	  $(CHECK_SYNTH) > $(CHECK_DIR)/current.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/current.log; echo "check-platform: FAIL, a design on fakeram_256x128 does not synthesize"; exit 1; }
 	@if SYNTH_TOP=withdrawn_macro SYNTH_RTL=tests/cases/withdrawn_macro.sv SYNTH_OUT=$(CHECK_DIR)/withdrawn \
