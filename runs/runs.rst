@@ -42,5 +42,5 @@ Notes:
   layout of ced6ee7 with the grid change before it was committed.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
-signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.txt
-(the last run's report lines).
+signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst
+(the last run).

@@ -40,11 +40,11 @@ frozen at ced6ee7.
 | coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | signoff-5, 9c11a94 |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 80% | signoff-5, 9c11a94 |
 | DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-5, 9c11a94 |
-| SLVT share | at most 28% of cells | 2.87% of the routed block's standard cells | `make checks-final`, signoff-5 layout |
+| SLVT share | at most 28% of cells | 2.87% of the routed block's standard cells | `make checks-final`, signoff-5 layout, 9c11a94 |
 | utilization at placement | 52% of the L | 52.07% | ci-1, cb7117c |
-| scan | 16 chains within 2%, shifting | 16 chains, spread 0.16%, all 16 flushed in simulation | `make checks-final`, signoff-5 layout |
-| no 256x256 macro | none in the build | synthesis refuses it; none in any netlist, LEF, DEF, Liberty or GDS | `make checks-final`, signoff-5 layout |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks-final`, signoff-5 layout |
+| scan | 16 chains within 2%, shifting | 16 chains, spread 0.16%, all 16 flushed in simulation | `make checks-final`, signoff-5 layout, 9c11a94 |
+| no 256x256 macro | none in the build | synthesis refuses it; none in any netlist, LEF, DEF, Liberty or GDS | `make checks-final`, signoff-5 layout, 9c11a94 |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks-final`, signoff-5 layout, 9c11a94 |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending),
 and what remains undone is listed below. The main figures of the last whole
