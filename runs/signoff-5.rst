@@ -2,8 +2,8 @@ Last whole sign-off run
 =======================
 
 The fifth whole run (signoff-5) judged the layout built from 9c11a94, the
-first layout with a buffer at every switching port and no open-items row left
-for the command. It passed every check that applies, and ``make
+same layout as signoff-4, after the open-items row for the port buffer had
+been removed. It passed every check that applies, and ``make
 checks-final`` (SLVT share, withdrawn macro, reset from unknown state on the
 routed netlist, scan shift through all 16 chains) passed on the same layout.
 Not run: ``make signoff`` as one command from a clean checkout.
