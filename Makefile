@@ -45,6 +45,7 @@ $(PLATFORM_READY): $(STAMPS)/platform.sha
 platform: $(PLATFORM_READY)
 
 include tools/tools.mk
+include tools/views.mk
 
 # routed layout, DEF, GDS and netlist for sign-off
 layout: final
