@@ -21,9 +21,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # floorplan
-export START_UTILIZATION = 0.52
-export OUTLINE_ASPECT = 1.4
+# hand-off outline, in um
+# Fixed at RTL freeze from the frozen netlist of ced6ee7 (10,889 um2 of cells
+# with every flop at its scan twin's area, 19,663 um2 of macros). An L of
+# aspect 1.4 with the upper right quarter removed at 52% utilization has a
+# height of sqrt(4/3 * area / 0.52 / 1.4), rounded to two rows (0.54 um), and
+# a width of 1.4 times that, rounded to two sites (0.108 um), so that the
+# notch corner lies at half of each on the row and site grid.
+export DIE_WIDTH_UM = 331.128
+export DIE_HEIGHT_UM = 236.520
+export NOTCH_X_UM = 165.564
+export NOTCH_Y_UM = 118.260
 export CORE_MARGIN_UM = 1.08
+export START_UTILIZATION = 0.52
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl

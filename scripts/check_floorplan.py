@@ -297,12 +297,11 @@ def check_utilization(report, design, sizes, settings):
         return
     width, height, notch = shape
     dbu = design["dbu"]
-    aspect = width / height
-    target_aspect = setting(settings, "OUTLINE_ASPECT", float)
-    report.check("aspect", abs(aspect - target_aspect) <= 0.01,
-                 f"{width / dbu:.3f} x {height / dbu:.3f} um, {aspect:.3f} against {target_aspect}")
-    report.check("notch", notch.x0 * 2 == width and notch.y0 * 2 == height,
-                 f"notch from {notch.x0 / dbu:.3f} {notch.y0 / dbu:.3f} um")
+    fixed = [round(setting(settings, name, float) * dbu)
+             for name in ("DIE_WIDTH_UM", "DIE_HEIGHT_UM", "NOTCH_X_UM", "NOTCH_Y_UM")]
+    report.check("hand-off outline", [width, height, notch.x0, notch.y0] == fixed,
+                 f"{width / dbu:.3f} x {height / dbu:.3f} um, notch from {notch.x0 / dbu:.3f} {notch.y0 / dbu:.3f} um "
+                 f"against {' '.join(f'{value / dbu:.3f}' for value in fixed)}")
 
     cell_area = 0.0
     macro_area = 0.0

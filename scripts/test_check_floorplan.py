@@ -8,20 +8,20 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CHECK = os.path.join(HERE, "check_floorplan.py")
 CONFIG = os.path.join(HERE, "..", "flow", "config.mk")
 
-WIDTH = 326592
-HEIGHT = 233280
+WIDTH = 331128
+HEIGHT = 236520
 CHAINS = 16
-CHAIN_LENGTH = 1723
+CHAIN_LENGTH = 1771
 
 # pair, inner and outer origin, orientation (taken from a floorplan of this outline)
 MACROS = [
     ("u_distance_transform.u_pair1", (73712, 1080), (95432, 1080), "FS"),
     ("u_filter_memory.u_pair0", (168064, 1080), (146344, 1080), "S"),
     ("u_filter_memory.u_pair1", (218976, 1080), (240696, 1080), "FS"),
-    ("u_feature_buffer.u_root_pair", (287072, 1080), (308792, 1080), "FS"),
+    ("u_feature_buffer.u_root_pair", (291608, 1080), (313328, 1080), "FS"),
     ("u_distance_transform.u_pair0", (22800, 50856), (1080, 50856), "S"),
-    ("u_feature_buffer.u_part_pair1", (22800, 148200), (1080, 148200), "FN"),
-    ("u_feature_buffer.u_part_pair0", (85282, 148200), (63562, 148200), "FN"),
+    ("u_feature_buffer.u_part_pair1", (22800, 151440), (1080, 151440), "FN"),
+    ("u_feature_buffer.u_part_pair0", (85282, 151440), (63562, 151440), "FN"),
 ]
 
 
@@ -31,8 +31,8 @@ def layout(**changes):
                    for pair, inner, outer, orient in MACROS
                    for half, origin in (("u_lower", inner), ("u_upper", outer))},
         "cell_place": (120000, 100000),
-        "pins": {"part_tdata[0]": ("M4", (163104, 150000), "vertical"),
-                 "root_tdata[0]": ("M5", (200000, 116448), "horizontal"),
+        "pins": {"part_tdata[0]": ("M4", (165372, 150000), "vertical"),
+                 "root_tdata[0]": ("M5", (200000, 118068), "horizontal"),
                  "detect_tvalid": ("M5", (5772, 192), "horizontal"),
                  "scan_en": ("M7", (120000, 192), "horizontal"),
                  "core_clk": ("M5", (110000, 192), "horizontal"),
@@ -152,6 +152,19 @@ def test_good_layout_passes(tmp_path):
     assert not failures(output)
 
 
+def test_die_off_the_hand_off_outline_fails(tmp_path):
+    def shrink(text):
+        return text.replace(f"( {WIDTH} {HEIGHT // 2} ) ( {WIDTH} 0 )", f"( {WIDTH - 216} {HEIGHT // 2} ) ( {WIDTH - 216} 0 )")
+
+    code, output = run_check(tmp_path, layout(), placed_text=shrink)
+    floorplan = tmp_path / "floorplan.def"
+    floorplan.write_text(shrink(floorplan.read_text()))
+    result = subprocess.run([sys.executable, CHECK, "--config", CONFIG, "--floorplan", str(floorplan),
+                             "--placed", str(tmp_path / "placed.def")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert any("hand-off outline" in line for line in failures(result.stdout)), result.stdout
+
+
 def test_moved_macro_fails(tmp_path):
     design = layout()
     design["macros"]["u_filter_memory.u_pair0.u_lower.u_macro"] = ((120000, 60000), "FE")
@@ -173,7 +186,7 @@ def test_macro_turned_outward_fails(tmp_path):
 def test_macro_past_core_edge_fails(tmp_path):
     design = layout()
     for half, x in (("u_lower", 22800), ("u_upper", 1080)):
-        design["macros"][f"u_feature_buffer.u_part_pair1.{half}.u_macro"] = ((x, 148224), "FN")
+        design["macros"][f"u_feature_buffer.u_part_pair1.{half}.u_macro"] = ((x, 151464), "FN")
     code, output = run_check(tmp_path, design)
     assert code == 1
     assert any("part1 in core" in line for line in failures(output)), output
