@@ -81,6 +81,8 @@ CHECKS_DIR := $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/layout/final.def
 FINAL_GDS ?= $(BUILD)/layout/final.gds
 FINAL_NETLIST ?= $(BUILD)/layout/final.v
+# the chains are ordered again after the clock tree
+FINAL_SCAN_REPORT ?= $(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains_cts.rpt
 
 SLVT_FILES ?= $(SYNTH_NETLIST) $(PLACED_NETLIST)
 WITHDRAWN_REQUIRED ?= $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/gds $(PLATFORM_DIR)/verilog \
@@ -119,6 +121,7 @@ checks:
 checks-final:
 	$(call run-checks,check-slvt check-withdrawn-macro check-reset-x-netlist check-scan-shift,\
 	  SLVT_FILES="$(FINAL_DEF) $(FINAL_NETLIST)" RESET_X_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	  SCAN_REPORT=$(FINAL_SCAN_REPORT) \
 	  WITHDRAWN_REQUIRED="$(WITHDRAWN_REQUIRED) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)")
 
 # sign-off from a clean checkout

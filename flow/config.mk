@@ -56,6 +56,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 16
 export SCAN_BALANCE = 0.02
 export SCAN_ENABLE_FANOUT = 24
+# After the clock tree, each ps that a scan hop's capture clock trails its
+# launch clock, past the tolerance, weighs as 10 um of wire in the order.
+export SCAN_ORDER_WEIGHT = 10
+export SCAN_ORDER_TOLERANCE = 5
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
 export TNS_END_PERCENT = 100
@@ -70,8 +74,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
 # macro clocks and the fabric tree, in ps
-export SRAM_CLOCK_LEAD = 80
+# The lead is taken at the fast corner, where an input's shortest path is a
+# register's 28 ps clock-to-output against the macros' 50 ps hold and 8 ps of
+# uncertainty. The buffer delay is its estimate there, wire included.
+export SRAM_CLOCK_LEAD = 30
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_DELAY = 20
+export SRAM_CLOCK_FEED_REACH_UM = 60
+# the slot blockage reaches this far past each pair
+export SRAM_SLOT_HALO_UM := $(MACRO_ROWS_HALO_X)
 export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
 
