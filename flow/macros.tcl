@@ -132,10 +132,8 @@ proc keep_in_core {inst} {
 
 # Pins on tracks
 # The macro pins are 24 nm squares on M4, which the router enters only along
-# an M4 track. An upright macro's pins must lie on the horizontal M4 tracks,
-# and a turned macro's, which line a horizontal edge, on the vertical ones.
-# place_macro leaves the turned macros off that grid, so each macro is moved
-# onto it here by under one pitch.
+# an M4 track, so each macro is moved by under one pitch until its pins lie on
+# the horizontal M4 tracks.
 proc on_grid {value pattern} {
   lassign $pattern origin count step
   return [expr {round(double($value - $origin) / $step) * $step + $origin - $value}]
@@ -145,18 +143,11 @@ proc pins_on_tracks {inst} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
   set pin [[$inst findITerm rd_out[0]] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set dx 0
-  set dy 0
-  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-    set dx [on_grid $x [$grid getGridPatternX 0]]
-  } else {
-    set dy [on_grid $y [$grid getGridPatternY 0]]
-  }
+  set dy [on_grid $y [$grid getGridPatternY 0]]
   lassign [$inst getLocation] left bottom
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+  $inst setLocation $left [expr {$bottom + $dy}]
 }
 
 set placed {}
@@ -165,7 +156,7 @@ dict for {pair slot} $slots {
   lassign [dict get $pairs $pair] inner outer
   set best_orient ""
   set best_distance 0
-  foreach orient {R0 R90 R180 R270 MX MY MXR90 MYR90} {
+  foreach orient {R0 R180 MX MY} {
     $inner setOrient $orient
     $inner setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     if {[pin_side $inner] != $want} {

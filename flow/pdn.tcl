@@ -27,12 +27,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
-# The macros' supply pins are M4 bars across the short side. Upright macros
-# meet the vertical M5 straps, turned ones the horizontal M6 straps.
-define_pdn_grid -name macro_upright -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R90 R270 MXR90 MYR90} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macro_turned -layers {M4 M6}
+# The macros' supply pins are M4 bars across the short side, which every
+# macro, upright, meets with the vertical M5 straps.
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macro -layers {M4 M5}

@@ -8,8 +8,6 @@ set notch_y [expr {$height / 2}]
 
 set corner_clearance 5.0
 set ::pin_length 0.384
-set macro [[ord::get_db] findMaster fakeram_256x128]
-set slot_depth [expr {2.0 * [$macro getWidth] / $dbu + $::env(MACRO_CHANNEL_UM) + $::env(CORE_MARGIN_UM)}]
 
 # track origin, pitch and least width of each pin layer
 set tech [[ord::get_db] getTech]
@@ -96,7 +94,7 @@ foreach bterm [$block getBTerms] {
 
 # feature streams on the notch edges
 place_edge [bus_order $part] notch_vertical $notch_x \
-  [expr {$notch_y + $corner_clearance}] [expr {$height - $slot_depth - $corner_clearance}] {M4 M6}
+  [expr {$notch_y + $corner_clearance}] [expr {$height - $::env(CORE_MARGIN_UM) - $corner_clearance}] {M4 M6}
 place_edge [bus_order $root] notch_horizontal $notch_y \
   [expr {$notch_x + $corner_clearance}] [expr {$width - $corner_clearance}] {M5 M7}
 

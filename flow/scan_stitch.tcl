@@ -167,16 +167,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $port connect $net
   }
 
-  # port buffer beside the chain's first flop
-  # Functional mode holds no timing on scan_in, so repair would take the buffer
-  # out again, and it is kept from repair.
-  set head [lindex $order 0 2]
-  set buffer [new_cell BUFx2[vt_suffix $head] "scan_in_buffer_$chain" $head]
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block "scan_in_net_$chain"]
-  [$buffer findITerm Y] connect $net
-  $buffer setDoNotTouch 1
-
   set previous ""
   set lockups 0
   foreach entry $order {
