@@ -341,7 +341,7 @@ README, against the bound of 87,000. For the other MAC counts the bound is their
 MAC count
 ~~~~~~~~~
 
-``NUM_MACS`` is 24, 32 or 40. The array takes ``G = NUM_MACS / 8`` groups of 8
+The model covers ``NUM_MACS`` of 24, 32 and 40. The array takes ``G = NUM_MACS / 8`` groups of 8
 channels a slot, and a channel gearbox in the operand stage packs the groups of
 consecutive cells of one filter, so that a filter of ``n`` cells takes
 ``ceil(4n/G)`` slots and slot ``j`` takes groups ``G*j`` to ``G*j + G - 1``.
@@ -356,8 +356,19 @@ consecutive cells of one filter, so that a filter of ``n`` cells takes
   Root filters stay at 60 slots of one cell, since the root map has one pair.
 
 The responses do not depend on ``NUM_MACS``. The slot counts change the cycle
-of every detection, so the model writes a trace for each value. The RTL is
-built at ``NUM_MACS = 32``, the value that the first synthesis chose.
+of every detection, so the model writes a trace for each value.
+
+Sizing decision
+~~~~~~~~~~~~~~~
+
+``NUM_MACS`` is 32, and the RTL is built for that value alone. The array
+refuses any other value at elaboration with a message, so the gearbox for 24
+and 40 is not part of the design. The first synthesis (synthesis-1) gave
+53,254 cells at 32 MACs, 6.5% over the planned 50,000. By the array's cells
+per lane, 24 MACs would come to about 50,600 cells before its gearbox, whose
+operand residue registers and lane multiplexers take back most of that gap,
+while 24 MACs take the workload from 85,997 to 114,226 cycles, a third less
+throughput, against the bound of 87,000 that is stated at 32.
 
 Read path
 ---------
@@ -444,8 +455,36 @@ request it sets the verdict to accept or refuse in the same cycle. The verdict
 is stable before the acknowledge rises and until the request falls. The data
 that a request carries is stable from before the request rises until after
 the acknowledge falls, because the AHB-Lite transfer that raised it is held,
-and writes to those registers wait. The held data paths are bounded by
-``set_max_delay`` of one core period.
+and writes to those registers wait.
+
+The start's size check (``W`` from 1 to 64, ``H`` not 0) is taken by a core
+register, ``size_valid``, at every core edge while the synchronized request
+is low, and held while it is high. At the edge where the synchronized request
+rises, the stripe register has been stable for at least two fabric cycles, so
+the registered check equals a check made in the accepting cycle, and the
+verdict and the start pulse depend on core registers alone. A fabric reset
+that withdraws the request clears the stripe register no earlier than two
+fabric cycles after the request rose, which is after the core has decided.
+
+Each crossing is bounded by ``set_max_delay`` of one core period, with no hold
+check, on the registers that receive it and on no others.
+
+=================  ===================================================  ===========
+registers          crossing                                             clock
+=================  ===================================================  ===========
+synchronizers      first stages: requests, acknowledges, verdicts,      either
+                   busy, core reset, the stripe-end toggle and its
+                   echo
+``size_valid``     the stripe register's size                           core
+``cfg_*``          the configuration, copied on an accepted start       core
+filter memory      write data, address and enables, from the staging    core
+                   cell and index on an accepted commit
+``status_*``       held counts and flags of the last stripe end         fabric
+=================  ===================================================  ===========
+
+Any other path between the clocks is timed as an ordinary path. In function,
+the lockup latch of each scan chain still passes fabric data into the scan
+input of the first core flip-flop behind it, and that hop is bounded alike.
 
 Scan
 ----
@@ -533,3 +572,17 @@ RTL freeze
 The RTL was frozen at commit ced6ee7. A later change to it needs a reason
 from a report, a review finding or a failing test, and the same review as a
 change of the plan.
+
+=================  ===========================================================
+change             reason
+=================  ===========================================================
+``config_sync``    The start's decision read the fabric's width and height
+                   through a combinational size check, so the start pulse and
+                   every register that it loads received the crossing. On the
+                   signoff-5 layout the bound from ``fabric_clk`` to
+                   ``core_clk`` covered 8,836 endpoints, 7,872 of them in the
+                   combiner's partial-score store. The size check is now a
+                   core register, the bound reaches only the receiving
+                   registers (720 endpoints after synthesis), and the cycles
+                   at the ports are unchanged.
+=================  ===========================================================
