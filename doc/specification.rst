@@ -502,11 +502,15 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect 1.4:1 with its upper-right quarter
-removed for the HOG block. With the synthesized cell area ``A_cell`` and the
-macro area ``A_macro = 14 * 16.72 * 84.0 = 19,662.7 um2``, the L's area is
-``(A_cell + A_macro) / 0.52`` and the bounding rectangle is
-``sqrt(4/3 * L / 1.4)`` high. With about 8,000 um2 of cells this is about
-315 by 225 um. The floorplan script computes the size from the netlist.
+removed for the HOG block. It was fixed at RTL freeze from the frozen netlist
+(ced6ee7): with 10,889 um2 of cells, every flop counted at its scan twin's
+area, and the macro area ``A_macro = 14 * 16.72 * 84.0 = 19,662.7 um2``, the
+L's area at a starting utilization of 52% is ``L = (A_cell + A_macro) / 0.52``
+and the bounding rectangle is ``sqrt(4/3 * L / 1.4)`` high, rounded to two rows
+(0.54 um), and 1.4 times that wide, rounded to two sites (0.108 um). The
+hand-off outline is therefore 331.128 by 236.520 um with the notch corner at
+(165.564, 118.260) um, 58,739 um2 of L. These figures stand in the flow's
+settings, and the floorplan check fails on any other die.
 
 The macros stand in seven slots, one pair a slot, along the outer edges of the
 L. Every macro stands upright, 84 um tall, with its pins on a vertical edge
@@ -542,9 +546,10 @@ horizontal edge, 96 nm inside the die because the router treats the notch as
 an obstruction; the AHB-Lite port, the detection port, clocks, resets and
 test pins are on the bottom edge. Signals use M1 to M7.
 
-The power grid has M1 and M2 rails, straps on M5 and M6 that also reach the
-macros' M4 pins, and a mesh on M8 and M9, fed at points on M9 that stand for
-the SoC's bumps. The static drop on each rail stays within 3% of VDD with
+The power grid has M1 and M2 rails, straps on M5 and M6, M7 straps that join
+M6 to M8, and a mesh on M8 and M9, fed at points on M9 that stand for the
+SoC's bumps. The vertical M5 straps reach the macros' M4 supply pins, which
+run across the short side of every upright macro. The static drop on each rail stays within 3% of VDD with
 every macro drawing 3.5 mW.
 
 Budgets
