@@ -105,7 +105,16 @@ $(FINAL_FILES) &: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
-	$(PYTHON) scripts/layout_image.py --view routing $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.png
+	$(PYTHON) scripts/layout_image.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.png --synth $(SYNTH_NETLIST) \
+	  --lef $(PLATFORM_DIR)/lef/*.lef --caption $(LAYOUT_DIR)/final_legend.rst
+
+# usage and capacity of every gcell after global routing, for the congestion picture
+CONGESTION_DIR := $(BUILD)/congestion
+$(CONGESTION_DIR)/gcells.csv $(CONGESTION_DIR)/5_1_grt.def &: $(FLOW_RESULTS)/5_1_grt.odb scripts/gcell_usage.tcl
+	mkdir -p $(CONGESTION_DIR)
+	GCELL_ODB=$(FLOW_RESULTS)/5_1_grt.odb GCELL_CSV=$(CONGESTION_DIR)/gcells.csv GCELL_DEF=$(CONGESTION_DIR)/5_1_grt.def \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/gcell_usage.tcl > $(CONGESTION_DIR)/gcells.log 2>&1 \
+	  || { tail -20 $(CONGESTION_DIR)/gcells.log; exit 1; }
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
