@@ -89,12 +89,12 @@ WITHDRAWN_REQUIRED ?= $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/gd
                       $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def $(PLACED_DEF) $(PLACED_NETLIST)
 WITHDRAWN_SEARCHED := $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_RESULTS) $(PLACED_DIR)
 
-.PHONY: checks checks-final test-checks check-slvt check-withdrawn-macro
+.PHONY: checks checks-final test-checks check-slvt check-withdrawn-macro congestion cell-account
 
 include tools/simulation.mk
 
 test-checks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py scripts/test_cell_account.py scripts/test_pictures.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -123,6 +123,17 @@ checks-final:
 	  SLVT_FILES="$(FINAL_DEF) $(FINAL_NETLIST)" RESET_X_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  SCAN_REPORT=$(FINAL_SCAN_REPORT) \
 	  WITHDRAWN_REQUIRED="$(WITHDRAWN_REQUIRED) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)")
+
+# pictures and cell counts of the layout
+congestion: $(CONGESTION_DIR)/gcells.csv
+	$(PYTHON) scripts/congestion_image.py $< $(CONGESTION_DIR)/notch_corner.png --figures $(CONGESTION_DIR)/notch_corner.rst
+
+cell-account: $(FINAL_FILES) $(CONGESTION_DIR)/5_1_grt.def
+	$(PYTHON) scripts/cell_account.py --synth $(SYNTH_NETLIST) --lef $(PLATFORM_DIR)/lef/*.lef \
+	  --stage floorplan=$(FLOW_RESULTS)/2_floorplan.def --stage "global placement=$(FLOW_RESULTS)/3_3_place_gp.def" \
+	  --stage placement=$(FLOW_RESULTS)/3_place.def --stage "clock tree=$(FLOW_RESULTS)/4_cts.def" \
+	  --stage "global route=$(CONGESTION_DIR)/5_1_grt.def" --label "route and ECO" \
+	  --layout $(LAYOUT_DIR)/final.def --netlist $(LAYOUT_DIR)/final.v --output $(LAYOUT_DIR)/cell_account.rst
 
 # sign-off from a clean checkout
 # The feed points follow the routed grid, so they are generated again and must
