@@ -173,7 +173,8 @@ def case_wide():
     anchors = [(14, 6), (15, 6), (14, 7), (15, 7), (15, 0), (0, 6), (14, 0), (1, 7), (0, 0)]
     stripe = make_stripe(random, 64, 12, shift=6, level=4, anchors=anchors,
                          costs=random_costs(random), mask=(0x1FF, 0x16D))
-    set_threshold(stripe, filters, 30, threshold=-1500)
+    # every position passes unsaturated, so that the score of every store entry is compared
+    set_threshold(stripe, filters, stripe.root_width * stripe.root_height, threshold=-30000)
     return filters, [stripe]
 
 
@@ -322,7 +323,9 @@ NOTES = {
                     "store stalls at row 12.",
     "saturate": "Stripe 0 saturates every response and both scores at both limits. Stripe 1 mixes "
                 "saturated and exact values and uses channel 31.",
-    "wide": "Anchors at ax 14 and 15 and ay 6 and 7. Parts 2, 3 and 7 have ay 7 and add nothing.",
+    "wide": "Anchors at ax 14 and 15 and ay 6 and 7. Parts 2, 3 and 7 have ay 7 and add nothing. "
+            "Every root position passes for both components with an unsaturated score, so every "
+            "partial-score entry, root columns 0 to 31, reaches the detection port.",
     "one_row": "Stripes of 1 by 1, 20 by 1, 1 by 140 (row counts past 127) and 3 by 2.",
     "framing": "Part beat 81 of stripe 0 (beat 1 of cell (2, 3)) carries tlast and aborts the stripe. "
                "The remaining beats of stripe 0 are not presented again.",

@@ -134,6 +134,15 @@ def test_traces_hold_the_passing_positions(name):
             assert detections == expected
 
 
+def test_wide_case_reports_every_store_entry():
+    filters, stripes = make_cases.case_wide()
+    stripe = stripes[0]
+    function = dpm_model.evaluate(stripe, filters)
+    assert (stripe.root_height, stripe.root_width) == (6, 32)
+    assert function.passes.all()
+    assert function.score.min() > -32768 and function.score.max() < 32767
+
+
 def test_random_small_stripes_keep_the_schedule_claims():
     random = make_cases.Random(4242)
     filters = make_cases.random_filters(random)
