@@ -76,8 +76,11 @@ R2-05  a fabric reset during a start changes the   serious   while a request is 
 Changes after the reviews
 -------------------------
 
-The change below alters the plan's floorplan. It has not had an independent
-review.
+The change below alters the plan's floorplan. It was reviewed by reading
+after it was made, which found no serious fault: the longest read-data run,
+about 220 um from the root pair and from part pair 1 to the notch corner, fits
+the read stage, and the tracks that the buses take where they converge stay
+near a fifth of those available. The review's minor cases follow the change.
 
 =====  ==========================================  ========  ===========================================  ==========================
 id     failing case                                severity  fix                                          covered by
@@ -88,3 +91,34 @@ C-01   the pairs that lie two deep along the       serious   every macro upright
        no access point for any of their 2,033                part feature pair 0 stands at the top edge
        pins
 =====  ==========================================  ========  ===========================================  ==========================
+
+=====  ==========================================  ========  ===========================================  ==========================
+id     failing case                                severity  fix                                          covered by
+=====  ==========================================  ========  ===========================================  ==========================
+C1-01  the outer macro's clock buffer is placed    minor     the buffer stands outside the pair's pin     clock tree report of each
+       in the channel, which has no rows, and the            edge at the clock pin's height, and its      buffer's distance and
+       legalizer moves it about 20 um; the lead              feed is chosen by the macro's clock at the   lead, hold ends by macro
+       then includes that wire, and it was taken             fast corner, 30 ps ahead of its earliest     before repair (signoff-6
+       at the slow corner while hold binds at the            launching register                           record)
+       fast one
+C1-02  the part stream pins end 5 um below a top   minor     the range ends at the core edge less the     floorplan check, pin
+       pair two deep, which no longer exists                 notch clearance                              sides
+C1-03  documents say that M6 straps reach the      minor     documents follow the build; the turned       this document set, the
+       SRAM pins and give a size estimate the                macros' grid and code are removed            floorplan check
+       build never had; grid and pin-track code
+       for turned macros remain
+=====  ==========================================  ========  ===========================================  ==========================
+
+Open findings
+-------------
+
+=====  ==========================================  ========  ===========================================  ==========================
+id     failing case                                severity  fix                                          covered by
+=====  ==========================================  ========  ===========================================  ==========================
+O-01   the status handshake's stripe-end count     minor     none in this release; three handshakes of    not covered; a
+       has no reset, so from some power-up                   up to four fabric and four core cycles       simulation with forced
+       contents up to three stale stripe ends                take about 17 fabric cycles, so by that      power-up contents shows
+       reach ``STATUS`` and ``LAST_COUNT`` after a           estimate a power-up fabric reset of 20       it after a five-cycle
+       fabric reset of the minimum three cycles              fabric cycles hides them (not simulated)     fabric reset
+=====  ==========================================  ========  ===========================================  ==========================
+
