@@ -55,21 +55,68 @@ set_input_delay {*}$fabric_edge -min 0 $ahb_in
 set_output_delay {*}$fabric_edge -max 1250 $ahb_out
 set_output_delay {*}$fabric_edge -min 0 $ahb_out
 
+# receiving registers
+# the first stages of the synchronizers, and the registers that the crossing table
+# lists as taking held data
+set fabric_to_core [get_pins {
+  u_config_sync.u_request_sync.first_stage*/D
+  u_filter_load_sync.u_request_sync.first_stage*/D
+  u_status_sync.u_copied_sync.first_stage*/D
+  u_config_sync.size_valid*/D
+  u_config_sync.cfg_*/D
+  u_filter_memory.write_data*/D
+  u_filter_memory.address[*/D
+  u_filter_memory.chip_enable*/D
+  u_filter_memory.write_enable*/D
+}]
+set core_to_fabric [get_pins {
+  u_config_sync.u_acknowledge_sync.first_stage*/D
+  u_config_sync.u_accepted_sync.first_stage*/D
+  u_filter_load_sync.u_acknowledge_sync.first_stage*/D
+  u_filter_load_sync.u_accepted_sync.first_stage*/D
+  u_status_sync.u_busy_sync.first_stage*/D
+  u_status_sync.u_core_reset_level_sync.first_stage*/D
+  u_status_sync.u_toggle_sync.first_stage*/D
+  u_status_sync.status_last_count*/D
+  u_status_sync.status_last_stalls*/D
+  u_status_sync.status_aborted*/D
+  u_status_sync.status_part_error*/D
+  u_status_sync.status_root_error*/D
+}]
+set reset_stages [get_pins {u_core_reset_sync.*_stage*/D u_fabric_reset_sync.*_stage*/D}]
+
 # clock crossings
 # the clocks are asynchronous, and every crossing is a two-flop synchronizer or data
 # that the handshake holds until the far side has copied it, two core cycles or more
 # after the request is synchronized. one core period bounds the skew against the
-# request with margin, and hold between the clocks has no meaning.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# request with margin, and hold between the clocks has no meaning. the bounds end on
+# the receiving registers alone, so that any other path between the clocks is timed
+# as an ordinary path and shows as a violation.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to $fabric_to_core
+set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_to_core
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric
+
+# scan lockup latches
+# in function a chain's lockup latch still passes fabric data into the scan input of
+# the core flop behind it, which scan_en leaves unused, so the hop is bounded like a
+# crossing. the latches exist only once the chains are stitched, and the bound is left
+# out before that because an empty -from would widen it to every path into the core.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  # the hop into the core, bounded like a crossing
+  set_max_delay 909 -ignore_clock_latency -from $lockups -to [get_clocks core_clk]
+  # no hold check between the clocks
+  set_false_path -hold -from $lockups -to [get_clocks core_clk]
+}
 
 # resets
 # the reset pins are asynchronous and feed the first flop of their
-# reset_synchronizer while test_mode is low, so they are bounded like a crossing
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# reset_synchronizer while test_mode is low, so they are bounded like a crossing.
+# the bound also ends on the second flop, which takes the pin in test mode, because
+# the timer keeps that arc of the mux with test_mode at 0.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_stages
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_stages
 
 # scan ports
 # scan_in and scan_out carry nothing in function and change only in test, so they

@@ -465,6 +465,8 @@ the registered check equals a check made in the accepting cycle, and the
 verdict and the start pulse depend on core registers alone. A fabric reset
 that withdraws the request clears the stripe register no earlier than two
 fabric cycles after the request rose, which is after the core has decided.
+A concurrent assertion in the RTL checks, in every run of the testbench, that
+the registered check equals the stripe register's check at the accepting edge.
 
 Each crossing is bounded by ``set_max_delay`` of one core period, with no hold
 check, on the registers that receive it and on no others.

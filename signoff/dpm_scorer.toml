@@ -114,4 +114,5 @@ reason = "the held commit transfer keeps the staging cell and index stable until
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_registers.reg_*", "u_config_registers.g_part[*].cost", "u_config_registers.g_part[*].anchor_x", "u_config_registers.g_part[*].anchor_y"]
-reason = "the held start transfer keeps the configuration stable until the acknowledge falls; the core copies and checks it on the synchronized request"
+to = ["u_config_sync.cfg_*", "u_config_sync.size_valid"]
+reason = "the held start transfer keeps the configuration stable until the acknowledge falls; the core takes the size check until the synchronized request rises and copies the configuration on the accepting edge"
