@@ -36,7 +36,6 @@ export CORE_MARGIN_UM = 1.08
 export START_UTILIZATION = 0.52
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_CHANNEL_UM = 5.0
 export MACRO_PLACE_HALO = 0 0

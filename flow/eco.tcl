@@ -63,10 +63,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(DESIGN_DIR)/pre_global_route.tcl
 remove_fillers
 global_route -start_incremental
+source [file join $::env(DESIGN_DIR) port_buffers.tcl]
 foreach net $bare_ports {
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
     -buffer_name port_buffer -net_name port_net]
   $buffer setDoNotTouch 1
+  place_beside_pin $buffer [lindex [$net getBTerms] 0]
   utl::info FLW 973 "[$net getName] gets a port buffer"
 }
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {

@@ -230,3 +230,7 @@ foreach entry $placed {
   lassign $entry name box orient
   utl::info FLW 936 "$name $orient $box"
 }
+
+# Pins are placed once the macros stand, since the bottom edge's pins keep to
+# the gaps between the pairs.
+source [file join $::env(DESIGN_DIR) pins.tcl]

@@ -42,16 +42,28 @@ proc snap_to_track {value layer} {
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
 
-# Pins are spread evenly over one stretch of an edge, alternating between two
-# layers so that neighbours on one layer stand two pitches apart.
-proc place_edge {names edge fixed from to layers} {
+# Pins are spread evenly over stretches of an edge, given as from-to pairs,
+# alternating between two layers so that neighbours on one layer stand two
+# pitches apart.
+proc place_edge {names edge fixed stretches layers} {
   set count [llength $names]
-  set pitch [expr {($to - $from) / $count}]
+  set total 0.0
+  foreach {from to} $stretches {
+    set total [expr {$total + $to - $from}]
+  }
+  set pitch [expr {$total / $count}]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % 2}]]
     set width [lindex [dict get $::pin_tracks $layer] 2]
-    set along [snap_to_track [expr {$from + ($index + 0.5) * $pitch}] $layer]
+    set distance [expr {($index + 0.5) * $pitch}]
+    foreach {from to} $stretches {
+      if {$distance <= $to - $from} {
+        break
+      }
+      set distance [expr {$distance - ($to - $from)}]
+    }
+    set along [snap_to_track [expr {$from + $distance}] $layer]
     set half [expr {$::pin_length / 2}]
     switch $edge {
       bottom {
@@ -94,9 +106,9 @@ foreach bterm [$block getBTerms] {
 
 # feature streams on the notch edges
 place_edge [bus_order $part] notch_vertical $notch_x \
-  [expr {$notch_y + $corner_clearance}] [expr {$height - $::env(CORE_MARGIN_UM) - $corner_clearance}] {M4 M6}
+  [list [expr {$notch_y + $corner_clearance}] [expr {$height - $::env(CORE_MARGIN_UM) - $corner_clearance}]] {M4 M6}
 place_edge [bus_order $root] notch_horizontal $notch_y \
-  [expr {$notch_x + $corner_clearance}] [expr {$width - $corner_clearance}] {M5 M7}
+  [list [expr {$notch_x + $corner_clearance}] [expr {$width - $corner_clearance}]] {M5 M7}
 
 # pins off the notch
 # The router takes the notch for a wide obstruction, so a pin that ends on it
@@ -121,9 +133,32 @@ foreach name [concat $part $root] {
   }
 }
 
-# The bottom edge lies over the macro row, so its pins use M5 and M7, which
-# pass over the macros' M1 to M4 obstructions.
+# bottom edge between the macro pairs
+# Pins stand only where rows reach the edge, so that each port buffer can sit
+# beside its pin and the block's input shows little more than the buffer's
+# load to the SoC. Over a macro the nearest row is 85 um away, and a timing
+# model lumps such a wire into the pin. The pins use M5 and M7 all the same.
+set clearance [expr {$::env(SRAM_SLOT_HALO_UM) + $corner_clearance}]
+set spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] == "BLOCK" && [$box yMin] <= round(2 * $::env(CORE_MARGIN_UM) * $dbu)} {
+    lappend spans [list [expr {double([$box xMin]) / $dbu - $clearance}] [expr {double([$box xMax]) / $dbu + $clearance}]]
+  }
+}
+set stretches {}
+set from $corner_clearance
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span left right
+  if {$left > $from} {
+    lappend stretches $from $left
+  }
+  set from [expr {max($from, $right)}]
+}
+if {$from < $width - $corner_clearance} {
+  lappend stretches $from [expr {$width - $corner_clearance}]
+}
 set bottom [concat [bus_order $detect] [bus_order $other] [bus_order $ahb]]
-place_edge $bottom bottom 0 $corner_clearance [expr {$width - $corner_clearance}] {M5 M7}
+place_edge $bottom bottom 0 $stretches {M5 M7}
 
 utl::info FLW 921 "placed [llength $part] pins on the notch's vertical edge, [llength $root] on its horizontal edge, [llength $bottom] on the bottom edge"

@@ -251,6 +251,9 @@ detailed_placement
 estimate_parasitics -placement
 
 source [file join $::env(DESIGN_DIR) scan_order.tcl]
+
+# the new lockup latch takes its bound from the constraints
+read_sdc $::env(FUNC_SDC_FILE)
 detailed_placement
 estimate_parasitics -placement
 

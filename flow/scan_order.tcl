@@ -43,7 +43,7 @@ proc clock_source {net} {
 }
 
 proc chain_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
 # ends of the present chains
@@ -125,7 +125,9 @@ foreach inst [$block getInsts] {
     lappend old_nets [[$iterm getNet] getName]
     $iterm disconnect
   } elseif {[regexp {^DLL} $master] && [string match scan_lockup_* [$inst getName]]} {
-    lappend old_nets [[[$inst findITerm D] getNet] getName] [[[$inst findITerm Q] getNet] getName]
+    foreach pin {D Q CLK} {
+      lappend old_nets [[[$inst findITerm $pin] getNet] getName]
+    }
     odb::dbInst_destroy $inst
   }
 }

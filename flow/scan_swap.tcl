@@ -43,3 +43,7 @@ foreach inst [$block getInsts] {
 # and the enable is kept from repair until its tree is built there by location.
 $scan_enable setDoNotTouch 1
 utl::info FLW 914 "swapped $swapped flops to scan flops"
+
+# The constraints name the receiving registers' pins, which went with the
+# flops that were replaced, so they are read again onto the scan flops.
+read_sdc $::env(FUNC_SDC_FILE)
