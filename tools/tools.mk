@@ -88,7 +88,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
 	cp $(SHIFT_SDC) $(ECO_RESULTS)/shift.sdc
 	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_func ECO_IN=5_route ECO_SDC=func.sdc ECO_OUT=6_0_eco_func
 	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_shift ECO_IN=6_0_eco_func ECO_SDC=shift.sdc ECO_OUT=6_0_eco_shift
-	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_check ECO_IN=6_0_eco_shift ECO_SDC=func.sdc ECO_OUT=6_1_fill
+	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_check ECO_IN=6_0_eco_shift ECO_SDC=func.sdc ECO_OUT=6_0_eco_check
+	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_notch_pins RUN_SCRIPT=$(abspath flow/notch_pins.tcl) \
+	  ECO_IN=6_0_eco_check ECO_SDC=func.sdc ECO_OUT=6_1_fill
+	cp $(ECO_RESULTS)/6_0_eco_check.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@test -f $@ || { echo "eco: no routed database written"; exit 1; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
