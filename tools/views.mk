@@ -1,26 +1,98 @@
 # hand-off views
-# The timing models are written from an SDC without the input driver, whose
-# delay the model would otherwise count into every arc.
-VIEW_DIR := $(BUILD)/views
+VIEW_DIR ?= $(BUILD)/views
+VIEW_WORK = $(VIEW_DIR)/work
+VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+# the chains are ordered again after the clock tree, and that report, where there is one, is the last
+VIEW_SCAN_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+VIEW_SCAN_REPORT ?= $(firstword $(wildcard $(VIEW_SCAN_REPORTS)/scan_chains_cts.rpt) $(VIEW_SCAN_REPORTS)/scan_chains.rpt)
+COMMITTED_VIEWS := views
+
 # the kit holds a second, newer SIMPLE RVT library at FF, which the other corners lack
 VIEW_CORNER_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*)) \
                    $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) \
                    $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_$(1)_nldm_2*.lib*))) \
                    $(LIB_DIR)/fakeram_256x128.lib
 
-define write-view
-	VIEW_CORNER=$(1) VIEW_LIBS="$(call VIEW_CORNER_LIBS,$(1))" VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEW_DIR)/dpm_scorer.sdc VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=flow \
-	  $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
+# The layout's commit is the last one that changed an input of the layout, so that
+# later commits of documents or views leave it, and the committed views, as they are.
+LAYOUT_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/synthesis.tcl tools/tools.mk \
+                scripts/setup_platform.py
+LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),-dirty)
+
+VIEW_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=flow VIEW_ODB=$(VIEW_ODB) VIEW_TIMER_SETTINGS=tools/views_timer.tcl \
+               $(foreach corner,SS TT FF,VIEW_LIBS_$(corner)="$(call VIEW_CORNER_LIBS,$(corner))") \
+               $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl
+
+VIEW_STAMP = $(PYTHON) scripts/stamp_view.py --layout $(LAYOUT_COMMIT)
+VIEW_GENERATOR = make views (tools/views.mk, flow/views.tcl)
+MODE_TITLE_func = functional mode, scan_en and test_mode low
+MODE_TITLE_shift = scan shift mode, scan_en, test_mode and both resets high
+
+# one router session: $(1) log name, $(2) settings
+define view-session
+	@echo "views: $(1)"
+	@$(2) $(VIEW_SESSION) > $(VIEW_WORK)/$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/$(1).log; exit 1; }
 endef
 
+# The reference registers of the port budgets are chosen with the flow's last
+# corners loaded, slow and fast. The model reads the same constraints without
+# the input drivers, whose delay it would otherwise count into every arc.
+define constraints-view
+	$(call view-session,sdc_$(1),VIEW_CORNERS="SS FF" VIEW_MODE_SDC=constraints/$(1).sdc VIEW_SDC_OUT=$(VIEW_WORK)/$(1).sdc)
+	$(VIEW_STAMP) sdc $(VIEW_WORK)/$(1).sdc $(VIEW_DIR)/$(DESIGN)_$(1).sdc \
+	  --title "$(DESIGN) constraints, $(MODE_TITLE_$(1))" --generator "$(VIEW_GENERATOR)"
+	grep -v '^set_driving_cell' $(VIEW_DIR)/$(DESIGN)_$(1).sdc > $(VIEW_WORK)/$(1)_model.sdc
+endef
+
+# $(1) mode, $(2) corner
+define model-view
+	$(call view-session,model_$(1)_$(2),VIEW_CORNERS=$(2) VIEW_MODEL_SDC=$(VIEW_WORK)/$(1)_model.sdc \
+	  VIEW_LIBRARY=$(DESIGN)_$(1)_$(2) VIEW_CELL=$(DESIGN) VIEW_MODEL_OUT=$(VIEW_WORK)/$(1)_$(2).lib \
+	  VIEW_ARRIVAL_HELPER=/opt/signoff/sdc.tcl)
+	$(VIEW_STAMP) liberty $(VIEW_WORK)/$(1)_$(2).lib $(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib \
+	  --title "$(DESIGN) timing model, $(MODE_TITLE_$(1)), $(2) corner" --generator "$(VIEW_GENERATOR)" \
+	  --note "Mean clock arrival at the block's registers, in ps: $$(paste -sd ' ' $(VIEW_WORK)/$(1)_$(2).lib.arrival)."
+endef
+
+.PHONY: views views-commit
+
 views: $(FINAL_FILES)
+	@test -n "$(LAYOUT_COMMIT)" || { echo "views: the layout's commit cannot be found"; exit 1; }
 	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
-	grep -v set_driving_cell $(LAYOUT_DIR)/final.sdc > $(VIEW_DIR)/dpm_scorer.sdc
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def $(VIEW_DIR)/
-	$(call write-view,SS)
-	$(call write-view,TT)
-	$(call write-view,FF)
-	ls $(VIEW_DIR)
+	mkdir -p $(VIEW_WORK)
+	$(call constraints-view,func)
+	$(call constraints-view,shift)
+	$(call view-session,spef_SS,VIEW_CORNERS=SS VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_SS.spef)
+	$(call view-session,spef_TT,VIEW_CORNERS=TT VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_TT.spef)
+	$(call view-session,spef_FF,VIEW_CORNERS=FF VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_FF.spef)
+	$(call model-view,func,SS)
+	$(call model-view,func,TT)
+	$(call model-view,func,FF)
+	$(call model-view,shift,SS)
+	$(call model-view,shift,TT)
+	$(call model-view,shift,FF)
+# 72 nm is the kit's spacing to wide metal on M4 to M7, kept clear round each pin
+	$(call view-session,abstract,VIEW_CORNERS=TT VIEW_LEF=$(VIEW_WORK)/written.lef)
+	$(PYTHON) scripts/abstract_lef.py $(VIEW_WORK)/written.lef $(VIEW_WORK)/abstract.lef --def $(LAYOUT_DIR)/final.def \
+	  --clearance 0.072 --free-layers M8 M9 Pad
+	$(VIEW_STAMP) lef $(VIEW_WORK)/abstract.lef $(VIEW_DIR)/$(DESIGN).lef --title "$(DESIGN) abstract" \
+	  --generator "make views (tools/views.mk, flow/views.tcl, scripts/abstract_lef.py)"
+	$(PYTHON) scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v --report $(VIEW_SCAN_REPORT) \
+	  --out $(VIEW_WORK)/scan_chains.txt
+	$(VIEW_STAMP) text $(VIEW_WORK)/scan_chains.txt $(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
+	  --title "$(DESIGN) scan chains in shift order, as traced in the routed netlist" \
+	  --generator "make views (scripts/scan_description.py)"
+	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cd $(VIEW_DIR) && for file in $(DESIGN)*.*; do \
+	  echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done > work/sums
+	mv $(VIEW_WORK)/sums $(VIEW_DIR)/$(DESIGN).sums
+	cat $(VIEW_DIR)/$(DESIGN).sums
+
+# the committed text views are replaced by those of the last build
+views-commit:
+	@test -f $(VIEW_DIR)/$(DESIGN).lef || { echo "views-commit: no views in $(VIEW_DIR), run make views"; exit 1; }
+	mkdir -p $(COMMITTED_VIEWS)
+	rm -f $(COMMITTED_VIEWS)/$(DESIGN)*
+	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_*.lib $(VIEW_DIR)/$(DESIGN)_*.sdc \
+	  $(VIEW_DIR)/$(DESIGN)_scan_chains.txt $(COMMITTED_VIEWS)/
