@@ -94,7 +94,8 @@ WITHDRAWN_SEARCHED := $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_RESULTS) $(PLACED_DIR)
 include tools/simulation.mk
 
 test-checks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py scripts/test_cell_account.py scripts/test_pictures.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py scripts/test_cell_account.py scripts/test_pictures.py \
+	  scripts/test_check_abstract.py scripts/test_integration_figures.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -134,6 +135,55 @@ cell-account: $(FINAL_FILES) $(CONGESTION_DIR)/5_1_grt.def
 	  --stage placement=$(FLOW_RESULTS)/3_place.def --stage "clock tree=$(FLOW_RESULTS)/4_cts.def" \
 	  --stage "global route=$(CONGESTION_DIR)/5_1_grt.def" --label "route and ECO" \
 	  --layout $(LAYOUT_DIR)/final.def --netlist $(LAYOUT_DIR)/final.v --output $(LAYOUT_DIR)/cell_account.rst
+
+# abstract and timing models against the routed block
+.PHONY: check-abstract check-timing-model
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef --def $(FINAL_DEF) \
+	  --edge 'part_t*=notch vertical edge' --edge 'root_t*=notch horizontal edge' --edge '*=bottom edge'
+
+# A model may differ from flat timing by 5 ps, which leaves the SoC most of the
+# 8 ps of hold uncertainty that it keeps at every port and is 0.55% of the core
+# period, and its pin capacitance by 5%.
+TIMING_MODEL_DIR := $(BUILD)/timing-model
+
+check-timing-model:
+	$(PYTHON) scripts/compare_timing_model.py --netlist $(FINAL_NETLIST) --top $(DESIGN) --views $(VIEW_DIR) \
+	  $(foreach corner,SS TT FF,--corner $(corner) $(call VIEW_CORNER_LIBS,$(corner))) \
+	  --work $(TIMING_MODEL_DIR) --jobs 4 --tolerance-ps 5 --capacitance-tolerance 0.05 \
+	  --table $(TIMING_MODEL_DIR)/table.rst
+
+# figures of the integration notes and the macro map, from the routed layout and
+# the parasitics of the sign-off run that FIGURES_RUN names
+FIGURES_DIR := $(BUILD)/figures
+FIGURES_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+FIGURE_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*))) \
+              $(LIB_DIR)/fakeram_256x128.lib
+
+# $(1) mode, $(2) corner
+define clock-figures
+	FIGURES_LIBS="$(call FIGURE_LIBS,$(2))" FIGURES_NETLIST=$(LAYOUT_DIR)/final.v FIGURES_SPEF=$(FIGURES_SPEF) \
+	FIGURES_SDC=constraints/$(1).sdc FIGURES_CORNER=$(2) FIGURES_OUT=$(FIGURES_DIR)/clocks_$(1)_$(2).txt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/clock_figures.tcl > $(FIGURES_DIR)/clocks_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(FIGURES_DIR)/clocks_$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: figures
+figures:
+	@test -n "$(FIGURES_RUN)" || { echo "figures: name the run, FIGURES_RUN=..."; exit 1; }
+	@for file in $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(FIGURES_SPEF); do \
+	  test -f $$file || { echo "figures: $$file is missing"; exit 1; }; done
+	rm -rf $(FIGURES_DIR)
+	mkdir -p $(FIGURES_DIR)
+	$(call clock-figures,func,SS)
+	$(call clock-figures,func,FF)
+	$(call clock-figures,shift,SS)
+	$(call clock-figures,shift,FF)
+	cat $(FIGURES_DIR)/clocks_*.txt
+	$(PYTHON) scripts/pin_table.py $(LAYOUT_DIR)/final.def --run $(FIGURES_RUN)
+	$(PYTHON) scripts/macro_map_pictures.py $(LAYOUT_DIR)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --before doc/macro_map_before.png --after doc/macro_map_after.png --run $(FIGURES_RUN)
 
 # sign-off from a clean checkout
 # The feed points follow the routed grid, so they are generated again and must
