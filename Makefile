@@ -193,6 +193,7 @@ power-sources: final
 	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "power-sources: the routed grid moved; commit the list in $(BUILD)/power_sources.toml"; exit 1; }
 
-signoff: final equivalence-final power-sources
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks-final
+# SIGNOFF_FLAGS can add --release and --record
+signoff: final equivalence-final power-sources views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) checks-final check-abstract check-timing-model

@@ -17,6 +17,23 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# hand-off views, committed by make views-commit and built again by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_scan_chains.txt"
+built = "build/views/*_scan_chains.txt"
+
 # drivers and loads of the interface specification
 [[timing.port]]
 name = "part_tready"
