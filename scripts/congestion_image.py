@@ -118,17 +118,9 @@ def band(row):
 
 def draw(png, rows, layers, dbu, die, macros, window, width, title):
     import klayout.db as kdb
-    import klayout.lay as klay
+    from canvas import Canvas
 
-    layout = kdb.Layout()
-    layout.dbu = 1.0 / dbu
-    top = layout.create_cell("congestion")
-    layers_of = {}
-
-    def shapes(key):
-        if key not in layers_of:
-            layers_of[key] = layout.layer(len(layers_of) + 1, 0)
-        return top.shapes(layers_of[key])
+    canvas = Canvas("congestion", dbu)
 
     # an overflowing gcell is drawn larger than it is, to be seen at all
     clip = kdb.Box(*window)
@@ -136,23 +128,23 @@ def draw(png, rows, layers, dbu, die, macros, window, width, title):
     for row in within(rows, die, window):
         key = band(row)
         if key == "over":
-            shapes(("band", key)).insert(kdb.Box(*row[:4]).enlarged(grow, grow) & clip)
+            canvas.shapes(("band", key)).insert(kdb.Box(*row[:4]).enlarged(grow, grow) & clip)
         elif key is not None:
-            shapes(("band", key)).insert(kdb.Box(*row[:4]) & clip)
+            canvas.shapes(("band", key)).insert(kdb.Box(*row[:4]) & clip)
 
     for _, x0, y0, x1, y1 in macros:
         box = kdb.Box(x0, y0, x1, y1)
         if box.overlaps(clip):
-            shapes("macro").insert(box & clip)
+            canvas.shapes("macro").insert(box & clip)
     # the outline's edges inside the window, and the window's own frame
     line = round(0.004 * (window[2] - window[0]))
     for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]):
         low = kdb.Point(max(min(x0, x1), window[0]), max(min(y0, y1), window[1]))
         high = kdb.Point(min(max(x0, x1), window[2]), min(max(y0, y1), window[3]))
         if low.x <= high.x and low.y <= high.y and (low.x < high.x or low.y < high.y):
-            shapes("outline").insert(kdb.Path([low, high], 2 * line))
+            canvas.shapes("outline").insert(kdb.Path([low, high], 2 * line))
     corners = [(window[0], window[1]), (window[0], window[3]), (window[2], window[3]), (window[2], window[1])]
-    shapes("frame").insert(kdb.Path([kdb.Point(x, y) for x, y in corners + corners[:1]], line))
+    canvas.shapes("frame").insert(kdb.Path([kdb.Point(x, y) for x, y in corners + corners[:1]], line))
 
     # legend beside the window
     size = 0.03 * (window[3] - window[1])
@@ -164,52 +156,26 @@ def draw(png, rows, layers, dbu, die, macros, window, width, title):
     for key, label in entries:
         if key is not None:
             target = ("swatch", key) if key != "macro" else "macro_swatch"
-            shapes(target).insert(kdb.Box(round(left), round(y - size), round(left + size), round(y)))
-        text = kdb.Text(label, kdb.Trans(kdb.Vector(round(left + (1.6 * size if key is not None else 0)),
-                                                    round(y - size / 2))))
-        text.size = round(0.8 * size)
-        text.font = 2
-        text.halign = kdb.HAlign.HAlignLeft
-        text.valign = kdb.VAlign.VAlignCenter
-        shapes("text").insert(text)
+            canvas.shapes(target).insert(kdb.Box(round(left), round(y - size), round(left + size), round(y)))
+        canvas.label(label, left + (1.6 * size if key is not None else 0), y - size / 2, 0.8 * size)
         y -= 1.5 * size
     right = left + 0.7 * size * max(len(label) + 3 for _, label in entries)
 
-    view = klay.LayoutView()
-    view.show_layout(layout, False)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "2")
-    view.max_hier()
-    view.clear_layers()
-
-    def show(key, fill, frame, line=1):
-        if key not in layers_of:
-            return
-        properties = klay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layers_of[key]).layer}/0@1"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = 0
-        properties.width = line
-        view.insert_layer(view.end_layers(), properties)
-
     # later layers are drawn over earlier ones
     for index, (_, colour, _) in enumerate(BANDS):
-        show(("band", index), colour, colour, 0)
-        show(("swatch", index), colour, colour, 0)
-    show("macro", MACRO_FILL, 0x808080)
-    show("macro_swatch", MACRO_FILL, 0x808080)
-    show(("band", "over"), OVERFLOW[0], OVERFLOW[0], 0)
-    show(("swatch", "over"), OVERFLOW[0], OVERFLOW[0], 0)
-    show("frame", 0x808080, 0x808080)
-    show("outline", INK, INK)
+        canvas.show(("band", index), colour, colour, 0)
+        canvas.show(("swatch", index), colour, colour, 0)
+    canvas.show("macro", MACRO_FILL, 0x808080)
+    canvas.show("macro_swatch", MACRO_FILL, 0x808080)
+    canvas.show(("band", "over"), OVERFLOW[0], OVERFLOW[0], 0)
+    canvas.show(("swatch", "over"), OVERFLOW[0], OVERFLOW[0], 0)
+    canvas.show("frame", 0x808080, 0x808080)
+    canvas.show("outline", INK, INK)
     # a text drawn with a frame also gets a dot at its origin
-    show("text", INK, INK, 0)
+    canvas.show("text", INK, INK, 0)
 
     area = [window[0], window[1], right, window[3]]
-    height = round(width * (area[3] - area[1]) / (area[2] - area[0]))
-    view.save_image_with_options(str(png), width, height, 0, 1, 0, kdb.DBox(*(value / dbu for value in area)), False)
+    canvas.save(png, kdb.DBox(*(value / dbu for value in area)), width)
 
 
 def rst_table(header, rows):

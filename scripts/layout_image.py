@@ -244,7 +244,7 @@ def pin_group(name):
 
 def draw(args):
     import klayout.db as kdb
-    import klayout.lay as klay
+    from canvas import Canvas
 
     lef = read_lef(args.lef)
     micron, die = read_header(args.def_file)
@@ -252,15 +252,7 @@ def draw(args):
     pins = read_pins(args.def_file)
     synthesized = synthesized_units(args.synth, lef)
 
-    layout = kdb.Layout()
-    layout.dbu = 1.0 / micron
-    top = layout.create_cell("picture")
-    layers = {}
-
-    def shapes(key):
-        if key not in layers:
-            layers[key] = layout.layer(len(layers) + 1, 0)
-        return top.shapes(layers[key])
+    canvas = Canvas("picture", micron)
 
     counts = Counter()
     pairs = {}
@@ -272,7 +264,7 @@ def draw(args):
             raise DefError(f"{name} has the orientation {orientation}")
         box = kdb.Box(*footprint(cell, x, y, orientation, micron))
         if cell.cell_class.startswith("BLOCK"):
-            shapes("macro").insert(box)
+            canvas.shapes("macro").insert(box)
             key = PAIR_MEMBER.sub("", name).replace("/", ".")
             pairs.setdefault(key, []).append(box)
             continue
@@ -282,7 +274,7 @@ def draw(args):
         if unit is None:
             unit = (synthesized[name] or NO_UNIT[0]) if name in synthesized else INSERTED[0]
         counts[unit] += 1
-        shapes(("cells", unit)).insert(box)
+        canvas.shapes(("cells", unit)).insert(box)
 
     # macro pairs
     label_size = 3.5 * micron
@@ -291,27 +283,23 @@ def draw(args):
         for box in boxes[1:]:
             outline = outline + box
         corners = [outline.p1, kdb.Point(outline.left, outline.top), outline.p2, kdb.Point(outline.right, outline.bottom)]
-        shapes("pair").insert(kdb.Path(corners + corners[:1], round(0.6 * micron)))
+        canvas.shapes("pair").insert(kdb.Path(corners + corners[:1], round(0.6 * micron)))
         words = PAIR_NAMES.get(key, key).split()
         lines = [" ".join(words[:-2]), " ".join(words[-2:])] if len(words) > 2 else [" ".join(words)]
         centre = outline.center()
         for index, line in enumerate(lines):
-            text = kdb.Text(line, kdb.Trans(kdb.Vector(centre.x, round(centre.y + (0.6 - 1.3 * index) * label_size))))
-            text.size = round(label_size)
-            text.font = 2
-            text.halign = kdb.HAlign.HAlignCenter
-            text.valign = kdb.VAlign.VAlignCenter
-            shapes("text").insert(text)
+            canvas.label(line, centre.x, centre.y + (0.6 - 1.3 * index) * label_size, label_size,
+                         kdb.HAlign.HAlignCenter)
 
     # outline
     ring = die + die[:1]
-    shapes("outline").insert(kdb.Path([kdb.Point(x, y) for x, y in ring], round(0.5 * micron)))
+    canvas.shapes("outline").insert(kdb.Path([kdb.Point(x, y) for x, y in ring], round(0.5 * micron)))
 
     # pins and their groups
     groups = {}
     half = round(0.8 * micron)
     for name, x, y in pins:
-        shapes("pins").insert(kdb.Box(x - half, y - half, x + half, y + half))
+        canvas.shapes("pins").insert(kdb.Box(x - half, y - half, x + half, y + half))
         groups.setdefault(pin_group(name), []).append((x, y))
     # labels on one edge that would overlap go a line further out
     pin_size = 3.5 * micron
@@ -328,12 +316,9 @@ def draw(args):
             level += 1
         placed.append((normal, level, along, extent))
         offset = 2.5 * micron + 1.3 * level * pin_size
-        text = kdb.Text(label, kdb.Trans(kdb.Vector(round(x + normal[0] * offset), round(y + normal[1] * offset))))
-        text.size = round(pin_size)
-        text.font = 2
-        text.halign = {1: kdb.HAlign.HAlignLeft, -1: kdb.HAlign.HAlignRight}.get(normal[0], kdb.HAlign.HAlignCenter)
-        text.valign = {1: kdb.VAlign.VAlignBottom, -1: kdb.VAlign.VAlignTop}.get(normal[1], kdb.VAlign.VAlignCenter)
-        shapes("text").insert(text)
+        canvas.label(label, x + normal[0] * offset, y + normal[1] * offset, pin_size,
+                     {1: kdb.HAlign.HAlignLeft, -1: kdb.HAlign.HAlignRight}.get(normal[0], kdb.HAlign.HAlignCenter),
+                     {1: kdb.VAlign.VAlignBottom, -1: kdb.VAlign.VAlignTop}.get(normal[1], kdb.VAlign.VAlignCenter))
 
     # units and their colours
     units = sorted((unit for unit in counts if unit not in (INSERTED[0], NO_UNIT[0])),
@@ -363,51 +348,24 @@ def draw(args):
             x = left
         else:
             unit = legend[index - (1 if args.title else 0)][0]
-            shapes(("swatch", unit)).insert(kdb.Box(round(left), round(y - size), round(left + size), round(y)))
+            canvas.shapes(("swatch", unit)).insert(kdb.Box(round(left), round(y - size), round(left + size), round(y)))
             x = left + 1.6 * size
-        text = kdb.Text(entry, kdb.Trans(kdb.Vector(round(x), round(y - size / 2))))
-        text.size = round(size)
-        text.font = 2
-        text.halign = kdb.HAlign.HAlignLeft
-        text.valign = kdb.VAlign.VAlignCenter
-        shapes("text").insert(text)
+        canvas.label(entry, x, y - size / 2, size)
         y -= step
 
-    view = klay.LayoutView()
-    view.show_layout(layout, False)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "2")
-    view.max_hier()
-    view.clear_layers()
-
-    def show(key, fill, frame, width=1):
-        if key not in layers:
-            return
-        properties = klay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layers[key]).layer}/0@1"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = 0
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-
     # later layers are drawn over earlier ones
-    show("macro", MACRO_FILL, 0x808080)
+    canvas.show("macro", MACRO_FILL, 0x808080)
     for unit, colour in legend:
-        show(("cells", unit), colour, colour)
+        canvas.show(("cells", unit), colour, colour)
     for unit, colour in legend:
-        show(("swatch", unit), colour, colour)
-    show("pair", INK, INK)
-    show("outline", INK, INK)
-    show("pins", PIN_COLOUR, PIN_COLOUR)
+        canvas.show(("swatch", unit), colour, colour)
+    canvas.show("pair", INK, INK)
+    canvas.show("outline", INK, INK)
+    canvas.show("pins", PIN_COLOUR, PIN_COLOUR)
     # a text drawn with a frame also gets a dot at its origin
-    show("text", INK, INK, width=0)
+    canvas.show("text", INK, INK, width=0)
 
-    width = args.width
-    height = round(width * (window[3] - window[1]) / (window[2] - window[0]))
-    target = kdb.DBox(*(value / micron for value in window))
-    view.save_image_with_options(str(args.png), width, height, 0, 1, 0, target, False)
+    canvas.save(args.png, kdb.DBox(*(value / micron for value in window)), args.width)
     return legend, counts
 
 

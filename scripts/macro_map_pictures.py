@@ -102,36 +102,22 @@ def add_png_text(path, entries):
 def draw(png, outline, boxes, title, width, source):
     """boxes: (label, x, y, w, h, pin side), in um."""
     import klayout.db as kdb
-    import klayout.lay as klay
+    from canvas import Canvas
 
     micron = 1000
-    layout = kdb.Layout()
-    layout.dbu = 1.0 / micron
-    top = layout.create_cell("macro_map")
-    layers = {}
-
-    def shapes(key):
-        if key not in layers:
-            layers[key] = layout.layer(len(layers) + 1, 0)
-        return top.shapes(layers[key])
+    canvas = Canvas("macro_map", micron)
 
     def point(x, y):
         return kdb.Point(round(x * micron), round(y * micron))
 
     def text(words, x, y, size, halign=kdb.HAlign.HAlignCenter, upright=False):
-        turn = kdb.Trans.R90 if upright else kdb.Trans.R0
-        label = kdb.Text(words, kdb.Trans(turn, kdb.Vector(round(x * micron), round(y * micron))))
-        label.size = round(size * micron)
-        label.font = 2
-        label.halign = halign
-        label.valign = kdb.VAlign.VAlignCenter
-        shapes("text").insert(label)
+        canvas.label(words, x * micron, y * micron, size * micron, halign, upright=upright)
 
     # outline and the HOG block's notch
     notch = notch_box(outline)
-    shapes("notch").insert(kdb.Box(point(notch[0], notch[1]), point(notch[2], notch[3])))
+    canvas.shapes("notch").insert(kdb.Box(point(notch[0], notch[1]), point(notch[2], notch[3])))
     ring = [point(x, y) for x, y in outline + outline[:1]]
-    shapes("outline").insert(kdb.Path(ring, round(0.8 * micron)))
+    canvas.shapes("outline").insert(kdb.Path(ring, round(0.8 * micron)))
     text("HOG block", (notch[0] + notch[2]) / 2, (notch[1] + notch[3]) / 2 - 14, 7)
     for index, line in enumerate(title):
         text(line, notch[0] + 8, notch[3] - 14 - 11 * index, 8, kdb.HAlign.HAlignLeft)
@@ -139,10 +125,10 @@ def draw(png, outline, boxes, title, width, source):
     # macros, their pin edges and names
     stroke = 1.6
     for label, x, y, w, h, side in boxes:
-        shapes("macro").insert(kdb.Box(point(x, y), point(x + w, y + h)))
+        canvas.shapes("macro").insert(kdb.Box(point(x, y), point(x + w, y + h)))
         edge = {"left": (x, y, x + stroke, y + h), "right": (x + w - stroke, y, x + w, y + h),
                 "bottom": (x, y, x + w, y + stroke), "top": (x, y + h - stroke, x + w, y + h)}[side]
-        shapes("pins").insert(kdb.Box(point(edge[0], edge[1]), point(edge[2], edge[3])))
+        canvas.shapes("pins").insert(kdb.Box(point(edge[0], edge[1]), point(edge[2], edge[3])))
     # one name a memory, on its leftmost macro, clear of the pin edges
     named = set()
     for label, x, y, w, h, side in sorted(boxes, key=lambda box: box[1]):
@@ -150,37 +136,19 @@ def draw(png, outline, boxes, title, width, source):
             named.add(label)
             text(label, x + w / 2, y + h / 2, 6.5, upright=h > w)
 
-    view = klay.LayoutView()
-    view.show_layout(layout, False)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "2")
-    view.max_hier()
-    view.clear_layers()
-
-    def show(key, fill, frame, dither=0, width=1):
-        properties = klay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layers[key]).layer}/0@1"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = dither
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-
     # later layers are drawn over earlier ones
-    show("notch", NOTCH_FILL, NOTCH_FILL)
-    show("macro", MACRO_FILL, 0x606060)
-    show("pins", PIN_COLOUR, PIN_COLOUR)
-    show("outline", INK, INK)
-    show("text", INK, INK, width=0)
+    canvas.show("notch", NOTCH_FILL, NOTCH_FILL)
+    canvas.show("macro", MACRO_FILL, 0x606060)
+    canvas.show("pins", PIN_COLOUR, PIN_COLOUR)
+    canvas.show("outline", INK, INK)
+    canvas.show("text", INK, INK, width=0)
 
     xs = [x for x, _ in outline]
     ys = [y for _, y in outline]
     window = kdb.DBox(min(xs) - 4, min(ys) - 4, max(xs) + 4, max(ys) + 4)
-    height = round(width * window.height() / window.width())
     if png.exists():
         png.unlink()
-    view.save_image_with_options(str(png), width, height, 0, 1, 0, window, False)
+    canvas.save(png, window, width)
     if not png.is_file() or png.stat().st_size == 0:
         raise DefError(f"no picture written to {png}")
     add_png_text(png, [("Software", "scripts/macro_map_pictures.py"), ("Source", source)])
