@@ -77,6 +77,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 # register's 28 ps clock-to-output against the macros' 50 ps hold and 8 ps of
 # uncertainty. The buffer delay is its estimate there, wire included.
 export SRAM_CLOCK_LEAD = 30
+# more lead than this much past SRAM_CLOCK_LEAD costs hold on the read data
+export SRAM_CLOCK_LEAD_SPAN = 30
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_DELAY = 20
 export SRAM_CLOCK_FEED_REACH_UM = 60

@@ -85,36 +85,32 @@ proc launch_arrival {inst_name} {
   return $earliest
 }
 
-# feed net of least cost whose driver switches by the given time at the fast
-# corner, where each ps of extra lead weighs as a micron of wire
-# Only nets within reach of the buffer qualify, because a tap far off a trunk
-# net slows the edge at the buffer past the slew limit. Where no such net is
-# early enough, the earliest one within reach is taken.
+# feed net of least cost for a driver that should switch at the given time at
+# the fast corner
+# Each ps that the macro would be clocked late weighs as 3 um of wire, since
+# it costs hold on every input. Each ps of lead past SRAM_CLOCK_LEAD_SPAN
+# weighs as 1 um, since the read data then reaches its registers that much
+# earlier and costs hold there. Only nets within reach of the buffer
+# qualify, because a tap far off a trunk net slows the edge at the buffer
+# past the slew limit.
 proc feed_net {candidates target x y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set reach [expr {$::env(SRAM_CLOCK_FEED_REACH_UM) * $dbu}]
+  set span $::env(SRAM_CLOCK_LEAD_SPAN)
   set best ""
-  set earliest ""
   foreach candidate $candidates {
     lassign $candidate net arrival
     set distance [net_distance $net $x $y]
     if {$distance == "" || $distance > $reach} {
       continue
     }
-    if {$earliest == "" || $arrival < [lindex $earliest 1]} {
-      set earliest $candidate
-    }
-    if {$arrival > $target} {
-      continue
-    }
-    set cost [expr {$target - $arrival + double($distance) / $dbu}]
+    set late [expr {max(0.0, $arrival - $target)}]
+    set early [expr {max(0.0, $target - $span - $arrival)}]
+    set cost [expr {double($distance) / $dbu + 3.0 * $late + $early}]
     if {$best == "" || $cost < $best_cost} {
       set best $candidate
       set best_cost $cost
     }
-  }
-  if {$best == ""} {
-    return $earliest
   }
   return $best
 }
