@@ -2,75 +2,345 @@ Tychy-DPM detection scorer: integration notes
 =============================================
 
 ``dpm_scorer`` is placed once for each roof camera, four times in the SoC. It
-is an L-shaped block whose missing upper-right quarter holds the camera's HOG
-extraction block, so that the two feature streams cross only the two notch
-edges. This document gives what the SoC top needs beyond the ports and
-registers of the interface specification.
+is one flat ASAP7 block in the shape of an L, and the camera's HOG extraction
+block fills the missing upper-right quarter, so that the two feature streams
+cross only the two edges of the notch. The ports and registers are given in
+the interface specification.
 
-Outline and pins
-----------------
+Each figure names the run that produced it. signoff-6 is the whole run of the
+sign-off command on the release layout, built from 6887d66 by ``make signoff``
+in a clean checkout; the clock figures are taken on that layout with the
+parasitics that signoff-6 extracted.
 
-The die is the L polygon itself: a rectangle of aspect 1.4:1 with its
-upper-right quarter removed, sized by the floorplan script from the
-synthesized cell area at a starting utilization of 52%. The build of cb7117c
-gave 331.1 by 236.5 um, the notch starting at (165.6, 118.3) um, with 58,739
-um2 of L. The figures move with the synthesized area, so the abstract of the
-build is the reference.
+Outline and keep-outs
+---------------------
 
-=====================  =======================  ==========================
-pins                   edge                     layers
-=====================  =======================  ==========================
-``part_t*``            notch, vertical edge     M4 and M6
-``root_t*``            notch, horizontal edge   M5 and M7
-everything else        bottom edge              M5 and M7
-=====================  =======================  ==========================
+The outline is a rectangle of aspect 1.4:1 with its upper-right quarter
+removed. It is fixed for hand-off, and its figures stand in the flow's
+settings.
 
-The bottom edge holds, from left to right, the detection port, the clocks,
-resets and test pins, and the AHB-Lite port. Signals use M1 to M7 only; M8
-and M9 carry power, so the SoC may route over the block on M8 and above only
-between its supply straps.
+=========================  ======================
+item                       value
+=========================  ======================
+bounding rectangle         331.128 x 236.520 um
+notch corner               (165.564, 118.260) um
+area of the L              58,739 um2
+core margin inside the L   1.08 um
+signal layers              M1 to M7
+supply layers              M8 and M9
+=========================  ======================
 
-Clocks and resets
------------------
+The notch belongs to the HOG block. The abstract ``dpm_scorer.lef`` is a
+``CLASS BLOCK`` macro whose ``SIZE`` is the bounding rectangle, and because the
+kit's technology LEF defines no overlap layer, the L is expressed by the
+obstructions alone. They cover the device layers and M1 to M7 over the whole
+L and leave the notch free on every layer. On the layer of each signal pin
+the obstruction opens a window from the pin out to its edge, 72 nm wider than
+the pin on each side (the kit's spacing to wide metal on M4 to M7). M8, M9 and
+the pad layer carry no obstruction, since their only shapes are the supply
+straps, which are pins.
 
-``core_clk`` (1.1 GHz) and ``fabric_clk`` (400 MHz) are asynchronous and each
-drives its own tree from its pin. The port budgets of the interface
-specification count from the mean arrival of the clock at the block's
-registers, which the timing model states for each corner. Both clocks run at
-100 MHz from one tester clock in scan shift.
+The SoC must treat the notch as follows:
 
-Each reset pin is synchronized in its own domain on both edges, so it must be
-held low for at least three cycles of a running clock, and the clocks must
-run during reset. No reset pin needs a timed release.
+- Place the HOG block in the notch. A placer that checks blocks by their
+  ``SIZE`` rectangles sees the two blocks overlap, and that overlap must be
+  allowed for this pair of instances only.
+- Keep its own standard cells out of the notch only where the HOG block's
+  abstract asks for it. The scorer's abstract puts no blockage there.
+- Route the feature streams to the pins on the notch edges on the pins' own
+  layers, from inside the notch.
+- Route over the block on M8 and M9 only between the supply straps.
 
-Power
------
+Pins
+----
 
-The block has one supply, ``VDD``, and ``VSS``. Its grid has M1 and M2 rails,
-M5 and M6 straps that also reach the SRAMs' M4 pins, M7 straps 0.544 um wide
-at a 12 um pitch that join M6 to M8, and a mesh of M8 and M9 straps, 1.6 um
-wide at a 12 um pitch, on which the SoC's bumps land. The static drop analysis
-of the block assumes a bump array of 50 um pitch for each rail, the rails
-offset by half a pitch, with pads 16 um wide, and feeds each rail on every
-strap of its net under each pad (``scripts/power_sources.py``), with every
-SRAM drawing 3.5 mW. The drop limit
-of 3% of VDD is the block's own share; the SoC's grid above M9 and the
-package come on top and must be budgeted at the top.
+Every signal pin is a rectangle 384 nm deep, 24 nm wide on M4 and M5 and 32 nm
+wide on M6 and M7, and neighbouring pins of a bus alternate between the two
+layers given. The table gives the pins by interface in signoff-6, printed by
+``scripts/pin_table.py`` from the routed DEF. The exact shapes are those of the
+abstract, which is committed as ``views/dpm_scorer.lef``.
+
+==============  ====  =================  =========  ===========================  ====================
+interface       pins  edge               layers     centres along the edge (um)  inside the edge (nm)
+==============  ====  =================  =========  ===========================  ====================
+detections      67    bottom             M5 and M7  5.340 to 47.388              0
+clocks, resets  4     bottom             M5 and M7  48.016 to 49.932             0
+scan, test      34    bottom             M5 and M7  50.576 to 122.172            0
+AHB-Lite        97    bottom             M5 and M7  122.832 to 285.200           0
+root stream     68    notch, horizontal  M5 and M7  171.708 to 325.008           0
+part stream     68    notch, vertical    M4 and M6  124.044 to 229.648           0
+==============  ====  =================  =========  ===========================  ====================
+
+The bottom edge's pins keep to the four stretches between the macro pairs
+(5.0 to 67.6, 118.2 to 140.3, 190.9 to 212.9 and 263.5 to 285.5 um), where
+rows reach the edge, so that each input's buffer stands beside its pin.
+
+Along the bottom edge the order from left to right is ``detect_tdata``, the
+other detection pins, ``core_clk``, ``core_rst_n``, ``fabric_clk``,
+``fabric_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode`` and
+the AHB-Lite pins. The part stream runs upwards along the notch's vertical
+edge and the root stream rightwards along its horizontal edge, each with
+``tdata`` first, then ``tlast``, ``tready``, ``tuser`` and ``tvalid``.
+
+The notch pins end on the notch edges. While the block is routed they stand
+96 nm inside the die, because the router takes the notch for an obstruction,
+and once it is routed each pin and its metal are carried out to the edge, so
+that a wire from the notch meets them at the boundary.
+
+Clocks
+------
+
+``core_clk`` and ``fabric_clk`` are asynchronous in function, and each drives
+its own tree from its pin. The SoC's clock jitter must fit within the
+uncertainty that the block was closed with.
+
+============  ===============  ============  =================  ================
+clock         function         shift         setup uncertainty  hold uncertainty
+============  ===============  ============  =================  ================
+core_clk      0.909 ns         10 ns         25 ps              8 ps
+fabric_clk    2.5 ns           10 ns         75 ps              8 ps
+============  ===============  ============  =================  ================
+
+The insertion delay is the mean arrival of the clock at all the block's
+registers, and the port budgets count from it. The port registers are those
+that a data port reaches or is reached from through logic alone: 636 on the
+core clock and 788 on the fabric clock. Each arrival is midway between the
+early and the late one, with 5% derate on cells and nets. The figures are of
+signoff-6, in function, measured by ``scripts/clock_figures.tcl``.
+
+============  ======  ==============  ====================  ======  ====================
+clock         corner  insertion (ps)  port registers (ps)   spread  largest offset from
+                                                            (ps)    the insertion (ps)
+============  ======  ==============  ====================  ======  ====================
+core_clk      SS      301.4           289.2 to 317.5        28.3    16.1
+core_clk      FF      187.2           175.1 to 203.7        28.6    16.5
+fabric_clk    SS      321.1           316.0 to 327.1        11.1    5.9
+fabric_clk    FF      193.7           185.2 to 198.9        13.7    8.6
+============  ======  ==============  ====================  ======  ====================
+
+In shift both clock pins must be driven from one tester clock, at 100 MHz or
+less. Scan chain 0 passes from the fabric clock to the core clock once, through
+``scan_lockup_0``, a ``DLLx1`` latch clocked by ``fabric_clk`` and transparent
+while it is low. The latch opens half a period after the fabric edge that
+launches the bit and closes at the next fabric edge, so its output changes
+only half a period away from every clock edge, and the first core flop behind
+it has half a period of margin on each side. The skew that it tolerates
+between the two clock pins is therefore half the shift period less the latch's
+delay, the flop's setup or hold time, the uncertainty and the difference
+between the two trees at those two registers. The table gives the slack of
+that hop in shift at each corner in signoff-6, which is the skew that the pins
+may add.
+
+======  ============================  ============================
+corner  core_clk pin early by up to   core_clk pin late by up to
+======  ============================  ============================
+SS      4.83 ns                       5.01 ns
+FF      4.90 ns                       4.99 ns
+======  ============================  ============================
+
+Resets
+------
+
+Each reset pin is active low and is synchronized in its own domain by two
+flip-flops, for assertion and release alike. It must be held low for at least
+three cycles of its running clock, and the clocks must run during reset. No
+release needs to be timed against the clock or against the other reset. Edge
+1 below is the first rising edge of the domain's clock that samples the pin at
+its new level, and the interface specification ("Resets") gives every port's
+response.
+
+================  ======  ===========  ================================  ================================
+pin               domain  minimum low  alone it                          first answer after release
+================  ======  ===========  ================================  ================================
+``core_rst_n``    core    3 cycles,    stops the stripe, empties the     At edge 3 ``detect_tvalid`` rises
+                          2.73 ns      pipeline and the detection FIFO,  with an aborted end-of-stripe
+                                       holds ``part_tready``,            beat of count 0. The stream
+                                       ``root_tready`` and               inputs accept beats from the
+                                       ``detect_tvalid`` low and         cycle after a start is accepted.
+                                       refuses starts and commits. The
+                                       fabric registers and the
+                                       memories are kept.
+``fabric_rst_n``  fabric  3 cycles,    returns the configuration         Address phases sampled from edge
+                          7.5 ns       registers to their defaults and   3 on are served. Every selected
+                                       answers every transfer with the   transfer before them gets the
+                                       two-cycle ERROR. A running        two-cycle ERROR.
+                                       stripe finishes.
+================  ======  ===========  ================================  ================================
+
+At power-up both pins should be held low with both clocks running. Every
+control output is known from the fourth rising edge of its clock. The fabric
+reset must be held for at least 20 fabric cycles (50 ns), because the status
+handshake's stripe-end count has no reset and may otherwise show up to three
+stale stripe ends in ``STATUS`` and ``LAST_COUNT`` (open finding O-01 of the
+design review). The 20 cycles are an estimate and have not been simulated.
+
+In ``test_mode`` the second flip-flop of each synchronizer takes the pin
+directly, so the internal reset follows the pin one edge later.
 
 Scan
 ----
 
-All flip-flops are scanned, in 16 chains whose lengths lie within 2% of their
-mean. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` is its output, with
-``scan_en`` and ``test_mode`` at 1 and both resets at 1. ASAP7's scan
-flip-flop has an inverting output, so a chain inverts once for each flop:
-the flow's scan report gives each chain's length. A chain that passes from
-the fabric domain into the core domain does so once, through a lockup latch.
+Every flip-flop of the block is a scan flip-flop, 19,446 in 16 chains. In
+signoff-6 the chain lengths differ by one flop at most, 0.08% of their mean
+of 1,215.4, by the flow's chain report after the clock tree. The scan
+flip-flop has an inverting output only, so a chain of odd length inverts.
+``views/dpm_scorer_scan_chains.txt`` lists every chain in shift order.
 
-SRAMs
+==============================  ==========================  =====  =================================  ============
+chains                          ports                       flops  clocks                             ``scan_out``
+==============================  ==========================  =====  =================================  ============
+0                               ``scan_in[0]``,             1,215  802 on ``fabric_clk``, then        inverted
+                                ``scan_out[0]``                    ``scan_lockup_0``, then 413 on
+                                                                   ``core_clk``
+1, 3, 4, 6, 8, 9, 11, 12, 14    ``scan_in[i]``,             1,215  ``core_clk``                       inverted
+                                ``scan_out[i]``
+2, 5, 7, 10, 13, 15             ``scan_in[i]``,             1,216  ``core_clk``                       not inverted
+                                ``scan_out[i]``
+==============================  ==========================  =====  =================================  ============
+
+The test controller drives the block as follows:
+
+- In function, ``scan_en`` and ``test_mode`` must be held low. ``scan_in`` may
+  be tied low, and ``scan_out`` carries the last flop of each chain and may be
+  left open.
+- In shift, ``test_mode`` and ``scan_en`` are high, both resets are high, and
+  both clocks are pulsed from one tester clock at 100 MHz or less. 1,216 shift
+  cycles load and unload every chain.
+- For capture, ``scan_en`` falls while ``test_mode`` stays high.
+
+Power
 -----
 
-The fourteen ``fakeram_256x128`` macros have a typical timing view only, so
-their arcs are derated by 10%. Their inputs need 50 ps of hold at every
-corner, which the clock tree and hold repair of the block provide. Their
-clock pins are on the register tree of the core clock.
+The block has one supply, ``VDD``, and ``VSS``. Both are pins on M9 straps
+that run upwards across the L, with M8 straps below them that the abstract
+also offers. Each strap is 1.6 um wide, and the straps of each net are 12 um
+apart, so that ``VDD`` and ``VSS`` alternate every 6 um. Under the straps the
+grid has M7 straps 0.544 um wide that join M6 to M8, M5 and M6 straps, and M1
+and M2 rails.
+
+=======  ======  =========  ===============================
+pin      layers  M9 straps  centres of the M9 straps (um)
+=======  ======  =========  ===============================
+``VDD``  M9, M8  27         x = 9.08 to 321.08
+``VSS``  M9, M8  28         x = 3.08 to 327.08
+=======  ======  =========  ===============================
+
+The static drop analysis assumes the SoC's bumps in an array of 50 um pitch
+for each rail, the rails offset by half a pitch, with pads 16 um wide. The
+first ``VDD`` bump stands at (25, 25) um and the first ``VSS`` bump at
+(50, 25) um, which puts 23 ``VDD`` and 21 ``VSS`` bumps over the L. Each
+rail is fed at three points on every strap of its net under each pad, 99
+points for ``VDD`` and 75 for ``VSS``. The points are listed in
+``signoff/power_sources.toml``, which ``scripts/power_sources.py`` generates
+from the routed DEF. Every SRAM is taken to draw 3.5 mW, and the standard cells
+draw the power of the testbench's workload run. The block's power on the
+workload was 107.6 mW in signoff-6.
+
+The specification allows 3% of VDD of static drop on each rail. The block's
+own drop from the feed points in signoff-6 was 1.56% on ``VDD`` (10.9 mV at
+0.7 V) and 2.28% on ``VSS`` (16.0 mV). Drops add, so for a rail held to 3%
+from package to cell, the SoC's grid above M9, its bumps and the package may
+drop at most the remaining 1.44% (10.1 mV) on ``VDD`` and 0.72% (5.0 mV) on
+``VSS`` at those feed points. A bump array other than the one assumed changes
+the block's drop, which must then be analysed again.
+
+Port budgets
+------------
+
+Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R``. The delays count
+from the mean arrival of the port's clock at the block's registers, which is
+the insertion delay in the clock table. An input delay is the time that the
+SoC's path may take to bring data to the pin after that arrival, and an output
+delay is the part of the period that the SoC keeps for its path from the pin
+to its own register. Every port's minimum delay is 0 ps.
+
+====================================  ==========  ============  ============  ======
+ports                                 clock       function      shift         load
+====================================  ==========  ============  ============  ======
+``part_t*``, ``root_t*``              core_clk    320 ps        320 ps        4 fF
+``detect_t*``                         core_clk    500 ps        500 ps        10 fF
+``ahb_h*``                            fabric_clk  1.25 ns       1.25 ns       6 fF
+``scan_in``, ``scan_out``             core_clk    asynchronous  2.5 ns        4 fF
+``core_rst_n``, ``fabric_rst_n``      none        asynchronous  held high
+``scan_en``, ``test_mode``            none        held low      held high
+====================================  ==========  ============  ============  ======
+
+The loads apply to outputs. In function ``scan_in`` and ``scan_out`` and the
+reset pins are bounded inside the block at one core period, as asynchronous
+pins.
+
+Views
+-----
+
+``make views`` writes every view from the routed layout into ``build/views/``,
+and ``make views-commit`` copies the text views into ``views/``. Each view
+names the layout's commit in its header.
+
+==========================  ======================================  =========
+view                        file                                    committed
+==========================  ======================================  =========
+abstract                    ``dpm_scorer.lef``                      yes
+timing models               ``dpm_scorer_MODE_CORNER.lib``, modes   yes
+                            ``func`` and ``shift``, corners SS,
+                            TT and FF
+constraints                 ``dpm_scorer_func.sdc``,                yes
+                            ``dpm_scorer_shift.sdc``
+scan chains                 ``dpm_scorer_scan_chains.txt``          yes
+parasitics                  ``dpm_scorer_SS.spef``, ``_TT``,        no
+                            ``_FF``
+layout                      ``dpm_scorer.gds``                      no
+netlist                     ``dpm_scorer.v``                        no
+checksums                   ``dpm_scorer.sums``                     no
+==========================  ======================================  =========
+
+Each timing model is written with one corner loaded, and its header gives the
+mean clock arrival at the block's registers. The ``func`` models stand in for
+the block in function, with ``scan_en`` and ``test_mode`` low; the ``shift``
+models and the ``shift`` constraints time scan shift at the top. ``make
+check-timing-model`` times every model against the routed block with its
+parasitics and the same constraints, by port group, and fails past 5 ps or 5%
+of pin capacitance; ``make check-abstract`` fails on an obstruction in the
+notch, a pin off its edge or a signal pin above M7. The constraints are those of the
+block's sign-off, with the port budgets tied to this layout's clock tree.
+
+Known limits
+------------
+
+- The macros have a typical timing view only, derated by 10% at every corner,
+  so every timing figure on a path through a macro is an estimate.
+- The status handshake's stripe-end count has no reset (design review, O-01),
+  which the power-up reset of 20 fabric cycles covers by an estimate only.
+- No capture mode is timed. In function the paths between the two clocks are
+  bounded without a hold check, so a test set that captures across the clock
+  domains must mask the receiving registers or capture one domain at a time.
+- No test patterns or fault coverage are supplied.
+- The drop analysis assumes the bump array above, and the SoC's own share of
+  the drop is not analysed.
+- The floorplan's upright macros depart from the plan's slots (macro map, and
+  design review, C-01), which was reviewed by reading only.
+- Only 32 MACs are built. The channel gearbox for 24 and 40 MACs is not part of
+  the design.
+- The GDS holds filler and decap cells but no metal density fill, since the
+  kit's deck has no density rule.
+- The abstract and the timing models were checked against the block alone
+  (``make check-abstract``, ``make check-timing-model``), not read by an SoC
+  top level. The models give the reset pins in function, and the scan ports
+  in function, no timing against a clock, because the block bounds them as
+  asynchronous pins.
+
+Sources of the figures
+----------------------
+
+==========================  ===========================================================
+figures                     source
+==========================  ===========================================================
+outline, notch              the flow's settings (``flow/config.mk``)
+pins                        ``scripts/pin_table.py`` on the routed DEF
+clocks, lockup skew         ``scripts/clock_figures.tcl`` in OpenSTA, one session for
+                            each mode and corner, on the routed netlist with the
+                            sign-off command's parasitics
+scan chains                 the flow's chain report after the clock tree, and the scan
+                            chain view
+feed points                 ``scripts/power_sources.py`` on the routed DEF
+static drop, power          the sign-off command's ``ir`` and ``power`` checks
+==========================  ===========================================================

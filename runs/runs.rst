@@ -9,21 +9,27 @@ sign-off command's, on extracted parasitics, and TNS is not reported. DRC
 counts the markers that the sign-off deck judges. Cells count standard cells
 (placed cells in the sign-off runs, taps and fill aside), area their area.
 
-==============  =======  ==============  ========  ========  ========  =========  =====  ======  ===========
-run             commit   stage reached   WNS (ps)  TNS (ps)  hold (ps) overflow   DRC    cells   area (um2)
-==============  =======  ==============  ========  ========  ========  =========  =====  ======  ===========
-synthesis-1     pre       synthesis       -3 est.                                         53,569  28,712
-placement-1     pre       placement       +59.4     0         -14.0     6 edges           55,465
-clock-tree-t1   pre       clock tree      +13.4     0         +4.1                        64,795
-ci-1            cb7117c  placement       >= 0      0                                     57,114  28,751 syn.
-route-1         pre      GDS             +34.4                       +1.5      0          0      65,966  11,930
-signoff-1       212e069  whole sign-off  +34.4                       +1.5      0          332            12,149
-partial-1       pre      sign-off, part  +27.8                       -1.0                 0
-signoff-2       c0dd292  whole sign-off  +24.8                       -1.1      0          0      70,440  12,288
-signoff-3       9e297c9  whole sign-off  +39.2                       +3.6      0          0      76,389  12,703
-signoff-4       271cb7f  whole sign-off  +39.2                       +3.5      0          0      76,400  12,704
-signoff-5       9c11a94  whole sign-off  +39.2                       +3.5      0          0      76,400  12,704
-==============  =======  ==============  ========  ========  ========  =========  =====  ======  ===========
+=============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
+run            commit   stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  cells   area (um2)
+=============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
+synthesis-1    pre      synthesis       -3 est.                                       53,569  28,712
+placement-1    pre      placement       +59.4     0         -14.0      6 edges        55,465
+clock-tree-t1  pre      clock tree      +13.4     0         +4.1                      64,795
+ci-1           cb7117c  placement       >= 0      0                                   57,114  28,751 syn.
+route-1        pre      GDS             +34.4               +1.5       0         0    65,966  11,930
+signoff-1      212e069  whole sign-off  +34.4               +1.5       0         332          12,149
+partial-1      pre      sign-off, part  +27.8               -1.0                 0
+signoff-2      c0dd292  whole sign-off  +24.8               -1.1       0         0    70,440  12,288
+signoff-3      9e297c9  whole sign-off  +39.2               +3.6       0         0    76,389  12,703
+signoff-4      271cb7f  whole sign-off  +39.2               +3.5       0         0    76,400  12,704
+signoff-5      9c11a94  whole sign-off  +39.2               +3.5       0         0    76,400  12,704
+flow-1         pre      GDS, ECO timer  +30.0               +8.1       68             63,966
+flow-2         pre      sign-off, part  +75.2               +1.4       118            61,540
+flow-3         pre      sign-off, part  +72.6               +4.7       55
+flow-4         ea89166  sign-off, part  +45.4               +5.8       49        0    61,739
+flow-5         6887d66  sign-off, part  +51.5               +3.6       36             61,154
+signoff-6      234425b  whole sign-off  +51.5               +3.6       36        0    61,154  11,597
+=============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
 
@@ -41,6 +47,22 @@ Notes:
 - partial-1 ran the checks that the grid and stitching changes touch, on the
   layout of ced6ee7 with the grid change before it was committed.
 
+- flow-1 to flow-5 are the layout flow of this round's closure, each judged
+  at the stage given: flow-1 by the ECO's own timer, the others by the sign-off
+  command's slack and electrical checks (flow-4 also routing, LVS, DRC, IR,
+  crossings and exceptions) on the routed layout. Their overflow is that of
+  global routing, in gcell edges, which detailed routing resolved in each.
+  flow-1 and flow-2 ran on the work tree with an interim RTL and constraints.
+  flow-1 ordered the chains by clock leaf and led the SRAM clocks at the fast
+  corner; its feed taps on trunk nets left six slew misses at the SRAM clock
+  buffers, so flow-2 keeps each tap within 60 um. flow-3 put the bottom pins
+  between the macro pairs and every input port buffer beside its pin, which
+  brought the timing models within 5 ps of flat timing, and carried the notch
+  pins out to the edge. flow-4 read the narrowed constraints again after each
+  step that makes cells anew. flow-5 bounded the SRAM clock lead from above.
+- signoff-6 is ``make signoff SIGNOFF_FLAGS=--record`` as one command from a
+  clean clone of 234425b; its layout is flow-5's, byte for byte.
+
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
-signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst
-(the last run).
+signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
+signoff-6.rst (the closure round and the last whole run).
