@@ -29,6 +29,7 @@ flow-3         pre      sign-off, part  +72.6               +4.7       55
 flow-4         ea89166  sign-off, part  +45.4               +5.8       49        0    61,739
 flow-5         6887d66  sign-off, part  +51.5               +3.6       36             61,154
 signoff-6      234425b  whole sign-off  +51.5               +3.6       36        0    61,154  11,597
+signoff-7      547e854  whole, release  +51.5               +3.6       36        0    61,154  11,597
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -62,7 +63,9 @@ Notes:
   step that makes cells anew. flow-5 bounded the SRAM clock lead from above.
 - signoff-6 is ``make signoff SIGNOFF_FLAGS=--record`` as one command from a
   clean clone of 234425b; its layout is flow-5's, byte for byte.
+- signoff-7 is ``make signoff SIGNOFF_FLAGS=--release`` as one command from a
+  clean clone of 547e854, release 1.0, with the same layout.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
-signoff-6.rst (the closure round and the last whole run).
+signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release).

@@ -24,13 +24,31 @@ and registers are in [doc/interface.rst](doc/interface.rst), the test plan in
 the rebank in [doc/macro_map.rst](doc/macro_map.rst). Runs and their records
 are in [runs/](runs/runs.rst), the hand-off views in [views/](views/).
 
+## Release 1.0
+
+Release 1.0 is commit 547e854: the routed block built from 6887d66, its
+views in [views/](views/) (abstract, Liberty models of both modes at SS, TT
+and FF, constraints of both modes, scan chain table), the integration notes
+and the macro map. The GDS, the routed netlist and the SPEF of each corner
+are built by `make views` into `build/views/`, with the sums that the release
+record lists. signoff-7, `make signoff SIGNOFF_FLAGS=--release` run as one
+command in a clean checkout of 547e854, ended with
+
+    SIGNOFF PASS dpm_scorer: 31 passed; not applicable: frozen, antenna, levels
+
+and its record is [runs/release-1.0.rst](runs/release-1.0.rst): report
+excerpts, view sums, the abstract check, the timing model table (worst
+difference 1.2 ps against flat timing) and the CI run: `.ci/run` passed in a
+clean clone of 547e854 in 10 min 31 s. Later commits add records only.
+
 ## Status
 
-The last whole run of the sign-off command, signoff-6, gave **SIGNOFF PASS**
-(30 checks passed; frozen, antenna, levels and record had nothing to judge).
-It ran as `make signoff` in one command from a clean checkout of 234425b, with
-an empty `build/`, in 30 min 38 s, and the project's own checks passed in the
-same command. The layout is the one built from 6887d66, which the committed
+The whole runs of the sign-off command signoff-6 and signoff-7 gave **SIGNOFF
+PASS**. signoff-6 ran as `make signoff SIGNOFF_FLAGS=--record` in one command
+from a clean checkout of 234425b, with an empty `build/`, in 30 min 38 s (30
+checks passed; frozen, antenna, levels and record had nothing to judge).
+signoff-7 ran the same way on 547e854 with `--release` (31 checks passed, the
+record compared within 2%). The project's own checks passed in both commands. The layout is the one built from 6887d66, which the committed
 views describe; later commits change documents and records only. The RTL was
 frozen at ced6ee7, with one later change listed under the specification's
 RTL freeze. The record of the round is [runs/signoff-6.rst](runs/signoff-6.rst).
