@@ -494,7 +494,11 @@ Scan
 Every flip-flop is a scan flip-flop (``SDFH``), in 16 chains whose lengths lie
 within 2% of their mean. There is no flip-flop with an asynchronous clear.
 The flow swaps the flip-flops after the floorplan and stitches the chains by
-location after the first global placement. A chain that passes from the
+location after the first global placement. Once the clock tree is built,
+every chain is ordered again so that flip-flops under one clock leaf, and
+leaves under one clock gate, follow each other, because a hop between clock
+gates whose branches arrive apart needs hold repair. The scan ports keep
+their chains. A chain that passes from the
 fabric domain into the core domain does so once, through a ``DLLx1`` lockup
 latch clocked by ``fabric_clk`` and transparent while it is low. No chain ends
 on the first stage of a synchronizer. In ``shift`` both clocks run at 100 MHz,
@@ -566,12 +570,20 @@ fabric clock                2.5 ns, 75 ps setup uncertainty
 stage depth                 about 650 ps of logic and wire at SS
 SRAM                        218 ps clock to output, 50 ps setup and hold,
                             typical view only, so 10% derate
+hold buffers                2,000 to 4,000, most of them on the macros'
+                            inputs unless their clock comes earlier
 port delays                 feature streams 320 ps, detections 500 ps,
                             AHB-Lite 1.25 ns
 cells                       about 50,000 at ``NUM_MACS = 32``, at most 100,000
 SLVT                        at most 28% of cells
 IR drop                     3% of VDD on each rail
 ==========================  =================================================
+
+Each SRAM is clocked by a buffer of its own, fed from the register tree so
+that the macro runs about 30 ps ahead of its earliest launching register at
+the fast corner, where its 50 ps input hold binds, and at most about 30 ps
+more, since its read data then reaches the registers behind it that much
+earlier.
 
 RTL freeze
 ----------

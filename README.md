@@ -61,7 +61,7 @@ RTL freeze. The record of the round is [runs/signoff-6.rst](runs/signoff-6.rst).
 | clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 16.0 ps port skew, 43.9 ps slew | signoff-6, 234425b |
 | outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260) | signoff-6, 234425b |
 | cells | about 50,000, at most 100,000 | 53,205 synthesized, 61,154 placed | signoff-6, 234425b |
-| hold buffers | 2,000 to 4,000 by the specification's estimate | 1,693 inserted, 1,558 in the routed block | signoff-6, 234425b |
+| hold buffers | 2,000 to 4,000 in the specification's budget | 1,693 inserted, 1,558 in the routed block | signoff-6, 234425b |
 | IR drop | at most 3% of VDD per rail | 1.56% VDD, 2.28% VSS | signoff-6, 234425b |
 | power | for information | 107.6 mW on the workload | signoff-6, 234425b |
 | equivalence | final netlist equals the RTL | proved (equiv and rtl checks) | signoff-6, 234425b |
