@@ -76,15 +76,14 @@ cell area                              12,704 um2        11,597 um2
 power on the workload                  107.4 mW          107.6 mW
 =====================================  ================  =============
 
-The specification's budget ("Budgets") allows 2,000 to 4,000 hold buffers,
-and 1,693 were inserted. The 258
-functional ends that remain are the write-data registers of the part stream
-(139, fed from the beat registers behind another clock gate), the beat
-registers of both streams (59, fed from input ports whose minimum delay is
-zero), the filter memory's transport registers (25) and the stream inputs'
-staging registers (34). The ECO's shift round adds about 240 buffers on
-paths that only shift mode times, among them fabric-to-core data paths, which
-``shift`` times as one clock.
+The specification's budget ("Budgets") allows 2,000 to 4,000 hold buffers, and
+1,693 were inserted. The 258 functional ends that remain are the write-data
+registers of the part stream (139, fed from the beat registers behind another
+clock gate), the beat registers of both streams (59, fed from input ports
+whose minimum delay is zero), the filter memory's transport registers (25) and
+the stream inputs' staging registers (34). The ECO's shift round adds about
+240 buffers on paths that only shift mode times, among them fabric-to-core
+data paths, which ``shift`` times as one clock.
 
 SRAM clock buffers
 ------------------
