@@ -39,7 +39,8 @@ command in a clean checkout of 547e854, ended with
 and its record is [runs/release-1.0.rst](runs/release-1.0.rst): report
 excerpts, view sums, the abstract check, the timing model table (worst
 difference 1.2 ps against flat timing) and the CI run: `.ci/run` passed in a
-clean clone of 547e854 in 10 min 31 s. Later commits add records only.
+clean clone of 547e854 in 10 min 31 s. Later commits change documents,
+records and tests only, and no input of the layout.
 
 ## Status
 
@@ -48,8 +49,9 @@ PASS**. signoff-6 ran as `make signoff SIGNOFF_FLAGS=--record` in one command
 from a clean checkout of 234425b, with an empty `build/`, in 30 min 38 s (30
 checks passed; frozen, antenna, levels and record had nothing to judge).
 signoff-7 ran the same way on 547e854 with `--release` (31 checks passed, the
-record compared within 2%). The project's own checks passed in both commands. The layout is the one built from 6887d66, which the committed
-views describe; later commits change documents and records only. The RTL was
+record compared within 2%). The project's own checks passed in both
+commands. The layout is the one built from 6887d66, which the committed views
+describe. The RTL was
 frozen at ced6ee7, with one later change listed under the specification's
 RTL freeze. The record of the round is [runs/signoff-6.rst](runs/signoff-6.rst).
 
