@@ -25,7 +25,7 @@ define sim-verdict
 	echo "$(2): PASS"
 endef
 
-.PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan-shift
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan-shift check-status-powerup
 
 check-reset-x-rtl: $(PLATFORM_READY)
 	@mkdir -p $(CHECKS_DIR)
@@ -43,6 +43,30 @@ check-reset-x-netlist: $(RESET_X_NETLIST) $(PLATFORM_READY)
 	$(call sim-verdict,$(CHECKS_DIR)/reset_x_netlist.log,RESET-X)
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+# a case is the handshake's power-up word, the end strobes at core edges 1 to 3, the core
+# clock's start in ps and the core reset in core cycles (0 holds it through the reads).
+# the cases are the latest flushes that a sweep of these found.
+STATUS_POWERUP_CYCLES ?= 20
+STATUS_POWERUP_CASES ?= c0,001,850,0 c1,100,0,0 e0,000,200,0 c0,001,850,10
+
+check-status-powerup: $(PLATFORM_READY)
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "STATUS-POWERUP: FAIL, no clock gate model in $(KIT_MODEL_DIR)"; exit 1; }
+	@test -n "$(strip $(STATUS_POWERUP_CASES))" || { echo "STATUS-POWERUP: FAIL, no cases"; exit 1; }
+	@failed=0; \
+	for case in $(STATUS_POWERUP_CASES); do \
+	  set -- $$(echo $$case | tr , ' '); \
+	  if [ $$# -ne 4 ]; then echo "STATUS-POWERUP: FAIL, case $$case is not four fields"; failed=$$((failed + 1)); continue; fi; \
+	  log=$(CHECKS_DIR)/status_powerup_$$(echo $$case | tr , _).log; \
+	  echo "case $$case, fabric reset $(STATUS_POWERUP_CYCLES) cycles"; \
+	  $(SIM_RUN) --top status_powerup_tb $(RESET_X_RTL) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL) \
+	    tb/status_powerup_tb.sv +fabric_reset_cycles=$(STATUS_POWERUP_CYCLES) +power_up_state=$$1 \
+	    +early_ends=$$2 +core_start_ps=$$3 +core_reset_cycles=$$4 > $$log 2>&1; \
+	  ($(call sim-verdict,$$log,STATUS-POWERUP)) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "STATUS-POWERUP: FAIL, $$failed of the cases"; exit 1; fi; \
+	echo "STATUS-POWERUP: PASS, every case"
 
 # the chain trace and the shift run both go ahead, so that a broken chain shows in both
 check-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(PLATFORM_READY)
