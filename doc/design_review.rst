@@ -58,7 +58,7 @@ Second review
 id     failing case                                severity  fix                                          covered by
 =====  ==========================================  ========  ===========================================  ==========================
 R2-01  a credit taken at issue and held while a    serious   no credit at issue: a root row reserves      runs ``wide``,
-       score stays open needs 387 FIFO entries              FIFO space only when it is swept, and the    ``backpressure``
+       score stays open needs 387 FIFO entries               FIFO space only when it is swept, and the    ``backpressure``
        on a 64-cell stripe, or deadlocks                     array waits only for the sweep of the row
                                                              whose store slot it needs
 R2-02  a stripe sent before its start is framed    serious   inputs accept beats only between an          run ``early_stream``
@@ -115,10 +115,18 @@ Open findings
 =====  ==========================================  ========  ===========================================  ==========================
 id     failing case                                severity  fix                                          covered by
 =====  ==========================================  ========  ===========================================  ==========================
-O-01   the status handshake's stripe-end count     minor     none in this release; three handshakes of    not covered; a
-       has no reset, so from some power-up                   up to four fabric and four core cycles       simulation with forced
-       contents up to three stale stripe ends                take about 17 fabric cycles, so by that      power-up contents shows
-       reach ``STATUS`` and ``LAST_COUNT`` after a           estimate a power-up fabric reset of 20       it after a five-cycle
-       fabric reset of the minimum three cycles              fabric cycles hides them (not simulated)     fabric reset
+O-01   the status handshake's stripe-end count     minor     none in the RTL. The power-up fabric reset   ``check-status-powerup``,
+       has no reset, so from some power-up                   must last 20 fabric cycles. The last stale   a power-up simulation from
+       contents up to three stale stripe ends                end is copied at the 16th fabric edge after  forced handshake states.
+       reach ``STATUS`` and ``LAST_COUNT`` after             power-up, so 14 cycles hide them all. A      It passes at 18 cycles and
+       a fabric reset of the minimum three cycles            core reset that rises early in the fabric    fails at 17, and with the
+                                                             reset can queue its own aborted end behind   core held in reset it
+                                                             them, and 18 cycles hide that too            passes at 14 and fails at
+                                                                                                          13
+O-02   a core reset released within about four     minor     none in the RTL; the power-up rule holds     not covered; seen as the
+       core cycles of power-up can meet a start              the core reset until the fabric reset has    ``config_sync`` assertion
+       request that the fabric's unreset                     released (integration notes, "Resets")       firing in the power-up
+       registers still hold, and accept it with                                                           simulation
+       unknown configuration
 =====  ==========================================  ========  ===========================================  ==========================
 

@@ -143,8 +143,9 @@ Resets
 
 Each reset pin is active low and is synchronized in its own domain by two
 flip-flops, for assertion and release alike. It must be held low for at least
-three cycles of its running clock, and the clocks must run during reset. No
-release needs to be timed against the clock or against the other reset. Edge
+three cycles of its running clock, and the clocks must run during reset.
+Apart from power-up, below, no release needs to be timed against the clock or
+against the other reset. Edge
 1 below is the first rising edge of the domain's clock that samples the pin at
 its new level, and the interface specification ("Resets") gives every port's
 response.
@@ -167,12 +168,26 @@ pin               domain  minimum low  alone it                          first a
                                        stripe finishes.
 ================  ======  ===========  ================================  ================================
 
-At power-up both pins should be held low with both clocks running. Every
+At power-up both pins should be held low with both clocks running, and
+``core_rst_n`` must not rise before ``fabric_rst_n``, so that the core never
+meets a start request from fabric registers that were not yet reset (design
+review, O-02). Every
 control output is known from the fourth rising edge of its clock. The fabric
 reset must be held for at least 20 fabric cycles (50 ns), because the status
 handshake's stripe-end count has no reset and may otherwise show up to three
 stale stripe ends in ``STATUS`` and ``LAST_COUNT`` (open finding O-01 of the
-design review). The 20 cycles are an estimate and have not been simulated.
+design review). ``make check-status-powerup`` forces the handshake's worst
+power-up states in simulation and reads ``STATUS``, ``LAST_COUNT`` and
+``LAST_STALLS`` from the first transfer served after the release. With the
+core reset held past the fabric reset, 14 fabric cycles hid every stale end
+and 13 did not. When the core reset rises early in the fabric reset (after 10
+and 20 core cycles were tried), the core's own aborted end-of-stripe beat can
+wait behind the stale ends and is then counted in ``STATUS`` unless the fabric
+reset lasts 18 cycles. The worst states were
+found by a sweep of every start value of the handshake's flip-flops, with and
+without end strobes in the first three core cycles, and of the phase between
+the clocks in steps of 50 ps (300 ps with the strobes). The target runs those
+states.
 
 In ``test_mode`` the second flip-flop of each synchronizer takes the pin
 directly, so the internal reset follows the pin one edge later.
@@ -308,8 +323,10 @@ Known limits
 
 - The macros have a typical timing view only, derated by 10% at every corner,
   so every timing figure on a path through a macro is an estimate.
-- The status handshake's stripe-end count has no reset (design review, O-01),
-  which the power-up reset of 20 fabric cycles covers by an estimate only.
+- The status handshake's stripe-end count has no reset (design review, O-01).
+  The power-up reset of 20 fabric cycles covers it with a margin of two cycles
+  over the simulated worst case, at the clock periods of the interface
+  specification only.
 - No capture mode is timed. In function the paths between the two clocks are
   bounded without a hold check, so a test set that captures across the clock
   domains must mask the receiving registers or capture one domain at a time.

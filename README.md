@@ -90,9 +90,15 @@ What remains open, with the reason:
   register at the fast corner, and hold repair covers it
   ([runs/signoff-6.rst](runs/signoff-6.rst)).
 - The status handshake's stripe-end count has no reset, so after a minimum
-  fabric reset at power-up up to three stale stripe ends can reach `STATUS`;
-  a power-up fabric reset of 20 fabric cycles hides them by an estimate that
-  was not simulated (design review, O-01).
+  fabric reset at power-up up to three stale stripe ends can reach `STATUS`.
+  The power-up fabric reset must last 20 fabric cycles; `make
+  check-status-powerup` forces the worst power-up states found in simulation
+  and passes at 18 cycles, fails at 17 and at 3 (design review, O-01). It is
+  run by hand and is not part of `make checks`.
+- A core reset released within about four core cycles of power-up can accept
+  a start request from fabric registers not yet reset; the integration notes
+  require `core_rst_n` to rise no earlier than `fabric_rst_n` at power-up
+  (design review, O-02; not covered by a test).
 - Six mutants survive: five are argued equivalent, one acts only from power-up
   contents that the bench cannot set ([doc/verification.rst](doc/verification.rst)).
 - The floorplan change C-01 was reviewed by reading only; its three minor
@@ -130,6 +136,7 @@ It takes about 15 minutes on 8 cores.
 | `make early` | the sign-off command's early check on the placed DEF |
 | `make check-platform` | the withdrawn 256x256 macro stops synthesis |
 | `make checks` | tests of the check scripts, reset from unknown state, SLVT share, withdrawn macro, scan shift |
+| `make check-status-powerup` | status registers after a power-up reset from forced worst handshake states |
 | `make final` | clock tree with the chains ordered by clock leaf, routing, ECO, notch pins, fill and GDS into `build/layout/` |
 | `make views` | hand-off views into `build/views/`: abstract, Liberty models of both modes at SS, TT and FF, SDC, SPEF, scan chains, GDS, netlist and their sums |
 | `make views-commit` | copies the text views into `views/` |
