@@ -116,7 +116,8 @@ define run-checks
 endef
 
 checks:
-	$(call run-checks,test-checks check-slvt check-withdrawn-macro check-reset-x-rtl check-reset-x-netlist check-scan-shift)
+	$(call run-checks,test-checks check-slvt check-withdrawn-macro check-reset-x-rtl check-reset-x-netlist \
+	  check-status-powerup check-scan-shift)
 
 # the same checks on the routed block, for the sign-off run
 checks-final:

@@ -72,12 +72,12 @@ RTL freeze. The record of the round is [runs/signoff-6.rst](runs/signoff-6.rst).
 | mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-6, 234425b |
 | DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-6, 234425b |
 | hand-off views | committed views equal the rebuilt ones | 10 of 10 | signoff-6, 234425b |
-| abstract | notch free, every pin on its edge, signals on M7 or below | passes | `make check-abstract`, signoff-6 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries, worst 1.2 ps | `make check-timing-model`, signoff-6 |
-| SLVT share | at most 28% of cells | 4.61% of the routed block's standard cells | `make checks-final`, signoff-6 |
-| scan | 16 chains within 2%, shifting | 16 chains of 1,215 or 1,216, all 16 flushed in simulation | `make checks-final`, signoff-6 |
-| no 256x256 macro | none in the build | synthesis refuses it; none in any netlist, LEF, DEF, Liberty or GDS | `make checks-final`, signoff-6 |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks-final`, signoff-6 |
+| abstract | notch free, every pin on its edge, signals on M7 or below | passes | `make check-abstract`, signoff-6, 234425b |
+| timing models | within 5 ps of flat timing | 132 of 132 entries, worst 1.2 ps | `make check-timing-model`, signoff-6, 234425b |
+| SLVT share | at most 28% of cells | 4.61% of the routed block's standard cells | `make checks-final`, signoff-6, 234425b |
+| scan | 16 chains within 2%, shifting | 16 chains of 1,215 or 1,216, all 16 flushed in simulation | `make checks-final`, signoff-6, 234425b |
+| no 256x256 macro | none in the build | synthesis refuses it; none in any netlist, LEF, DEF, Liberty or GDS | `make checks-final`, signoff-6, 234425b |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks-final`, signoff-6, 234425b |
 
 Open items stand in [signoff/pending](signoff/pending), which is empty. The
 main figures of the last recorded run are in
@@ -93,8 +93,8 @@ What remains open, with the reason:
   fabric reset at power-up up to three stale stripe ends can reach `STATUS`.
   The power-up fabric reset must last 20 fabric cycles; `make
   check-status-powerup` forces the worst power-up states found in simulation
-  and passes at 18 cycles, fails at 17 and at 3 (design review, O-01). It is
-  run by hand and is not part of `make checks`.
+  and passes at 18 cycles, fails at 17 and at 3 (design review, O-01); it is
+  part of `make checks`.
 - A core reset released within about four core cycles of power-up can accept
   a start request from fabric registers not yet reset; the integration notes
   require `core_rst_n` to rise no earlier than `fabric_rst_n` at power-up
@@ -123,7 +123,8 @@ scan check on the placed design, equivalence of the placed netlist with the
 RTL, the sign-off command's early check of constraints and taps on the placed
 design, and the project's own checks (`make checks`): the tests of the
 project's check scripts, a four-state reset simulation of the RTL and the
-synthesized netlist, the SLVT share, the absence of the 256x256 macro from
+synthesized netlist, the power-up status simulation, the SLVT share, the
+absence of the 256x256 macro from
 every file of the build, and a shift simulation through all 16 scan chains.
 It takes about 15 minutes on 8 cores.
 
@@ -135,7 +136,7 @@ It takes about 15 minutes on 8 cores.
 | `make equivalence` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | the sign-off command's early check on the placed DEF |
 | `make check-platform` | the withdrawn 256x256 macro stops synthesis |
-| `make checks` | tests of the check scripts, reset from unknown state, SLVT share, withdrawn macro, scan shift |
+| `make checks` | tests of the check scripts, reset from unknown state, power-up status, SLVT share, withdrawn macro, scan shift |
 | `make check-status-powerup` | status registers after a power-up reset from forced worst handshake states |
 | `make final` | clock tree with the chains ordered by clock leaf, routing, ECO, notch pins, fill and GDS into `build/layout/` |
 | `make views` | hand-off views into `build/views/`: abstract, Liberty models of both modes at SS, TT and FF, SDC, SPEF, scan chains, GDS, netlist and their sums |
