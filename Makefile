@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean signoff power-sources views FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth equivalence-final ci check-floorplan early check-platform platform cts global-route route eco final layout clean signoff signoff-1.0 power-sources views FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -47,6 +47,25 @@ platform: $(PLATFORM_READY)
 include tools/tools.mk
 include tools/views.mk
 
+# release 1.1 is an ECO on the routed block of release 1.0: its rtl and constraints
+# are the frozen ones with the patches in eco/ applied to a copy
+ECO_DIR := $(BUILD)/eco
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_RTL_READY := $(ECO_DIR)/rtl/ready
+ECO_FUNC_SDC := $(ECO_DIR)/constraints/func.sdc
+ECO_SHIFT_SDC := $(ECO_DIR)/constraints/shift.sdc
+
+$(ECO_RTL_READY): eco/rtl.patch eco/constraints.patch $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/constraints
+	mkdir -p $(ECO_DIR)
+	cp -r rtl constraints $(ECO_DIR)/
+	patch -p1 -s -d $(ECO_DIR) < eco/rtl.patch
+	patch -p1 -s -d $(ECO_DIR) < eco/constraints.patch
+	touch $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_READY)
+
 # routed layout, DEF, GDS and netlist for sign-off
 layout: final
 
@@ -73,6 +92,8 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) checks
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-function-1.1
+	$(MAKE) eco-checks
 
 # project checks beyond sign-off
 # the routed DEF and GDS are those of the sign-off configuration, and the routed netlist
@@ -95,7 +116,8 @@ include tools/simulation.mk
 
 test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py scripts/test_cell_account.py scripts/test_pictures.py \
-	  scripts/test_check_abstract.py scripts/test_integration_figures.py
+	  scripts/test_check_abstract.py scripts/test_integration_figures.py scripts/test_spare_cells.py \
+	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -195,6 +217,18 @@ power-sources: final
 	  || { echo "power-sources: the routed grid moved; commit the list in $(BUILD)/power_sources.toml"; exit 1; }
 
 # SIGNOFF_FLAGS can add --release and --record
-signoff: final equivalence-final power-sources views
+# make signoff builds release 1.0's layout, then the ECO on it, and signs off release
+# 1.1; make signoff-1.0 signs off release 1.0 alone
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_1_1.toml
+
+signoff: final eco-equivalence eco-power-sources eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks eco-checks-final eco-check-abstract eco-check-timing-model eco-compare-views
+
+signoff-1.0: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-final check-abstract check-timing-model
+
+# release 1.1
+include tools/eco.mk
+include tools/eco_simulation.mk

@@ -222,9 +222,34 @@ pin event                port response                                    edge
 From power-up with both reset pins low, every control output is known from
 the fourth rising edge of its clock.
 
+At power-up both reset pins must be low when the clocks start, and each must
+stay low for at least three cycles of its own clock counted from the time
+that both clocks run. They may then rise in either order and at any phase. While the core sees both pins low, it clears
+its side of the start and status handshakes, and it accepts no start until it
+has seen ``fabric_rst_n`` high, so no request or stripe end that the fabric
+registers held before their reset takes effect. From the first transfer served
+after the fabric reset, ``STATUS`` bits 4 to 15, ``LAST_COUNT`` and
+``LAST_STALLS`` read 0, unless the core's aborted end-of-stripe beat has been
+counted since, which depends on the order of release:
+
+========================================  ===========================================
+``core_rst_n`` rises                      aborted end-of-stripe beat after power-up
+========================================  ===========================================
+at or after ``fabric_rst_n``              counted: ``STATUS`` shows one stripe ended
+                                          and bit 4, bits 5 and 6 read 0,
+                                          ``LAST_COUNT`` and ``LAST_STALLS`` read 0
+10 ns or more before ``fabric_rst_n``     not counted
+less than 10 ns before ``fabric_rst_n``   either
+========================================  ===========================================
+
+A commit request that fabric registers held before their reset can still be
+taken at power-up. It writes only a filter cell, and every filter cell must be
+committed after power-up in any case.
+
 A core reset alone keeps the fabric registers and every memory. A fabric reset
 alone lets a running stripe finish, and its end is still counted in
-``STATUS`` and ``LAST_COUNT``.
+``STATUS`` and ``LAST_COUNT``. When the two resets overlap later, the core sees
+both low and behaves as at power-up.
 
 Test mode
 ---------

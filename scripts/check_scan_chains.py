@@ -2,6 +2,7 @@
 """Trace every scan chain of a stitched netlist and hold it to the flow's scan report."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -147,13 +148,20 @@ def write_plusargs(path, report):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def check(netlist, report):
+def check(netlist, report, unscanned=()):
     problems = []
     top = top_module(read_verilog(netlist))
     connectivity = Connectivity(top)
 
     scan_flops = {instance.name for instance in top.instances if SCAN_FLOP.match(instance.master)}
     plain = sorted(instance.name for instance in top.instances if PLAIN_FLOP.match(instance.master))
+    # a pattern that names no flop means that the listed set has changed
+    for pattern in unscanned:
+        named = [name for name in plain if fnmatch.fnmatchcase(name, pattern)]
+        print(f"scan-chains: {len(named)} flops left unscanned as {pattern}")
+        if not named:
+            problems.append(f"no plain flop is named {pattern}")
+    plain = [name for name in plain if not any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)]
     if plain:
         problems.append(f"{len(plain)} flops are not scan flops, first {plain[0]}")
 
@@ -194,13 +202,15 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--plusargs", type=Path, help="where to write the chain lengths for the shift simulation")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
+                        help="plain flops that stay off the chains, by instance name pattern, such as 'spare_*'")
     args = parser.parse_args()
 
     try:
         report = read_report(args.report)
         if args.plusargs:
             write_plusargs(args.plusargs, report)
-        problems = check(args.netlist, report)
+        problems = check(args.netlist, report, args.unscanned)
     except (NetlistError, OSError) as error:
         problems = [str(error)]
 

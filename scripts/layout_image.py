@@ -36,9 +36,12 @@ PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
            0xaec7e8, 0x7f0000]
 INSERTED = ("inserted", 0xa0a0a0)
 NO_UNIT = ("no unit reached", 0x404040)
+SPARE = ("spare cells", 0xff00ff)
+SPARE_NAME = re.compile(r"^spare_\d+_")
 MACRO_FILL = 0xececec
 INK = 0x000000
 PIN_COLOUR = 0xd00000
+SPARE_MARK = 2.0
 
 ORIENTATIONS = {"N": 0, "W": 1, "S": 2, "E": 3, "FN": 4, "FE": 5, "FS": 6, "FW": 7}
 
@@ -270,6 +273,13 @@ def draw(args):
             continue
         if "WELLTAP" in cell.cell_class or "SPACER" in cell.cell_class:
             continue
+        # a spare is drawn as a mark larger than the cell, so that its group shows
+        if SPARE_NAME.match(name):
+            counts[SPARE[0]] += 1
+            centre = box.center()
+            half = round(SPARE_MARK * micron / 2)
+            canvas.shapes("spares").insert(kdb.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            continue
         unit = unit_of(name)
         if unit is None:
             unit = (synthesized[name] or NO_UNIT[0]) if name in synthesized else INSERTED[0]
@@ -321,13 +331,13 @@ def draw(args):
                      {1: kdb.VAlign.VAlignBottom, -1: kdb.VAlign.VAlignTop}.get(normal[1], kdb.VAlign.VAlignCenter))
 
     # units and their colours
-    units = sorted((unit for unit in counts if unit not in (INSERTED[0], NO_UNIT[0])),
+    units = sorted((unit for unit in counts if unit not in (INSERTED[0], NO_UNIT[0], SPARE[0])),
                    key=lambda unit: (-counts[unit], unit))
     if len(units) > len(PALETTE):
         raise DefError(f"{len(units)} units, colours for {len(PALETTE)}")
     colours = dict(zip(units, PALETTE))
     legend = [(unit, colours[unit]) for unit in units]
-    legend += [special for special in (INSERTED, NO_UNIT) if counts[special[0]]]
+    legend += [special for special in (INSERTED, NO_UNIT, SPARE) if counts[special[0]]]
 
     # legend in the corner that the outline leaves free, else beside it
     xs = [x for x, _ in die]
@@ -359,6 +369,7 @@ def draw(args):
         canvas.show(("cells", unit), colour, colour)
     for unit, colour in legend:
         canvas.show(("swatch", unit), colour, colour)
+    canvas.show("spares", SPARE[1], SPARE[1])
     canvas.show("pair", INK, INK)
     canvas.show("outline", INK, INK)
     canvas.show("pins", PIN_COLOUR, PIN_COLOUR)

@@ -201,10 +201,10 @@ def test_withdrawn_unreadable_gds_fails(clean_build):
 FLOP = "  SDFHx1_ASAP7_75t_L {name} (.CLK(clk), .D(d), .SE(se), .SI({si}), .QN({qn}));"
 
 
-def chain_netlist(broken=False, extra_inverter=False, fork=False, plain_flop=False):
+def chain_netlist(broken=False, extra_inverter=False, fork=False, plain_flop=False, spare_flop=False):
     lines = ["module top (clk, d, se, scan_in, scan_out);", "  input clk;", "  input d;", "  input se;",
              "  input [1:0] scan_in;", "  output [1:0] scan_out;",
-             "  wire a0, a1, a2, b0, b1, b2, bb, bi, bj, o1;"]
+             "  wire a0, a1, a2, b0, b1, b2, bb, bi, bj, o1, low, high;"]
     lines.append(FLOP.format(name="\\f0.q[0]$_DFF_P_", si="scan_in[0]", qn="a0"))
     lines.append(FLOP.format(name="\\f0.q[1]$_DFF_P_", si="1'b0" if broken else "a0", qn="a1"))
     lines.append(FLOP.format(name="\\f0.q[2]$_DFF_P_", si="a1", qn="a2"))
@@ -221,6 +221,10 @@ def chain_netlist(broken=False, extra_inverter=False, fork=False, plain_flop=Fal
         lines.append(FLOP.format(name="\\f1.q[3]$_DFF_P_", si="b1", qn="b2"))
     if plain_flop:
         lines.append("  DFFHQNx1_ASAP7_75t_L plain (.CLK(clk), .D(d), .QN(b2));")
+    if spare_flop:
+        lines.append("  TIELOx1_ASAP7_75t_L spare_0_tie_low (.L(low));")
+        lines.append("  TIEHIx1_ASAP7_75t_L spare_0_tie_high (.H(high));")
+        lines.append("  DFFASRHQNx1_ASAP7_75t_L spare_0_flop (.CLK(low), .D(low), .RESETN(high), .SETN(high));")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -231,11 +235,12 @@ flops 6 mean 3.0 spread 0.0000
 """
 
 
-def chains(tmp_path, report=REPORT, **netlist_options):
+def chains(tmp_path, report=REPORT, unscanned=(), **netlist_options):
     (tmp_path / "net.v").write_text(chain_netlist(**netlist_options))
     (tmp_path / "scan.rpt").write_text(report)
+    listed = [word for pattern in unscanned for word in ("--unscanned", pattern)]
     return run("check_scan_chains.py", "--netlist", tmp_path / "net.v", "--report", tmp_path / "scan.rpt",
-               "--plusargs", tmp_path / "scan.args")
+               "--plusargs", tmp_path / "scan.args", *listed)
 
 
 def test_chains_good_netlist_passes(tmp_path):
@@ -270,6 +275,31 @@ def test_chains_plain_flop_fails(tmp_path):
     status, output = chains(tmp_path, plain_flop=True)
     assert status == 1
     assert "1 flops are not scan flops, first plain" in output
+
+
+def test_chains_listed_unscanned_flop_passes(tmp_path):
+    status, output = chains(tmp_path, spare_flop=True, unscanned=["spare_*"])
+    assert status == 0, output
+    assert "1 flops left unscanned as spare_*" in output
+
+
+def test_chains_unlisted_unscanned_flop_fails(tmp_path):
+    status, output = chains(tmp_path, spare_flop=True, plain_flop=True, unscanned=["spare_*"])
+    assert status == 1
+    assert "1 flops are not scan flops, first plain" in output
+
+
+def test_chains_unscanned_flop_without_the_option_fails(tmp_path):
+    status, output = chains(tmp_path, spare_flop=True)
+    assert status == 1
+    assert "1 flops are not scan flops, first spare_0_flop" in output
+
+
+def test_chains_unscanned_pattern_that_names_no_flop_fails(tmp_path):
+    status, output = chains(tmp_path, unscanned=["spare_*", "unused_*"])
+    assert status == 1
+    assert "no plain flop is named spare_*" in output
+    assert "no plain flop is named unused_*" in output
 
 
 def test_chains_length_differs_from_report_fails(tmp_path):
