@@ -14,6 +14,8 @@ RESET_X_RTL ?= $(RTL_FILES)
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_REPORT ?= $(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt
+# flip-flops that a later release adds outside the chains, by pattern
+SCAN_UNSCANNED ?=
 
 # a run passes on exit 0 with its pass line in the log; a crash, a time-out or a
 # missing line fails
@@ -75,6 +77,7 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(PLATFORM_READY)
 	rm -f $(CHECKS_DIR)/scan_shift.args
 	$(TO_KIT_NAMES) $(SCAN_NETLIST) > $(CHECKS_DIR)/scan_shift_netlist.v
 	$(PYTHON) scripts/check_scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	  $(foreach pattern,$(SCAN_UNSCANNED),--unscanned '$(pattern)') \
 	  --plusargs $(CHECKS_DIR)/scan_shift.args > $(CHECKS_DIR)/scan_chains.log 2>&1; trace=$$?; \
 	grep -E 'FAIL|PASS|scan flops' $(CHECKS_DIR)/scan_chains.log; \
 	$(SIM_RUN) --top scan_shift_tb -f $(CHECKS_DIR)/scan_shift.args $(CHECKS_DIR)/scan_shift_netlist.v \

@@ -1,7 +1,17 @@
 # hand-off views
+# A later release builds its own views from its own layout by setting the VIEW_
+# variables below and VIEW_LAYOUT_INPUTS, with VIEW_DIR and COMMITTED_VIEWS
+# folders of its own. The defaults are those of release 1.0.
 VIEW_DIR ?= $(BUILD)/views
 VIEW_WORK = $(VIEW_DIR)/work
 VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEW_LAYOUT_FILES ?= $(FINAL_FILES)
+VIEW_DEF ?= $(LAYOUT_DIR)/final.def
+VIEW_NETLIST ?= $(LAYOUT_DIR)/final.v
+VIEW_GDS ?= $(LAYOUT_DIR)/final.gds
+VIEW_CONSTRAINTS ?= constraints
+# a layout with spare cells lists them in a view of their own
+VIEW_SPARES ?=
 # the chains are ordered again after the clock tree, and that report, where there is one, is the last
 VIEW_SCAN_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 VIEW_SCAN_REPORT ?= $(firstword $(wildcard $(VIEW_SCAN_REPORTS)/scan_chains_cts.rpt) $(VIEW_SCAN_REPORTS)/scan_chains.rpt)
@@ -17,7 +27,8 @@ VIEW_CORNER_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asa
 # later commits of documents or views leave it, and the committed views, as they are.
 LAYOUT_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/synthesis.tcl tools/tools.mk \
                 scripts/setup_platform.py
-LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),-dirty)
+VIEW_LAYOUT_INPUTS ?= $(LAYOUT_INPUTS)
+LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(VIEW_LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_LAYOUT_INPUTS)),-dirty)
 
 VIEW_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=flow VIEW_ODB=$(VIEW_ODB) VIEW_TIMER_SETTINGS=tools/views_timer.tcl \
                $(foreach corner,SS TT FF,VIEW_LIBS_$(corner)="$(call VIEW_CORNER_LIBS,$(corner))") \
@@ -38,7 +49,7 @@ endef
 # corners loaded, slow and fast. The model reads the same constraints without
 # the input drivers, whose delay it would otherwise count into every arc.
 define constraints-view
-	$(call view-session,sdc_$(1),VIEW_CORNERS="SS FF" VIEW_MODE_SDC=constraints/$(1).sdc VIEW_SDC_OUT=$(VIEW_WORK)/$(1).sdc)
+	$(call view-session,sdc_$(1),VIEW_CORNERS="SS FF" VIEW_MODE_SDC=$(VIEW_CONSTRAINTS)/$(1).sdc VIEW_SDC_OUT=$(VIEW_WORK)/$(1).sdc)
 	$(VIEW_STAMP) sdc $(VIEW_WORK)/$(1).sdc $(VIEW_DIR)/$(DESIGN)_$(1).sdc \
 	  --title "$(DESIGN) constraints, $(MODE_TITLE_$(1))" --generator "$(VIEW_GENERATOR)"
 	grep -v '^set_driving_cell' $(VIEW_DIR)/$(DESIGN)_$(1).sdc > $(VIEW_WORK)/$(1)_model.sdc
@@ -56,8 +67,10 @@ endef
 
 .PHONY: views views-commit
 
-views: $(FINAL_FILES)
+views: $(VIEW_LAYOUT_FILES)
 	@test -n "$(LAYOUT_COMMIT)" || { echo "views: the layout's commit cannot be found"; exit 1; }
+	@case "$(abspath $(VIEW_DIR))/" in "$(abspath $(COMMITTED_VIEWS))/"*|"$(abspath views)/"*) \
+	  echo "views: VIEW_DIR $(VIEW_DIR) lies among the committed views, which rm -rf would delete"; exit 1;; esac
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_WORK)
 	$(call constraints-view,func)
@@ -73,17 +86,19 @@ views: $(FINAL_FILES)
 	$(call model-view,shift,FF)
 # 72 nm is the kit's spacing to wide metal on M4 to M7, kept clear round each pin
 	$(call view-session,abstract,VIEW_CORNERS=TT VIEW_LEF=$(VIEW_WORK)/written.lef)
-	$(PYTHON) scripts/abstract_lef.py $(VIEW_WORK)/written.lef $(VIEW_WORK)/abstract.lef --def $(LAYOUT_DIR)/final.def \
+	$(PYTHON) scripts/abstract_lef.py $(VIEW_WORK)/written.lef $(VIEW_WORK)/abstract.lef --def $(VIEW_DEF) \
 	  --clearance 0.072 --free-layers M8 M9 Pad
 	$(VIEW_STAMP) lef $(VIEW_WORK)/abstract.lef $(VIEW_DIR)/$(DESIGN).lef --title "$(DESIGN) abstract" \
 	  --generator "make views (tools/views.mk, flow/views.tcl, scripts/abstract_lef.py)"
-	$(PYTHON) scripts/scan_description.py --netlist $(LAYOUT_DIR)/final.v --report $(VIEW_SCAN_REPORT) \
+	$(PYTHON) scripts/scan_description.py --netlist $(VIEW_NETLIST) --report $(VIEW_SCAN_REPORT) \
 	  --out $(VIEW_WORK)/scan_chains.txt
 	$(VIEW_STAMP) text $(VIEW_WORK)/scan_chains.txt $(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
 	  --title "$(DESIGN) scan chains in shift order, as traced in the routed netlist" \
 	  --generator "make views (scripts/scan_description.py)"
-	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	$(if $(VIEW_SPARES),$(PYTHON) scripts/spare_cells.py $(VIEW_DEF) $(VIEW_DIR)/$(DESIGN)_spare_cells.txt \
+	  --layout $(LAYOUT_COMMIT))
+	cp $(VIEW_GDS) $(VIEW_DIR)/$(DESIGN).gds
+	cp $(VIEW_NETLIST) $(VIEW_DIR)/$(DESIGN).v
 	cd $(VIEW_DIR) && for file in $(DESIGN)*.*; do \
 	  echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done > work/sums
 	mv $(VIEW_WORK)/sums $(VIEW_DIR)/$(DESIGN).sums
@@ -95,4 +110,5 @@ views-commit:
 	mkdir -p $(COMMITTED_VIEWS)
 	rm -f $(COMMITTED_VIEWS)/$(DESIGN)*
 	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_*.lib $(VIEW_DIR)/$(DESIGN)_*.sdc \
-	  $(VIEW_DIR)/$(DESIGN)_scan_chains.txt $(COMMITTED_VIEWS)/
+	  $(VIEW_DIR)/$(DESIGN)_scan_chains.txt $(if $(VIEW_SPARES),$(VIEW_DIR)/$(DESIGN)_spare_cells.txt) \
+	  $(COMMITTED_VIEWS)/
