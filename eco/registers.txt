@@ -4,6 +4,5 @@ u_config_sync.size_valid cleared while fabric_ready is low
 u_config_sync.accepted cleared while fabric_ready is low
 u_status_sync.pending_count[0] cleared while both resets are seen together
 u_status_sync.pending_count[1] cleared while both resets are seen together
-u_status_sync.toggle cleared while both resets are seen together
 u_fabric_reset_core_sync.first_stage new: fabric_rst_n synchronized to core_clk
 u_fabric_reset_core_sync.second_stage new: fabric_rst_n synchronized to core_clk

@@ -1,5 +1,5 @@
 diff --git a/rtl/config_sync.sv b/rtl/config_sync.sv
-index 0354a86..5dab135 100644
+index 0354a86..540be71 100644
 --- a/rtl/config_sync.sv
 +++ b/rtl/config_sync.sv
 @@ -20,6 +20,7 @@ module config_sync (
@@ -18,7 +18,7 @@ index 0354a86..5dab135 100644
    logic decision;
    logic accept;
  
-@@ -66,18 +68,39 @@ module config_sync (
+@@ -66,18 +68,40 @@ module config_sync (
    assign accept       = request_rise && decision;
    assign start_pulse  = accept;
  
@@ -38,12 +38,13 @@ index 0354a86..5dab135 100644
    // synchronized request rises, and the fabric holds the configuration from before the
 -  // request, so the verdict equals a check made in the accepting cycle
 +  // request, so the verdict equals a check made in the accepting cycle. it also carries
-+  // the fabric's readiness, and after power-up it is set only once the synchronized
-+  // request has been seen low, so that a request raised before the fabric reset acted
-+  // is never taken
++  // the fabric's readiness: it is cleared in the same cycle as fabric_ready, so that an
++  // overlap of the resets of one edge leaves no start open, and after power-up it is set
++  // only once the synchronized request has been seen low, so that a request raised
++  // before the fabric reset acted is never taken
    always_ff @(posedge core_clk) begin
 -    if (!request_sync) begin
-+    if (!fabric_ready) begin
++    if (!fabric_ready || (core_reset && fabric_reset_core)) begin
 +      size_valid <= 1'b0;
 +    end else if (!request_sync) begin
        size_valid <= size_check;
@@ -61,7 +62,7 @@ index 0354a86..5dab135 100644
    );
  
    // the verdict is set one cycle before the acknowledge rises, so that the fabric never
-@@ -85,7 +108,9 @@ module config_sync (
+@@ -85,7 +109,9 @@ module config_sync (
    always_ff @(posedge core_clk) begin
      request_seen <= request_sync;
      acknowledge  <= request_seen;
@@ -111,7 +112,7 @@ index 860a80d..6602315 100644
      .core_busy            (core_busy),
      .stripe_end           (stripe_done),
 diff --git a/rtl/status_sync.sv b/rtl/status_sync.sv
-index d270d9f..f39d005 100644
+index d270d9f..47ba698 100644
 --- a/rtl/status_sync.sv
 +++ b/rtl/status_sync.sv
 @@ -1,6 +1,7 @@
@@ -122,41 +123,25 @@ index d270d9f..f39d005 100644
    input  logic        scan_en,
    input  logic        core_busy,
    input  logic        stripe_end,
-@@ -59,20 +60,25 @@ module status_sync (
+@@ -59,11 +60,17 @@ module status_sync (
    // core reset can put a second stripe end only a few cycles behind the first
    assign publish = pending_count != 2'd0 && copied_sync == toggle;
  
 -  // the count and the flag have no reset because the fabric compares against the flag,
 -  // and are written as branches so that four-state simulation leaves the unknown
 -  // power-up value at the first edges
-+  // the count and the flag are cleared only while both resets are seen together, as at
-+  // power-up. either reset alone keeps them, because the fabric's copy flag follows the
-+  // toggle through its own reset and an end queued before a core reset is still due
++  // the count is cleared while both resets are seen together, as at power-up, so that
++  // no stale end is published. either reset alone keeps it, because an end queued
++  // before a core reset is still due. the toggle is never cleared: the fabric's copy
++  // flag follows it through the fabric reset, and a cleared toggle would itself be
++  // taken for a new end once the fabric reset has ended. toggle and count are written
++  // as branches so that four-state simulation leaves the unknown power-up value at the
++  // first edges
    always_ff @(posedge core_clk) begin
 -    if (pending_count != 2'd0) begin
--      pending_count <= pending_count + {1'b0, stripe_end} - {1'b0, publish};
 +    if (core_reset && fabric_reset_core) begin
 +      pending_count <= 2'd0;
-+      toggle        <= 1'b0;
++    end else if (pending_count != 2'd0) begin
+       pending_count <= pending_count + {1'b0, stripe_end} - {1'b0, publish};
      end else begin
--      pending_count <= {1'b0, stripe_end};
--    end
--
--    if (toggle) begin
--      toggle <= !publish;
--    end else begin
--      toggle <= publish;
-+      if (pending_count != 2'd0) begin
-+        pending_count <= pending_count + {1'b0, stripe_end} - {1'b0, publish};
-+      end else begin
-+        pending_count <= {1'b0, stripe_end};
-+      end
-+
-+      if (toggle) begin
-+        toggle <= !publish;
-+      end else begin
-+        toggle <= publish;
-+      end
-     end
-   end
- 
+       pending_count <= {1'b0, stripe_end};
