@@ -231,4 +231,5 @@ signoff-1.0: final equivalence-final power-sources views
 
 # release 1.1
 include tools/eco.mk
+include tools/eco_release.mk
 include tools/eco_simulation.mk

@@ -104,26 +104,26 @@ and a write to ``COMMIT``. A transfer with ``ahb_hsize`` other than word, with
 ERROR response and has no effect. Fields not listed read 0. ``CONTROL`` and
 ``COMMIT`` read 0, and writes to read-only registers are ignored with OKAY.
 
-==========  =============  ======  ==========  ===============================
-offset      register       access  reset       fields
-==========  =============  ======  ==========  ===============================
-0x000       ``ID``         R       0x44504D20  constant
-0x004       ``CONTROL``    W                   bit 0: 1 starts a stripe
-0x008       ``COMMIT``     W                   8:0 filter cell index
-0x00C       ``STATUS``     R, W1C  0           see below
-0x010       ``STRIPE``     RW      0           6:0 ``W``, 15:8 ``H``,
-                                               19:16 level, 27:24 shift
-0x014       ``THRESHOLD``  RW      0           15:0 threshold, signed
-0x018       ``BIAS``       RW      0           15:0 ``bias_0``, 31:16 ``bias_1``
-0x01C       ``MASK``       RW      0x01FF01FF  8:0 ``mask_0``, 24:16 ``mask_1``
-0x020       ``LAST_COUNT`` R       0           15:0 detections of the last
-                                               stripe that ended
-0x024       ``LAST_STALLS`` R      0           23:0 stall cycles of that stripe
-0x040+8p    ``ANCHOR_p``   RW      0           3:0 ``ax``, 10:8 ``ay``
-0x044+8p    ``COST_p``     RW      0           7:0 ``a``, 15:8 ``b``,
-                                               23:16 ``c``, 31:24 ``d``
-0x100+4k    ``STAGING_k``  RW      none        channels ``4k`` to ``4k+3``
-==========  =============  ======  ==========  ===============================
+==========  ===============  ======  ==========  ===============================
+offset      register         access  reset       fields
+==========  ===============  ======  ==========  ===============================
+0x000       ``ID``           R       0x44504D20  constant
+0x004       ``CONTROL``      W                   bit 0: 1 starts a stripe
+0x008       ``COMMIT``       W                   8:0 filter cell index
+0x00C       ``STATUS``       R, W1C  0           see below
+0x010       ``STRIPE``       RW      0           6:0 ``W``, 15:8 ``H``,
+                                                 19:16 level, 27:24 shift
+0x014       ``THRESHOLD``    RW      0           15:0 threshold, signed
+0x018       ``BIAS``         RW      0           15:0 ``bias_0``, 31:16 ``bias_1``
+0x01C       ``MASK``         RW      0x01FF01FF  8:0 ``mask_0``, 24:16 ``mask_1``
+0x020       ``LAST_COUNT``   R       0           15:0 detections of the last
+                                                 stripe that ended
+0x024       ``LAST_STALLS``  R       0           23:0 stall cycles of that stripe
+0x040+8p    ``ANCHOR_p``     RW      0           3:0 ``ax``, 10:8 ``ay``
+0x044+8p    ``COST_p``       RW      0           7:0 ``a``, 15:8 ``b``,
+                                                 23:16 ``c``, 31:24 ``d``
+0x100+4k    ``STAGING_k``    RW      none        channels ``4k`` to ``4k+3``
+==========  ===============  ======  ==========  ===============================
 
 ``p`` is 0 to 8 and ``k`` 0 to 7. ``b`` and ``d`` are signed, ``a`` and ``c``
 unsigned. A part with ``ay = 7`` adds nothing to any score. The staging cell
@@ -198,26 +198,26 @@ synchronizer, for assertion and release alike, and must stay low for at least
 three cycles of that clock. Edge 1 is the first edge at which the pin is
 sampled at its new level.
 
-=======================  ===============================================  =========
-pin event                port response                                    edge
-=======================  ===============================================  =========
-``core_rst_n`` falls     ``part_tready``, ``root_tready``,                 2
+=======================  ================================================  =========
+pin event                port response                                     edge
+=======================  ================================================  =========
+``core_rst_n`` falls     ``part_tready``, ``root_tready``,                  2
                          ``detect_tvalid`` low
-``core_rst_n`` falls     ``STATUS`` bit 1 reads 1                          2, then 2
-                                                                          to 3
-                                                                          fabric
-                                                                          edges
-``core_rst_n`` rises     aborted end-of-stripe beat on ``detect_tdata``,   3
+``core_rst_n`` falls     ``STATUS`` bit 1 reads 1                           2, then 2
+                                                                           to 3
+                                                                           fabric
+                                                                           edges
+``core_rst_n`` rises     aborted end-of-stripe beat on ``detect_tdata``,    3
                          ``detect_tvalid`` high
-``core_rst_n`` rises     ``tready`` stays low until a start               
-``fabric_rst_n`` falls   address phases sampled from this edge get ERROR   2
-``fabric_rst_n`` falls   configuration registers at their defaults         3, or
-                                                                          when an
-                                                                          outstanding
-                                                                          request
-                                                                          has ended
-``fabric_rst_n`` rises   address phases sampled from this edge are served  3
-=======================  ===============================================  =========
+``core_rst_n`` rises     ``tready`` stays low until a start                
+``fabric_rst_n`` falls   address phases sampled from this edge get ERROR    2
+``fabric_rst_n`` falls   configuration registers at their defaults          3, or
+                                                                           when an
+                                                                           outstanding
+                                                                           request
+                                                                           has ended
+``fabric_rst_n`` rises   address phases sampled from this edge are served   3
+=======================  ================================================  =========
 
 From power-up with both reset pins low, every control output is known from
 the fourth rising edge of its clock.
@@ -238,7 +238,9 @@ counted since, which depends on the order of release:
 at or after ``fabric_rst_n``              counted: ``STATUS`` shows one stripe ended
                                           and bit 4, bits 5 and 6 read 0,
                                           ``LAST_COUNT`` and ``LAST_STALLS`` read 0
-10 ns or more before ``fabric_rst_n``     not counted
+10 ns or more before ``fabric_rst_n``     not counted if ``fabric_rst_n`` stays low
+                                          7 fabric cycles (17.5 ns) or more, else
+                                          either
 less than 10 ns before ``fabric_rst_n``   either
 ========================================  ===========================================
 

@@ -45,12 +45,12 @@ built = "build/eco/views/*_spare_cells.txt"
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "u_config_sync.fabric_ready*", "u_fabric_reset_core_sync.*", "_090393_", "_090584_"]
-reason = "the spare flip-flops and the patch's three new registers are new clock tree sinks, and the patch removes the two gates of the old cones (_090393_, _090584_) that drove nothing else"
+except = ["spare_*", "u_config_sync.fabric_ready*", "u_fabric_reset_core_sync.*", "_090389_", "_090390_", "_090392_", "_090393_", "_090584_"]
+reason = "the spare flip-flops and the patch's three new registers are new clock tree sinks, and the patch removes the five gates of the old cones that drove nothing else"
 
-# bounds from the patch's plan (make eco-patch) before the layout: it adds 12 cells
-# and removes 2, the spare groups add 560, and the repair rounds may add a few
-# buffers. No cell of release 1.0 moves or changes size. The router redoes the 109
+# bounds from the patch's plan (make eco-patch) before the sign-off run: it adds 16
+# cells and removes 5, the spare groups add 560, and the repair rounds may add a few
+# buffers. No cell of release 1.0 moves or changes size. The router redoes the 125
 # nets that the patch and the spares touch or make, and in the first ECO layout it
 # also rerouted about 190 neighbouring nets to make room.
 [[goal]]
@@ -59,7 +59,7 @@ max = 600
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 5
 
 [[goal]]
 figure = "cells_resized"
