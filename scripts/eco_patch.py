@@ -428,7 +428,9 @@ def main():
                         help="register that the patch is planned to change or add, by its rtl name; repeatable")
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output port that only the layout drives (scan), pattern")
-    parser.add_argument("--width", type=int, default=256, help="random bits per net")
+    parser.add_argument("--width", type=int, default=1024, help="random bits per net")
+    parser.add_argument("--least-ones", type=int, default=32,
+                        help="a net whose word holds fewer ones or fewer zeros is copied, not matched")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -449,10 +451,31 @@ def main():
         if synth.is_sequential(name):
             synth_registers[register_base(name)] = name
 
-    # every routed net by its simulated value
+    # every routed net by its simulated value. A word with few ones or few zeros (a wide
+    # AND, say) tells too little to stand for a function, so such nets are matched only
+    # as constants of tie cells or literals
+    def constant(view, net):
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        driver = view.driver.get(net)
+        if driver is None or view.is_sequential(driver[0]):
+            return None
+        if cells[view.netlist.masters[driver[0]]].inputs:
+            return None
+        return 1 if view.simulate(net) else 0
+
+    def informative(value):
+        ones = bin(value).count("1")
+        return min(ones, arguments.width - ones) >= arguments.least_ones
+
     by_value = defaultdict(list)
+    constants = defaultdict(list)
     for net in sorted(routed.driver) + sorted(routed.netlist.inputs):
-        by_value[routed.simulate(net)].append(net)
+        value = routed.simulate(net)
+        if informative(value):
+            by_value[value].append(net)
+        elif constant(routed, net) is not None:
+            constants[constant(routed, net)].append(net)
 
     # endpoints whose function differs
     endpoints = []
@@ -500,9 +523,17 @@ def main():
     def source(net):
         if net in new_nets:
             return ("new", new_nets[net])
-        candidates = by_value.get(synth.simulate(net))
+        value = synth.simulate(net)
+        if informative(value):
+            candidates = by_value.get(value)
+        elif constant(synth, net) is not None:
+            candidates = constants.get(constant(synth, net))
+        else:
+            candidates = None
         if candidates:
             return ("routed", candidates)
+        if net in ("1'b0", "1'b1"):
+            raise PatchError(f"no tie cell of value {net} in the routed netlist")
         driver = synth.driver.get(net)
         if driver is None:
             raise PatchError(f"net {net} of the new netlist has no driver and no match")

@@ -148,3 +148,55 @@ def test_unparsed_netlist_fails(tmp_path):
     result = run(tmp_path, routed=ROUTED.replace("INV gate_2", "INV gate_2 junk"))
     assert result.returncode == 1
     assert "unparsed statement" in result.stderr
+
+
+def wide_and(prefix, inputs, out):
+    lines, level, count = [], list(inputs), 0
+    while len(level) > 1:
+        following = []
+        for index in range(0, len(level), 2):
+            count += 1
+            net = out if len(level) == 2 else f"{prefix}_{count}"
+            lines.append(f"  AND2 {prefix}_gate_{count} (.A({level[index]}), .B({level[index + 1]}), .Y({net}));")
+            following.append(net)
+        level = following
+    return "\n".join(lines)
+
+
+def test_low_information_net_is_copied_not_matched(tmp_path):
+    registers = [f"w{index}" for index in range(8)]
+    flops = "\n".join(f"  DFF \\{name}$_DFF_P_  (.CLK(clk), .D(d), .QN({name}_n));" for name in registers)
+    wires = ", ".join(f"{name}_n" for name in registers)
+    routed = f"""
+module top(clk, d);
+  input clk;
+  input d;
+  wire {wires}, all_ones, q_n, z_n, r_n;
+{flops}
+  DFF \\r$_DFF_P_  (.CLK(clk), .D(d), .QN(r_n));
+{wide_and("old", [f"{name}_n" for name in registers], "all_ones")}
+  DFF \\z$_DFF_P_  (.CLK(clk), .D(all_ones), .QN(z_n));
+  DFF \\q$_DFF_P_  (.CLK(clk), .D(r_n), .QN(q_n));
+endmodule
+"""
+    synth = routed.replace("module top", "module top").replace(
+        "  DFF \\q$_DFF_P_  (.CLK(clk), .D(r_n), .QN(q_n));",
+        f"{wide_and('new', [f'{name}_n' for name in registers], 'copy')}\n"
+        "  AND2 gate_q (.A(r_n), .B(copy), .Y(q_d));\n"
+        "  DFF \\q$_DFF_P_  (.CLK(clk), .D(q_d), .QN(q_n));").replace("wire ", "wire copy, q_d, new_1, new_2, new_3, new_4, new_5, new_6, ")
+    placed = "\n".join(f"    - {name}$_DFF_P_ DFF + PLACED ( {1000 * index} 0 ) N ;" for index, name in enumerate(registers + ["r", "z", "q"]))
+    (tmp_path / "small.lib").write_text(LIBERTY)
+    (tmp_path / "routed.v").write_text(routed)
+    (tmp_path / "synth.v").write_text(synth)
+    (tmp_path / "routed.def").write_text(f"UNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 11 ;\n{placed}\nEND COMPONENTS\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), "--routed", str(tmp_path / "routed.v"),
+                             "--def", str(tmp_path / "routed.def"), "--synth", str(tmp_path / "synth.v"),
+                             "--liberty", str(tmp_path / "small.lib"), "--tcl", str(tmp_path / "patch.tcl"),
+                             "--report", str(tmp_path / "patch.rpt"), "--expect", "q", "--width", "16",
+                             "--least-ones", "2"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    # the eight-input AND reads zero on nearly every pattern, so its top gate is copied
+    # with the two four-input ANDs below it, down to nets whose words say enough
+    report = (tmp_path / "patch.rpt").read_text()
+    assert "cells added 4" in report
+    assert "{all_ones}" not in (tmp_path / "patch.tcl").read_text()

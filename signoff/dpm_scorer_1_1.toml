@@ -48,9 +48,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*", "u_config_sync.fabric_ready*", "u_fabric_reset_core_sync.*", "_090389_", "_090390_", "_090392_", "_090393_", "_090584_"]
 reason = "the spare flip-flops and the patch's three new registers are new clock tree sinks, and the patch removes the five gates of the old cones that drove nothing else"
 
-# bounds from the patch's plan (make eco-patch) before the sign-off run: it adds 16
+# bounds from the patch's plan (make eco-patch) before the sign-off run: it adds 21
 # cells and removes 5, the spare groups add 560, and the repair rounds may add a few
-# buffers. No cell of release 1.0 moves or changes size. The router redoes the 125
+# buffers. No cell of release 1.0 moves or changes size. The router redoes the 135
 # nets that the patch and the spares touch or make, and in the first ECO layout it
 # also rerouted about 190 neighbouring nets to make room.
 [[goal]]
