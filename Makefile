@@ -93,7 +93,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-function-1.1
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-mutants
 
 # project checks beyond sign-off
 # the routed DEF and GDS are those of the sign-off configuration, and the routed netlist
@@ -117,7 +117,8 @@ include tools/simulation.mk
 test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py scripts/test_cell_account.py scripts/test_pictures.py \
 	  scripts/test_check_abstract.py scripts/test_integration_figures.py scripts/test_spare_cells.py \
-	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py
+	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py \
+	  scripts/test_apply_mutant.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -223,7 +224,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_1_1.toml
 
 signoff: final eco-equivalence eco-power-sources eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-checks-final eco-check-abstract eco-check-timing-model eco-compare-views
+	$(MAKE) eco-checks eco-mutants eco-checks-final eco-check-abstract eco-check-timing-model eco-compare-views
 
 signoff-1.0: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

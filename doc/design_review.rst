@@ -109,24 +109,72 @@ C1-03  documents say that M6 straps reach the      minor     documents follow th
        for turned macros remain
 =====  ==========================================  ========  ===========================================  ==========================
 
-Open findings
--------------
+Findings after release 1.0
+--------------------------
+
+Both were open in release 1.0, which asked chip integration for a fabric
+reset of 20 cycles and for ``core_rst_n`` never to rise before
+``fabric_rst_n``. Release 1.1 fixes both in the RTL (specification, "RTL
+freeze") and drops both rules.
 
 =====  ==========================================  ========  ===========================================  ==========================
 id     failing case                                severity  fix                                          covered by
 =====  ==========================================  ========  ===========================================  ==========================
-O-01   the status handshake's stripe-end count     minor     none in the RTL. The power-up fabric reset   ``check-status-powerup``,
-       has no reset, so from some power-up                   must last 20 fabric cycles. The last stale   a power-up simulation from
-       contents up to three stale stripe ends                end is copied at the 16th fabric edge after  forced handshake states.
-       reach ``STATUS`` and ``LAST_COUNT`` after             power-up, so 14 cycles hide them all. A      It passes at 18 cycles and
-       a fabric reset of the minimum three cycles            core reset that rises early in the fabric    fails at 17, and with the
-                                                             reset can queue its own aborted end behind   core held in reset it
-                                                             them, and 18 cycles hide that too            passes at 14 and fails at
-                                                                                                          13
-O-02   a core reset released within about four     minor     none in the RTL; the power-up rule holds     not covered; seen as the
-       core cycles of power-up can meet a start              the core reset until the fabric reset has    ``config_sync`` assertion
-       request that the fabric's unreset                     released (integration notes, "Resets")       firing in the power-up
-       registers still hold, and accept it with                                                           simulation
-       unknown configuration
+O-01   the status handshake's stripe-end count     minor     closed in release 1.1: the core clears the   ``eco-check-status-``
+       has no reset, so from some power-up                   count while it sees both reset pins low,     ``powerup``: 20 cases from
+       contents up to three stale stripe ends                as at power-up, and the toggle that the      forced worst states at the
+       reach ``STATUS`` and ``LAST_COUNT`` after             fabric follows is left as it is              minimum fabric reset, both
+       a fabric reset of the minimum three cycles                                                         orders; 11 of 15 fail on
+                                                                                                          release 1.0
+O-02   a core reset released within about four     minor     closed in release 1.1: a third reset         ``eco-check-start-``
+       core cycles of power-up can meet a start              synchronizer brings ``fabric_rst_n`` to the  ``powerup``: 23 cases of
+       request that the fabric's unreset                     core; the core accepts no start from the     release order and phase on
+       registers still hold, and accept it with              time it sees both pins low until it has      the RTL and 69 on the
+       unknown configuration                                 seen ``fabric_rst_n`` high, and the size     routed netlist; 7 and 21
+                                                             check must see the request low first         fail on release 1.0
 =====  ==========================================  ========  ===========================================  ==========================
 
+Review of the release 1.1 patch
+-------------------------------
+
+The RTL patch of release 1.1 was reviewed by reading against the interface
+specification and the crossing table, with cases worked in four-state
+simulation. The first two rows were found in the patch as first written and
+are fixed in the patch that the layout carries.
+
+=====  ==========================================  ========  ===========================================  ==========================
+id     failing case                                severity  fix                                          covered by
+=====  ==========================================  ========  ===========================================  ==========================
+P-01   the patch first cleared the status toggle   serious   the toggle is never cleared; the fabric's    ``eco-check-reset-``
+       as well; when the resets overlap with the             copy flag follows it through every reset,    ``overlap``, and a sweep
+       toggle at 1 and the fabric pin rises                  so only the pending count is cleared         of 272 overlaps: two ends
+       first, the fabric takes the cleared                                                                counted in 94 before the
+       toggle for a new end and shows the last                                                            fix, in none after
+       stripe's ``LAST_COUNT`` again
+P-02   an overlap of one core edge, at the last    minor     the size check is cleared in the same cycle  ``eco-check-reset-``
+       edge of the core reset, left the size                 as the fabric flag                           ``overlap``, the assertion
+       check set for one cycle after the fabric                                                           ``no_accept_before_``
+       flag fell, so a start could still be                                                               ``fabric_reset``
+       accepted
+P-03   the release-order row "10 ns or more        minor     the row also needs ``fabric_rst_n`` low for  ``eco-check-status-``
+       before" failed: an unreset copy flag can              7 fabric cycles (17.5 ns); other cases are   ``powerup`` cases of both
+       hold the aborted end's publication until              "either" (interface specification,           orders
+       12.7 ns, and it was counted for fabric                "Resets")
+       releases up to 14.8 ns
+P-04   a core clock that starts 4 ns or more       minor     the minimum reset is counted from the time   ``eco-check-status-``
+       after the fabric clock, with the fabric               that both clocks run (interface              ``powerup`` cases with the
+       reset held three cycles of its own clock,             specification, "Resets"); held three         core clock 4 to 8 ns late;
+       lets stale ends through, because the core             fabric cycles past the core clock's start,   the three cases outside
+       clears its side only from its third edge              the cases pass                               the rule fail, as listed
+P-05   four-state simulation from unknown          minor     none: the end is counted once or not at all  verification, "Four-state
+       contents with the core released before                in silicon; the four-state runs release the  simulation"
+       the fabric shows X in ``STATUS`` bits 4               core after the fabric or read after a
+       to 6, ``LAST_COUNT`` and ``LAST_STALLS``              stripe
+       until the first stripe ends
+P-06   the raw ``fabric_rst_n`` reaches a second   minor     the reset entry of the crossing table lists  sign-off crossings
+       synchronizer, on the core clock, which the            both synchronizers' stages
+       crossing table did not list
+P-07   a commit request held by fabric registers   none      none: it writes one filter cell, and every   not tested; argued
+       before their reset can still be taken at              cell must be committed after power-up        (interface specification,
+       power-up                                                                                           "Resets")
+=====  ==========================================  ========  ===========================================  ==========================

@@ -7,10 +7,15 @@ block fills the missing upper-right quarter, so that the two feature streams
 cross only the two edges of the notch. The ports and registers are given in
 the interface specification.
 
-Each figure names the run that produced it. signoff-6 is the whole run of the
-sign-off command on the release layout, built from 6887d66 by ``make signoff``
-in a clean checkout; the clock figures are taken on that layout with the
-parasitics that signoff-6 extracted.
+These notes describe release 1.1, a functional ECO on the routed block of
+release 1.0 that removes release 1.0's two power-up rules ("Release 1.1"
+below). Each figure names the run that produced it. signoff-6 is the whole
+run of the sign-off command on release 1.0's layout, built from 6887d66 by
+``make signoff`` in a clean checkout; the clock figures are taken on that
+layout with the parasitics that signoff-6 extracted. The ECO keeps the
+outline, the pins and their order, the placement of release 1.0's cells and
+its clock tree, as the sign-off command's frozen check shows, so those
+figures hold for release 1.1. Figures of release 1.1 name signoff-9.
 
 Outline and keep-outs
 ---------------------
@@ -168,26 +173,31 @@ pin               domain  minimum low  alone it                          first a
                                        stripe finishes.
 ================  ======  ===========  ================================  ================================
 
-At power-up both pins should be held low with both clocks running, and
-``core_rst_n`` must not rise before ``fabric_rst_n``, so that the core never
-meets a start request from fabric registers that were not yet reset (design
-review, O-02). Every
-control output is known from the fourth rising edge of its clock. The fabric
-reset must be held for at least 20 fabric cycles (50 ns), because the status
-handshake's stripe-end count has no reset and may otherwise show up to three
-stale stripe ends in ``STATUS`` and ``LAST_COUNT`` (open finding O-01 of the
-design review). ``make check-status-powerup`` forces the handshake's worst
-power-up states in simulation and reads ``STATUS``, ``LAST_COUNT`` and
-``LAST_STALLS`` from the first transfer served after the release. With the
-core reset held past the fabric reset, 14 fabric cycles hid every stale end
-and 13 did not. When the core reset rises early in the fabric reset (after 10
-and 20 core cycles were tried), the core's own aborted end-of-stripe beat can
-wait behind the stale ends and is then counted in ``STATUS`` unless the fabric
-reset lasts 18 cycles. The worst states were
-found by a sweep of every start value of the handshake's flip-flops, with and
-without end strobes in the first three core cycles, and of the phase between
-the clocks in steps of 50 ps (300 ps with the strobes). The target runs those
-states.
+At power-up both pins must be low while both clocks run, for three cycles of
+each clock at least, counted from the time that both clocks run. They may
+then rise in either order and at any phase, and no other rule applies: a
+power-on, watchdog or software reset may drive either pin. Every control
+output is known from the fourth rising edge of its clock. While the core sees
+both pins low, it empties its side of the status handshake and refuses starts
+until it has seen ``fabric_rst_n`` high, so nothing that the fabric registers
+held before their reset reaches ``STATUS``, ``LAST_COUNT`` or ``LAST_STALLS``
+or starts a stripe. The order decides only whether the core's aborted
+end-of-stripe beat is counted in ``STATUS``:
+
+==============================================  ===================================
+release order at power-up                       ``STATUS`` after the fabric reset
+==============================================  ===================================
+``core_rst_n`` at or after ``fabric_rst_n``     one stripe ended, bit 4 set
+``core_rst_n`` 10 ns or more earlier            0 if ``fabric_rst_n`` stays low
+                                                17.5 ns or more, else either
+``core_rst_n`` less than 10 ns earlier          either
+==============================================  ===================================
+
+A reset of one domain alone at any later time behaves as in release 1.0. When
+both resets overlap later, the core behaves as at power-up. The power-up
+tests of release 1.1 (``make eco-checks``) force the worst contents of the
+handshake and of the fabric's start registers, release the pins in both
+orders at several phases, and read the ports.
 
 In ``test_mode`` the second flip-flop of each synchronizer takes the pin
 directly, so the internal reset follows the pin one edge later.
@@ -199,7 +209,11 @@ Every flip-flop of the block is a scan flip-flop, 19,446 in 16 chains. In
 signoff-6 the chain lengths differ by one flop at most, 0.08% of their mean
 of 1,215.4, by the flow's chain report after the clock tree. The scan
 flip-flop has an inverting output only, so a chain of odd length inverts.
-``views/dpm_scorer_scan_chains.txt`` lists every chain in shift order.
+``views/dpm_scorer_scan_chains.txt`` lists every chain in shift order; release
+1.1 leaves the chains as they were. The three flip-flops that release 1.1 adds
+(``u_fabric_reset_core_sync`` and ``u_config_sync.fabric_ready``) and the
+spare flip-flops stand outside the chains, because the ECO keeps the chains
+and the clock tree of release 1.0.
 
 ==============================  ==========================  =====  =================================  ============
 chains                          ports                       flops  clocks                             ``scan_out``
@@ -222,6 +236,38 @@ The test controller drives the block as follows:
   both clocks are pulsed from one tester clock at 100 MHz or less. 1,216 shift
   cycles load and unload every chain.
 - For capture, ``scan_en`` falls while ``test_mode`` stays high.
+
+Spare cells
+-----------
+
+Release 1.1 places 40 groups of spare cells, 560 cells in all, for later
+metal-only changes: a group in each 33 um square of the core where a datapath
+unit has 100 cells or more, and one beside each control unit (``ahb_slave``,
+``config_registers``, ``config_sync``, ``filter_load_sync``, ``status_sync``
+and ``sequencer``). ``views/release-1.1/dpm_scorer_spare_cells.txt`` lists
+every spare cell with its place and group.
+
+=================  ===============================  =========
+kind               cell                             per group
+=================  ===============================  =========
+inverter           ``INVx1_ASAP7_75t_L``            2
+buffer             ``BUFx2_ASAP7_75t_L``            1
+NAND2              ``NAND2x1_ASAP7_75t_L``          2
+NOR2               ``NOR2x1_ASAP7_75t_L``           2
+AOI21, OAI21       ``AOI21x1``, ``OAI21x1``         1 each
+XOR2               ``XOR2x1_ASAP7_75t_L``           1
+multiplexer        ``AO22x1_ASAP7_75t_L``           1
+flip-flop          ``DFFASRHQNx1_ASAP7_75t_L``      1
+tie cells          ``TIELOx1``, ``TIEHIx1``         1 each
+=================  ===============================  =========
+
+Every input is tied through the group's tie cells (the flip-flop's set and
+reset high, its clock and data low) and every output is open. The kit has no
+two-input multiplexer, so the AO22 serves with an inverter of the group on its
+select. A metal-only change cuts the spare's input from its tie net, joins
+the inputs and the output to the nets of the change, and reroutes those nets;
+a flip-flop that is used takes the clock from a leaf net of the tree nearby,
+and stays out of the scan chains.
 
 Power
 -----
@@ -323,10 +369,11 @@ Known limits
 
 - The macros have a typical timing view only, derated by 10% at every corner,
   so every timing figure on a path through a macro is an estimate.
-- The status handshake's stripe-end count has no reset (design review, O-01).
-  The power-up reset of 20 fabric cycles covers it with a margin of two cycles
-  over the simulated worst case, at the clock periods of the interface
-  specification only.
+- The power-up clears of release 1.1 rely on the clock periods of the
+  interface specification: with a faster fabric clock, three fabric cycles
+  may end before the core's clear reaches the fabric (design review, P-04).
+- Release 1.1's three new flip-flops and the spare flip-flops are not
+  scanned.
 - No capture mode is timed. In function the paths between the two clocks are
   bounded without a hold check, so a test set that captures across the clock
   domains must mask the receiving registers or capture one domain at a time.

@@ -249,8 +249,9 @@ taken at power-up. It writes only a filter cell, and every filter cell must be
 committed after power-up in any case.
 
 A core reset alone keeps the fabric registers and every memory. A fabric reset
-alone lets a running stripe finish, and its end is still counted in
-``STATUS`` and ``LAST_COUNT``. When the two resets overlap later, the core sees
+alone lets a running stripe finish, and an end that reaches the fabric after
+the reset is counted in ``STATUS`` and ``LAST_COUNT``. An end that reaches it
+while the reset acts is not counted. When the two resets overlap later, the core sees
 both low and behaves as at power-up.
 
 Test mode

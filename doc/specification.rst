@@ -491,8 +491,11 @@ input of the first core flip-flop behind it, and that hop is bounded alike.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``SDFH``), in 16 chains whose lengths lie
-within 2% of their mean. There is no flip-flop with an asynchronous clear.
+Every flip-flop of release 1.0 is a scan flip-flop (``SDFH``), in 16 chains
+whose lengths lie within 2% of their mean, and no functional flip-flop has an
+asynchronous clear. Release 1.1 adds three functional flip-flops outside the
+chains and 40 spare flip-flops (``DFFASRHQNx1``, the kit's only flip-flop with
+a clear, its set and clear tied off), also outside the chains ("Release 1.1").
 The flow swaps the flip-flops after the floorplan and stitches the chains by
 location after the first global placement. Once the clock tree is built,
 every chain is ordered again so that flip-flops under one clock leaf, and
@@ -595,6 +598,15 @@ change of the plan.
 =================  ===========================================================
 change             reason
 =================  ===========================================================
+``config_sync``,   Power-up findings O-01 and O-02 of the design review,
+``status_sync``,   which release 1.0 answered with two rules for the SoC. A
+``dpm_scorer``     third reset synchronizer brings ``fabric_rst_n`` to the
+                   core clock. While the core sees both resets, it clears the
+                   status handshake's pending count and a flag that keeps
+                   starts refused until ``fabric_rst_n`` is seen high, and the
+                   registered size check falls with that flag. Made as the
+                   ECO of release 1.1 (patch ``eco/rtl.patch``); ports and
+                   their cycles are unchanged.
 ``config_sync``    The start's decision read the fabric's width and height
                    through a combinational size check, so the start pulse and
                    every register that it loads received the crossing. On the
@@ -605,3 +617,22 @@ change             reason
                    registers (720 endpoints after synthesis), and the cycles
                    at the ports are unchanged.
 =================  ===========================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed block of release 1.0. The
+frozen RTL, constraints and flow scripts stay as release 1.0 has them, so
+that ``make`` still builds release 1.0's database. The RTL and constraint
+changes are patches (``eco/rtl.patch``, ``eco/constraints.patch``) that
+``make`` applies to a copy, which synthesis takes with release 1.0's own
+script and settings. A script (``scripts/eco_patch.py``) compares the new
+netlist with the routed netlist of release 1.0 by random simulation: the
+registers whose next state differs must be exactly those that the patch plans
+(``eco/registers.txt``). Their fan-in cones are copied from the new netlist
+down to nets that the routed netlist already carries, and the gates that only
+the old cones used are removed. The ECO stage (``eco/functional.tcl``)
+applies that edit to release 1.0's routed database, adds the spare cells
+(``eco/spare_cells.tcl``), legalizes the new cells with every other cell
+locked, and routes again only the nets that it touched. Release 1.0's repair
+rounds and final steps follow unchanged.
