@@ -99,7 +99,7 @@ ECO_UNSCANNED := spare_* u_config_sync.fabric_ready* u_fabric_reset_core_sync.*
 
 .PHONY: eco-checks eco-checks-final eco-check-abstract eco-check-timing-model
 eco-checks: $(ECO_RTL_READY)
-	$(call run-checks,eco-check-start-powerup eco-check-status-powerup check-reset-x-rtl,\
+	$(call run-checks,eco-check-start-powerup eco-check-status-powerup eco-check-reset-overlap check-reset-x-rtl,\
 	  CHECKS_DIR=$(ECO_CHECKS_DIR) RESET_X_RTL="$(ECO_RTL_FILES)")
 
 eco-checks-final: $(ECO_FINAL_FILES)

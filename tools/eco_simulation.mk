@@ -123,3 +123,98 @@ eco-check-status-powerup: $(ECO_RTL_READY) $(PLATFORM_READY)
 	  $(call eco-case-verdict,$$log,STATUS-RELEASE,$$case); \
 	done; \
 	$(call eco-summary,STATUS-RELEASE)
+
+# an overlap case is the fall and rise of core_rst_n and of fabric_rst_n in ps after
+# normal operation, the core resets alone before the overlap and the core cycles between
+# them, whether a stripe runs into the overlap, and the fabric clock's phase in ps. the
+# first five cases take each release order with long overlaps, the next six overlap the
+# pins by 0.4 to 0.9 ns, and the last three put three core resets alone close together
+ECO_OVERLAP_RTL ?= $(ECO_RTL_FILES)
+ECO_OVERLAP_DIR = $(CHECKS_DIR)/eco_reset_overlap
+ECO_OVERLAP_CASES ?= \
+  0,20000,1000,9000,0,20,0,300 0,3000,1000,20000,1,20,1,300 2000,5000,0,20000,0,20,1,1100 \
+  2000,30000,0,8000,1,20,0,1100 0,9000,1000,9000,0,20,1,2000 \
+  0,2800,2300,10000,0,20,0,300 0,2800,1900,10000,1,20,1,700 7100,10000,0,7600,1,20,0,1600 \
+  6700,10000,0,7600,0,20,1,2200 0,2750,2000,10000,0,20,0,900 0,2750,2350,12000,1,20,0,1900 \
+  0,9000,1000,9000,3,2,0,300 0,9000,1000,9000,3,4,1,1200 0,3000,1000,20000,2,6,0,2100
+
+.PHONY: eco-check-reset-overlap
+eco-check-reset-overlap: $(ECO_RTL_READY) $(PLATFORM_READY)
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "RESET-OVERLAP: FAIL, no clock gate model in $(KIT_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(ECO_OVERLAP_DIR)
+	@failed=0; count=0; \
+	for case in $(ECO_OVERLAP_CASES); do \
+	  count=$$((count + 1)); \
+	  set -- $$(echo $$case | tr , ' '); \
+	  if [ $$# -ne 8 ]; then echo "RESET-OVERLAP: case $$case is not eight fields"; failed=$$((failed + 1)); continue; fi; \
+	  log=$(ECO_OVERLAP_DIR)/eco_overlap_$$(echo $$case | tr , _).log; \
+	  $(SIM_RUN) --top reset_overlap_tb $(ECO_OVERLAP_RTL) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL) \
+	    eco/tb/reset_overlap_tb.sv +core_fall_ps=$$1 +core_rise_ps=$$2 +fabric_fall_ps=$$3 +fabric_rise_ps=$$4 \
+	    +early_resets=$$5 +early_gap_cycles=$$6 +running=$$7 +fabric_phase_ps=$$8 > $$log 2>&1; \
+	  $(call eco-case-verdict,$$log,RESET-OVERLAP,$$case); \
+	done; \
+	$(call eco-summary,RESET-OVERLAP)
+
+# mutants of the patch's new logic, each run against the power-up and overlap tests
+# from a copy of its own. every run of every test goes ahead, so that the table shows
+# each test that catches a mutant
+ECO_MUTANTS := eco/mutants.txt
+ECO_MUTANT_DIR := $(ECO_DIR)/mutants
+ECO_MUTANT_TESTS := start-powerup status-powerup reset-overlap
+ECO_MUTANT_TIMEOUT := 120
+
+# each run takes one thread to build and one to simulate, so four runs at a time keep
+# to eight threads
+ECO_MUTANT_JOBS := 4
+ECO_MUTANT_SIM_RUN = timeout $(ECO_MUTANT_TIMEOUT) $(SIM) sim --threads 1 --build-threads 1 --seed 1 -nospecify
+ECO_MUTANT_FOLDER = $(ECO_MUTANT_DIR)/$(ECO_MUTANT)
+ECO_MUTANT_RTL = $(patsubst $(ECO_DIR)/rtl/%,$(ECO_MUTANT_FOLDER)/rtl/%,$(ECO_RTL_FILES))
+
+# a failing run counts as a verdict only with errors from the running simulation. those
+# of the design's own assertions alone are told apart, and a time-out, another exit
+# code, a compile error or a missing summary leave the test without a verdict
+# $(1) test
+define eco-mutant-verdict
+	out=$(ECO_MUTANT_FOLDER)/$(1).out; \
+	runs=$$(sed -n -E 's/^[A-Z-]+: (PASS, |FAIL, [0-9]+ of )([0-9]+) runs$$/\2/p' $$out | tail -1); \
+	failed=0; ports=0; none=0; \
+	test -n "$$runs" || none=1; \
+	if grep ' FAIL, exit ' $$out | grep -qv ' FAIL, exit 1, see '; then none=1; fi; \
+	for log in $$(sed -n 's/^.* FAIL, exit 1, see //p' $$out); do \
+	  failed=$$((failed + 1)); \
+	  if ! grep -q '^ERROR: ' $$log; then none=1; \
+	  elif grep '^ERROR: ' $$log | grep -qv '\[ProcAssertFail\]'; then ports=$$((ports + 1)); fi; \
+	done; \
+	if [ $$none -ne 0 ]; then result=none; elif [ $$ports -ne 0 ]; then result=fail; \
+	elif [ $$failed -ne 0 ]; then result=assertion; else result=pass; fi; \
+	echo "$(1) $$result $$failed/$${runs:-0}" >> $(ECO_MUTANT_FOLDER)/results.txt
+endef
+
+.PHONY: eco-mutants eco-mutant-run
+
+eco-mutant-run:
+	@test -n "$(ECO_MUTANT)" || { echo "eco-mutant-run: no mutant, set ECO_MUTANT"; exit 1; }
+	@rm -rf $(ECO_MUTANT_FOLDER)
+	@mkdir -p $(ECO_MUTANT_FOLDER)
+	@if [ "$(ECO_MUTANT)" = original ]; then cp -r $(ECO_DIR)/rtl $(ECO_MUTANT_FOLDER)/rtl; \
+	else $(PYTHON) scripts/apply_mutant.py apply $(ECO_MUTANTS) $(ECO_MUTANT) --source $(ECO_DIR)/rtl \
+	  --output $(ECO_MUTANT_FOLDER)/rtl; fi
+	@for test in $(ECO_MUTANT_TESTS); do \
+	  $(MAKE) --no-print-directory -o $(ECO_RTL_READY) -o $(PLATFORM_READY) eco-check-$$test \
+	    CHECKS_DIR=$(ECO_MUTANT_FOLDER)/checks SIM_RUN='$(ECO_MUTANT_SIM_RUN)' \
+	    ECO_START_RTL="$(ECO_MUTANT_RTL)" ECO_STATUS_RTL="$(ECO_MUTANT_RTL)" ECO_OVERLAP_RTL="$(ECO_MUTANT_RTL)" \
+	    > $(ECO_MUTANT_FOLDER)/$$test.out 2>&1; \
+	  $(call eco-mutant-verdict,$$test); \
+	done
+	@echo "$(ECO_MUTANT): $$(tr '\n' ' ' < $(ECO_MUTANT_FOLDER)/results.txt)"
+
+eco-mutants: $(ECO_RTL_READY) $(PLATFORM_READY)
+	$(PYTHON) scripts/apply_mutant.py check $(ECO_MUTANTS) --source $(ECO_DIR)/rtl
+	rm -rf $(ECO_MUTANT_DIR)
+	mkdir -p $(ECO_MUTANT_DIR)
+	@start=$$(date +%s); \
+	{ echo original; $(PYTHON) scripts/apply_mutant.py ids $(ECO_MUTANTS); } \
+	  | xargs -P $(ECO_MUTANT_JOBS) -I '{}' $(MAKE) --no-print-directory -o $(ECO_RTL_READY) -o $(PLATFORM_READY) \
+	    eco-mutant-run ECO_MUTANT='{}' ECO_MUTANTS=$(ECO_MUTANTS); \
+	echo "mutants: $$(($$(date +%s) - start)) s, $(ECO_MUTANT_JOBS) simulations at a time"
+	$(PYTHON) scripts/apply_mutant.py summary $(ECO_MUTANTS) --results $(ECO_MUTANT_DIR) --tests $(ECO_MUTANT_TESTS)
