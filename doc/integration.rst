@@ -364,6 +364,42 @@ of pin capacitance; ``make check-abstract`` fails on an obstruction in the
 notch, a pin off its edge or a signal pin above M7. The constraints are those of the
 block's sign-off, with the port budgets tied to this layout's clock tree.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL of ``config_sync``, ``status_sync`` and the top
+level (specification, "RTL freeze") and adds the spare cells, as an ECO on
+release 1.0's routed database. Its views are in ``views/release-1.1/``,
+written by ``make eco-views`` from the ECO's layout; ``views/`` keeps those
+of release 1.0. Against release 1.0 (``make eco-compare-views``):
+
+==================  ==================================================================
+view                difference
+==================  ==================================================================
+abstract            none: pins, their shapes and order, obstructions and size are equal
+scan chains         none
+timing models       ``fabric_rst_n`` gains setup and hold checks against ``core_clk``
+                    for its new synchronizer, and its checks against ``fabric_clk``
+                    move by up to 14.5 ps. The arcs of 29 other ports move by 1 to
+                    14.3 ps, the most at ``ahb_hrdata[9]`` (14.3 ps),
+                    ``detect_tvalid`` (8.1 ps) and ``ahb_hrdata[10]`` (7.5 ps), and
+                    every other by 4 ps or less, because the router redid nets near
+                    the new cells along the bottom edge
+constraints         the reset bound also ends on the new synchronizer
+spare cells         a new view
+==================  ==================================================================
+
+The SoC must therefore:
+
+- take the new timing models, netlist, GDS and parasitics, and time the top
+  level again with them;
+- drop release 1.0's power-up rules (a fabric reset of 20 cycles, and
+  ``core_rst_n`` never rising before ``fabric_rst_n``);
+- keep both reset pins low at power-up while both clocks run, as before.
+
+The abstract is unchanged, so the top level's floorplan, pin access and
+routing need no change.
+
 Known limits
 ------------
 

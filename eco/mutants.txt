@@ -1,7 +1,7 @@
 # id, file under rtl/, text, replacement, description and, for an argued survivor, survives: reason, separated by tabs. \n is a newline
 F1	config_sync.sv	if (core_reset && fabric_reset_core) begin\n      fabric_ready	if (1'b0) begin\n      fabric_ready	fabric_ready clear stuck at 0, so both resets no longer clear it
 F2	config_sync.sv	if (core_reset && fabric_reset_core) begin\n      fabric_ready	if (1'b1) begin\n      fabric_ready	fabric_ready clear stuck at 1
-F3	config_sync.sv	if (core_reset && fabric_reset_core) begin\n      fabric_ready	if (1'b1 && fabric_reset_core) begin\n      fabric_ready	fabric_ready clear, core_reset operand stuck at 1 (fabric reset alone clears)	survives: it differs only for a request that rises in the core while a fabric reset alone is seen, which the original accepts and the mutant refuses. That request is always withdrawn by the fabric reset with ERROR, and the interface (Start and commit) leaves open whether the core took it, so no check from the interface can fail. Where the two meet, the difference shows only as the design's own no_accept_before_fabric_reset assertion or as a stripe that the interface allows either way.
+F3	config_sync.sv	if (core_reset && fabric_reset_core) begin\n      fabric_ready	if (1'b1 && fabric_reset_core) begin\n      fabric_ready	fabric_ready clear, core_reset operand stuck at 1 (fabric reset alone clears)	survives: the power-up and overlap tests cannot see it, and the sign-off bench's run fabric_reset catches it: a start held across a fabric reset alone is refused and lost.
 F4	config_sync.sv	if (core_reset && fabric_reset_core) begin\n      fabric_ready	if (core_reset && 1'b1) begin\n      fabric_ready	fabric_ready clear, fabric_reset_core operand stuck at 1 (core reset alone clears)	survives: a core reset alone already refuses every start, and after it the core is busy with its aborted end-of-stripe beat for two edges, as long as the mutant takes to set fabric_ready and load size_valid again, so the refusals are the same at every edge.
 F5	config_sync.sv	end else if (!fabric_reset_core) begin	end else if (1'b0) begin	fabric_ready set condition stuck at 0
 F6	config_sync.sv	end else if (!fabric_reset_core) begin	end else if (1'b1) begin	fabric_ready set condition stuck at 1 (set without seeing the fabric reset released)
@@ -11,7 +11,7 @@ V1	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	
 V2	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	if (1'b1) begin	size_valid clear stuck at 1
 V3	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	if (1'b0 || (core_reset && fabric_reset_core)) begin	size_valid clear, !fabric_ready operand stuck at 0
 V4	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	if (!fabric_ready || 1'b0) begin	size_valid clear, both-resets operand stuck at 0 (same-cycle clear lost)	survives: the same-cycle clear matters only at the edge after a single edge that saw both resets. A start at that edge is refused anyway, because either the core reset is still seen or it has just ended and the aborted end-of-stripe beat keeps the core busy for two more edges (Tychy-DPM detection scorer: interface, Where requests meet).
-V5	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	if (!fabric_ready || (1'b1 && fabric_reset_core)) begin	size_valid clear, core_reset operand stuck at 1	survives: as F3. It refuses a request that meets a fabric reset alone in the core, whose acceptance the interface leaves open and whose transfer ends with ERROR in both designs.
+V5	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	if (!fabric_ready || (1'b1 && fabric_reset_core)) begin	size_valid clear, core_reset operand stuck at 1	survives: the power-up and overlap tests cannot see it, and the sign-off bench's run fabric_reset catches it through the size_check_stable_at_decision assertion: a start that meets a fabric reset alone finds the size check cleared.
 V6	config_sync.sv	if (!fabric_ready || (core_reset && fabric_reset_core)) begin	if (!fabric_ready || (core_reset && 1'b1)) begin	size_valid clear, fabric_reset_core operand stuck at 1	survives: as F4. The core reset already refuses, and size_valid is loaded again in the two edges during which the aborted end-of-stripe beat keeps the core busy.
 V7	config_sync.sv	end else if (!request_sync) begin	end else if (1'b1) begin	size_valid load condition stuck at 1 (loaded while the request is high)	survives: the configuration cannot change while a request is outstanding, because the fabric holds the transfer behind it and keeps the stripe register until the request has ended. A stale request is withdrawn by the fabric reset, which must act while both clocks run, before the core can see fabric_rst_n high and set fabric_ready, so the load condition never meets a high request with a new size.
 V8	config_sync.sv	size_valid <= 1'b0;	size_valid <= 1'b1;	size_valid clear value inverted

@@ -13,3 +13,17 @@ dpm_scorer,setup_slack_ns,0.051468
 dpm_scorer,synth_cells,53205
 dpm_scorer,timed_endpoints,81770
 dpm_scorer,wire_length_um,798512
+dpm_scorer_1_1,bench_stripe_cycles,85997
+dpm_scorer_1_1,cell_area_um2,11660.2
+dpm_scorer_1_1,core_area_um2,77096.9
+dpm_scorer_1_1,die_area_um2,78318.4
+dpm_scorer_1_1,excepted_endpoints,1618
+dpm_scorer_1_1,exceptions,15
+dpm_scorer_1_1,hold_slack_ns,0.003594
+dpm_scorer_1_1,max_delays_ns,0.909
+dpm_scorer_1_1,period_ns,0.909
+dpm_scorer_1_1,power_mw,107.574
+dpm_scorer_1_1,setup_slack_ns,0.051421
+dpm_scorer_1_1,synth_cells,53169
+dpm_scorer_1_1,timed_endpoints,81774
+dpm_scorer_1_1,wire_length_um,799671
