@@ -58,7 +58,7 @@ define eco-start-runs
 	    if [ $$# -ne 5 ]; then echo "START-POWERUP: case $$case is not five fields"; failed=$$((failed + 1)); continue; fi; \
 	    initial=""; test $$start = x || initial="-initreg random:$$start"; \
 	    log=$(strip $(4))_$$(echo $$case | tr , _)_$$start.log; \
-	    $(SIM_RUN) $$initial --top start_powerup_tb +incdir+$(strip $(2)) $(1) eco/tb/start_powerup_tb.sv \
+	    $(SIM_RUN) $$initial --top start_powerup_tb +incdir+$(strip $(2)) +incdir+eco/tb $(1) eco/tb/start_powerup_tb.sv \
 	      +state=$$1 +core_start_ps=$$2 +fabric_start_ps=$$3 +core_release_ps=$$4 +fabric_release_ps=$$5 > $$log 2>&1; \
 	    $(call eco-case-verdict,$$log,START-POWERUP,$$case from $$start); \
 	  done; \
@@ -117,7 +117,7 @@ eco-check-status-powerup: $(ECO_RTL_READY) $(PLATFORM_READY)
 	  set -- $$(echo $$case | tr , ' '); \
 	  if [ $$# -ne 5 ]; then echo "STATUS-RELEASE: case $$case is not five fields"; failed=$$((failed + 1)); continue; fi; \
 	  log=$(ECO_STATUS_DIR)/eco_status_$$(echo $$case | tr , _).log; \
-	  $(SIM_RUN) --top status_release_tb $(ECO_STATUS_RTL) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL) \
+	  $(SIM_RUN) --top status_release_tb +incdir+eco/tb $(ECO_STATUS_RTL) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL) \
 	    eco/tb/status_release_tb.sv +power_up_state=$$1 +early_ends=$$2 +core_start_ps=$$3 \
 	    +fabric_reset_cycles=$$4 +core_offset_ps=$$5 > $$log 2>&1; \
 	  $(call eco-case-verdict,$$log,STATUS-RELEASE,$$case); \
@@ -148,7 +148,7 @@ eco-check-reset-overlap: $(ECO_RTL_READY) $(PLATFORM_READY)
 	  set -- $$(echo $$case | tr , ' '); \
 	  if [ $$# -ne 8 ]; then echo "RESET-OVERLAP: case $$case is not eight fields"; failed=$$((failed + 1)); continue; fi; \
 	  log=$(ECO_OVERLAP_DIR)/eco_overlap_$$(echo $$case | tr , _).log; \
-	  $(SIM_RUN) --top reset_overlap_tb $(ECO_OVERLAP_RTL) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL) \
+	  $(SIM_RUN) --top reset_overlap_tb +incdir+eco/tb $(ECO_OVERLAP_RTL) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL) \
 	    eco/tb/reset_overlap_tb.sv +core_fall_ps=$$1 +core_rise_ps=$$2 +fabric_fall_ps=$$3 +fabric_rise_ps=$$4 \
 	    +early_resets=$$5 +early_gap_cycles=$$6 +running=$$7 +fabric_phase_ps=$$8 > $$log 2>&1; \
 	  $(call eco-case-verdict,$$log,RESET-OVERLAP,$$case); \
