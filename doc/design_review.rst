@@ -124,7 +124,7 @@ O-01   the status handshake's stripe-end count     minor     closed in release 1
        has no reset, so from some power-up                   count while it sees both reset pins low,     ``powerup``: 20 cases from
        contents up to three stale stripe ends                as at power-up, and the toggle that the      forced worst states at the
        reach ``STATUS`` and ``LAST_COUNT`` after             fabric follows is left as it is              minimum fabric reset, both
-       a fabric reset of the minimum three cycles                                                         orders; 11 of 15 fail on
+       a fabric reset of the minimum three cycles                                                         orders; 15 of 20 fail on
                                                                                                           release 1.0
 O-02   a core reset released within about four     minor     closed in release 1.1: a third reset         ``eco-check-start-``
        core cycles of power-up can meet a start              synchronizer brings ``fabric_rst_n`` to the  ``powerup``: 23 cases of

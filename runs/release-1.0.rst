@@ -126,6 +126,15 @@ file                        bytes        SHA-256
 The GDS holds the filler and decap cells; the netlist is the routed one,
 scan chains included.
 
+The GDS sum above is that of one build. The stream writer puts the build date
+into the library and structure records, so a rebuild gives another sum for
+the same layout: the GDS of a later rebuild from the same inputs (5dfbd1...)
+differs from the one above in 1,284 bytes, every one of them in those date
+fields, and with the dates set to one fixed value (``scripts/gds_fixed_date.py``)
+both give f5dc9e8a.... "Byte for byte" in the records of signoff-6 and
+signoff-7 therefore holds for the routed netlist and the parasitics, and for
+the GDS up to its dates. Release 1.1 writes its GDS with the fixed date.
+
 Abstract
 --------
 

@@ -30,6 +30,10 @@ flow-4         ea89166  sign-off, part  +45.4               +5.8       49       
 flow-5         6887d66  sign-off, part  +51.5               +3.6       36             61,154
 signoff-6      234425b  whole sign-off  +51.5               +3.6       36        0    61,154  11,597
 signoff-7      547e854  whole, release  +51.5               +3.6       36        0    61,154  11,597
+eco-1          8081a55  sign-off, part  +51.4               +3.6
+eco-2          f6d7993  sign-off, part
+eco-3          fbacef8  sign-off, part
+signoff-8      f3b7049  whole sign-off  +51.4               +3.6                 0    61,730  11,660
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -66,6 +70,22 @@ Notes:
 - signoff-7 is ``make signoff SIGNOFF_FLAGS=--release`` as one command from a
   clean clone of 547e854, release 1.0, with the same layout.
 
+- eco-1 to eco-3 and signoff-8 are release 1.1's ECO on the routed database
+  of release 1.0, so there is no global route of their own (the overflow
+  column is empty); each was judged by the sign-off command at the checks
+  given. eco-1 carried the first patch, which also cleared the status toggle;
+  its slack, electrical, structure, crossing and exception checks passed, and
+  its frozen check failed on its own list of exceptions (and 309 nets were
+  rerouted against a planned 200). A reading review then found the toggle
+  clear and a one-edge gap in the size check, fixed in eco-2, whose frozen
+  check passed and whose equivalence check found ``size_valid``'s next state
+  different: the patch builder had joined the new cone to a net whose random
+  words matched by chance. eco-3 carries the builder's fix; its equivalence
+  and frozen checks passed. signoff-8 is the whole run on eco-3's layout with
+  ``--record``, in the work tree at f3b7049 with documents not yet committed;
+  ba6143e committed its record and those documents.
+
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
-signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release).
+signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
+release-1.1.rst (the ECO, signoff-8 and signoff-9).

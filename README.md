@@ -11,10 +11,11 @@ ASAP7 block, L-shaped, with fourteen 256x128 SRAMs, clocked at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of signoff-6: the L with the HOG block's notch
-at the upper right, the seven macro pairs outlined and named, the standard
-cells coloured by the unit they belong to, grey for cells that the flow
-inserted, and the pins in red.
+The picture is the routed block of release 1.1 (signoff-8): the L with the
+HOG block's notch at the upper right, the seven macro pairs outlined and
+named, the standard cells coloured by the unit they belong to, grey for cells
+that the flow inserted, the 40 spare cell groups in magenta and the pins in
+red.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the test plan in
@@ -22,62 +23,84 @@ and registers are in [doc/interface.rst](doc/interface.rst), the test plan in
 [doc/design_review.rst](doc/design_review.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the macro map before and after
 the rebank in [doc/macro_map.rst](doc/macro_map.rst). Runs and their records
-are in [runs/](runs/runs.rst), the hand-off views in [views/](views/).
+are in [runs/](runs/runs.rst), the hand-off views of release 1.1 in
+[views/release-1.1/](views/release-1.1/) and those of release 1.0 in
+[views/](views/). The tools and the step each runs are in
+[tools/README.rst](tools/README.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 547e854: the routed block built from 6887d66, its
-views in [views/](views/) (abstract, Liberty models of both modes at SS, TT
-and FF, constraints of both modes, scan chain table), the integration notes
-and the macro map. The GDS, the routed netlist and the SPEF of each corner
-are built by `make views` into `build/views/`, with the sums that the release
-record lists. signoff-7, `make signoff SIGNOFF_FLAGS=--release` run as one
-command in a clean checkout of 547e854, ended with
+**Release 1.1** is built from this checkout (its release run is below). It is a functional ECO on the routed
+block of release 1.0 that fixes the two power-up findings of release 1.0 (design
+review, O-01 and O-02), so that chip integration no longer needs a fabric reset
+of 20 cycles or a core reset that never rises before the fabric reset. The
+frozen RTL, constraints and flow scripts stay as release 1.0 has them; the
+RTL and constraint changes are patches in [eco/](eco/), and the ECO is a
+scripted stage on release 1.0's routed database that also places 560 spare
+cells for later metal-only changes. What changed since release 1.0:
 
-    SIGNOFF PASS dpm_scorer: 31 passed; not applicable: frozen, antenna, levels
+- `config_sync`, `status_sync` and the top level (specification, "RTL
+  freeze"): the core sees `fabric_rst_n` through a third reset synchronizer,
+  and while it sees both resets low it clears the status handshake's pending
+  count and refuses starts until it has seen `fabric_rst_n` high.
+- The interface specification's "Resets" section: both pins low while both
+  clocks run at power-up, then either order at any phase, with the table of
+  what each order does to the core's aborted end-of-stripe beat.
+- The layout: 21 cells added and 5 removed by the patch, 560 spare cells, no
+  cell of release 1.0 moved or resized, 338 nets rerouted, ports, pins,
+  outline and clock tree kept (the sign-off command's frozen check).
+- The views: the abstract and the scan chain table are equal to release
+  1.0's; the timing models gain checks of `fabric_rst_n` against `core_clk`
+  and move by up to 14.5 ps at the ports whose nets the router redid; a spare
+  cell list is new (integration notes, "Release 1.1").
+- The GDS is written with a fixed date in its records, so that a rebuild gives
+  the same sum.
 
-and its record is [runs/release-1.0.rst](runs/release-1.0.rst): report
-excerpts, view sums, the abstract check, the timing model table (worst
-difference 1.2 ps against flat timing) and the CI run: `.ci/run` passed in a
-clean clone of 547e854 in 10 min 31 s. Later commits change documents,
-records and tests only, and no input of the layout.
+signoff-8, the whole sign-off run of release 1.1 with `--record` on the ECO
+layout of fbacef8, ended with
+
+    SIGNOFF PASS dpm_scorer_1_1: 31 passed; not applicable: antenna, levels, record
+
+
+**Release 1.0** is commit 547e854: the routed block built from 6887d66, its
+views in [views/](views/), with the record
+[runs/release-1.0.rst](runs/release-1.0.rst) (signoff-7, SIGNOFF PASS with 31
+checks). Release 1.0 stays buildable from this checkout: `make final` builds
+its database and `make signoff-1.0` signs it off, with the sign-off
+configuration `signoff/dpm_scorer.toml`; `make signoff` builds release 1.0's
+layout first and then the ECO of release 1.1.
 
 ## Status
 
-The whole runs of the sign-off command signoff-6 and signoff-7 gave **SIGNOFF
-PASS**. signoff-6 ran as `make signoff SIGNOFF_FLAGS=--record` in one command
-from a clean checkout of 234425b, with an empty `build/`, in 30 min 38 s (30
-checks passed; frozen, antenna, levels and record had nothing to judge).
-signoff-7 ran the same way on 547e854 with `--release` (31 checks passed, the
-record compared within 2%). The project's own checks passed in both
-commands. The layout is the one built from 6887d66, which the committed views
-describe. The RTL was
-frozen at ced6ee7, with one later change listed under the specification's
-RTL freeze. The record of the round is [runs/signoff-6.rst](runs/signoff-6.rst).
+Release 1.1 passed the whole sign-off run signoff-8 (21 min 12 s), and the
+project's own checks passed on the same layout. The figures below are
+signoff-8's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-6, 234425b |
-| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +51.5 ps | signoff-6, 234425b |
-| hold | met at SS, TT and FF in both modes | +3.6 ps worst | signoff-6, 234425b |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 16.0 ps port skew, 43.9 ps slew | signoff-6, 234425b |
-| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260) | signoff-6, 234425b |
-| cells | about 50,000, at most 100,000 | 53,205 synthesized, 61,154 placed | signoff-6, 234425b |
-| hold buffers | 2,000 to 4,000 in the specification's budget | 1,693 inserted, 1,558 in the routed block | signoff-6, 234425b |
-| IR drop | at most 3% of VDD per rail | 1.56% VDD, 2.28% VSS | signoff-6, 234425b |
-| power | for information | 107.6 mW on the workload | signoff-6, 234425b |
-| equivalence | final netlist equals the RTL | proved (equiv and rtl checks) | signoff-6, 234425b |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,614 of 81,770 endpoints | signoff-6, 234425b |
-| coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | signoff-6, 234425b |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-6, 234425b |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-6, 234425b |
-| hand-off views | committed views equal the rebuilt ones | 10 of 10 | signoff-6, 234425b |
-| abstract | notch free, every pin on its edge, signals on M7 or below | passes | `make check-abstract`, signoff-6, 234425b |
-| timing models | within 5 ps of flat timing | 132 of 132 entries, worst 1.2 ps | `make check-timing-model`, signoff-6, 234425b |
-| SLVT share | at most 28% of cells | 4.61% of the routed block's standard cells | `make checks-final`, signoff-6, 234425b |
-| scan | 16 chains within 2%, shifting | 16 chains of 1,215 or 1,216, all 16 flushed in simulation | `make checks-final`, signoff-6, 234425b |
-| no 256x256 macro | none in the build | synthesis refuses it; none in any netlist, LEF, DEF, Liberty or GDS | `make checks-final`, signoff-6, 234425b |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks-final`, signoff-6, 234425b |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-8, f3b7049 |
+| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +51.4 ps | signoff-8, f3b7049 |
+| hold | met at SS, TT and FF in both modes | +3.6 ps worst | signoff-8, f3b7049 |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 17.7 ps port skew, 43.9 ps slew | signoff-8, f3b7049 |
+| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260) | signoff-8, f3b7049 |
+| cells | about 50,000, at most 100,000 | 53,169 synthesized, 61,730 placed (560 of them spares) | signoff-8, f3b7049 |
+| ECO, frozen against release 1.0 | ports, pins and their order, outline, placement, clock tree kept; cells added at most 600, removed at most 5, none resized or moved, nets rerouted at most 400 | kept; 581 added, 5 removed, 0 resized, 0 moved, 338 rerouted | signoff-8, f3b7049 |
+| IR drop | at most 3% of VDD per rail | 1.56% VDD, 2.28% VSS | signoff-8, f3b7049 |
+| power | for information | 107.6 mW on the workload | signoff-8, f3b7049 |
+| equivalence | final netlist equals the RTL | equal to the resynthesized netlist by proof (equiv); equal to the patched RTL (rtl) by proof except 591 of 60,396 compare points, which rest on 20,000 random cycles | signoff-8, f3b7049 |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,774 endpoints | signoff-8, f3b7049 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | signoff-8, f3b7049 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-8, f3b7049 |
+| mutants of the patch | none survives unlisted | 30: 19 caught by the power-up tests, 2 more by the bench, 9 argued | `make eco-mutants`, signoff-8, f3b7049 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-8, f3b7049 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | signoff-8, f3b7049 |
+| abstract | notch free, every pin on its edge, signals on M7 or below; against release 1.0 | passes; equal to release 1.0's | `make eco-check-abstract`, `make eco-compare-views`, signoff-8, f3b7049 |
+| timing models | within 5 ps of flat timing | 132 of 132 entries | `make eco-check-timing-model`, signoff-8, f3b7049 |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start cases (69 on the routed netlist), 20 status cases, 14 overlap cases pass; release 1.0 fails 7, 21 and 15 | `make eco-checks`, `make eco-checks-final`, signoff-8, f3b7049 |
+| SLVT share | at most 28% of cells | passes | `make eco-checks-final`, signoff-8, f3b7049 |
+| scan | 16 chains within 2%, shifting | 16 chains of 1,215 or 1,216, all flushed in simulation; 3 new and 40 spare flip-flops unscanned | `make eco-checks-final`, signoff-8, f3b7049 |
+| no 256x256 macro | none in the build | none in any file of the build | `make eco-checks-final`, signoff-8, f3b7049 |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make eco-checks`, `make eco-checks-final`, signoff-8, f3b7049 |
 
 Open items stand in [signoff/pending](signoff/pending), which is empty. The
 main figures of the last recorded run are in
@@ -85,33 +108,43 @@ main figures of the last recorded run are in
 
 What remains open, with the reason:
 
-- Part feature pair 1 has no clock tree net early enough within reach of its
-  SRAM clock buffers, so it runs 3 to 13 ps behind its earliest launching
-  register at the fast corner, and hold repair covers it
+- The sign-off command's equivalence of the routed netlist with the patched
+  RTL (rtl) rests on 20,000 random cycles for 591 of its 60,396 compare points
+  (the combiner's `apply_word` registers among them); its comparison with the
+  resynthesized netlist (equiv) is a full proof.
+- Nine mutants of the patch survive every test and are argued in
+  [eco/mutants.txt](eco/mutants.txt); two of them (S2, S3) change only the
+  depth of the new synchronizer, which no simulation shows.
+- The power-up clears rely on the clock periods of the interface
+  specification and on both clocks running during the minimum resets (design
+  review, P-04); with the core clock starting 4 ns after the fabric clock and
+  the fabric reset counted from the fabric clock alone, stale ends appear,
+  which three listed cases of `make eco-check-status-powerup` show.
+- A four-state simulation that releases the core before the fabric shows
+  unknown `STATUS` bits until the first stripe ends (design review, P-05).
+- A stale commit request at power-up can still write one filter cell, which
+  must be committed after power-up anyway (design review, P-07).
+- The three flip-flops that the ECO adds and the 40 spare flip-flops are not
+  scanned.
+- Part feature pair 1 runs 3 to 13 ps behind its earliest launching register
+  at the fast corner, and hold repair covers it
   ([runs/signoff-6.rst](runs/signoff-6.rst)).
-- The status handshake's stripe-end count has no reset, so after a minimum
-  fabric reset at power-up up to three stale stripe ends can reach `STATUS`.
-  The power-up fabric reset must last 20 fabric cycles; `make
-  check-status-powerup` forces the worst power-up states found in simulation
-  and passes at 18 cycles, fails at 17 and at 3 (design review, O-01); it is
-  part of `make checks`.
-- A core reset released within about four core cycles of power-up can accept
-  a start request from fabric registers not yet reset; the integration notes
-  require `core_rst_n` to rise no earlier than `fabric_rst_n` at power-up
-  (design review, O-02; not covered by a test).
-- Six mutants survive: five are argued equivalent, one acts only from power-up
-  contents that the bench cannot set ([doc/verification.rst](doc/verification.rst)).
-- The floorplan change C-01 was reviewed by reading only; its three minor
-  cases are fixed ([doc/design_review.rst](doc/design_review.rst)).
+- Six mutants of the sign-off command's draw survive, as in release 1.0: five
+  are argued equivalent, one acts only from power-up contents that the bench
+  cannot set ([doc/verification.rst](doc/verification.rst)).
+- The floorplan change C-01 was reviewed by reading only.
 - The drop analysis assumes the SoC's bump array; the SoC's own share of the
   drop is not analysed ([doc/integration.rst](doc/integration.rst)).
 - Shift mode is timed with both clocks as one tester clock, and no capture
   mode is timed; no test patterns are supplied.
 - The hand-off views were checked against the block alone, not read by an SoC
   top level, and the GDS has no metal density fill (the kit's deck has none).
-- `duplicates` still lists the clock-net walk that the scan stitching and the
-  chain order each carry (`flow/scan_stitch.tcl`, `flow/scan_order.tcl`); it
-  was left so that the signed-off layout's scripts stay as they ran.
+- The sign-off command's DRC ran on 164 of the die's 816 windows.
+- `duplicates` lists the benches' repeated port maps and AHB-Lite tasks between
+  the locked benches of release 1.0 and the new ones, the equivalence recipes
+  of release 1.1 beside release 1.0's, and the fill removal of the ECO stage
+  beside release 1.0's repair round; release 1.0's files are frozen, so the
+  new files could not share theirs.
 
 ## Building and testing
 
@@ -126,7 +159,10 @@ project's check scripts, a four-state reset simulation of the RTL and the
 synthesized netlist, the power-up status simulation, the SLVT share, the
 absence of the 256x256 macro from
 every file of the build, and a shift simulation through all 16 scan chains.
-It takes about 15 minutes on 8 cores.
+For release 1.1 it then runs the sign-off command's design and bench checks
+on the patched RTL, the power-up and overlap simulations (`make eco-checks`)
+and the mutants of the patch (`make eco-mutants`). It takes about 15 minutes
+on 8 cores.
 
 | target | does |
 |---|---|
@@ -146,7 +182,15 @@ It takes about 15 minutes on 8 cores.
 | `make cell-account` | cells from synthesis to the routed block, by kind and stage |
 | `make congestion` | the global-route picture of the notch corner with its figures |
 | `make figures FIGURES_RUN=...` | clock, pin and macro figures of the integration notes and the macro map |
-| `make signoff` | the layout, equivalence, feed points, views, the whole sign-off run (`SIGNOFF_FLAGS` can add `--record` or `--release`) and the project's checks on the routed block |
+| `make eco-rtl` | the patched copy of the RTL and constraints of release 1.1 in `build/eco/` |
+| `make eco-synth`, `make eco-patch` | synthesis of the patched RTL, and the edit that takes release 1.0's routed netlist to it |
+| `make eco-final` | the ECO stage on release 1.0's routed database, repair rounds, fill and GDS into `build/eco/layout/` |
+| `make eco-equivalence` | the patched RTL against its netlist, and that netlist against the ECO's layout |
+| `make eco-views`, `make eco-views-commit` | release 1.1's views into `build/eco/views/`, and its text views into `views/release-1.1/` |
+| `make eco-compare-views` | release 1.1's abstract, models and scan chains against release 1.0's |
+| `make eco-checks`, `make eco-checks-final`, `make eco-mutants` | the power-up and overlap simulations, the project's checks on release 1.1's routed block, the mutants of the patch |
+| `make signoff` | release 1.0's layout, the ECO, equivalence, feed points, views, the whole sign-off run of release 1.1 (`SIGNOFF_FLAGS` can add `--record` or `--release`) and the project's checks on the routed block |
+| `make signoff-1.0` | the same for release 1.0 alone |
 | `make ci` | the test command |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
@@ -170,6 +214,7 @@ step.
 | `scripts/` | platform set-up, project checks, view and figure scripts, pictures |
 | `tools/` | tool commands, synthesis script, tool notes |
 | `signoff/` | sign-off configuration, the specification's limits, feed points, open items |
-| `views/` | committed text views of the release layout |
+| `eco/` | release 1.1: patches of the RTL and constraints, planned registers, the ECO stage and spare cell scripts, power-up benches, mutants of the patch |
+| `views/` | committed text views of release 1.0, and of release 1.1 in `views/release-1.1/` |
 | `doc/` | specification, interface, verification, review, integration, macro map |
 | `runs/` | run table, records, pictures |
