@@ -92,6 +92,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) checks
+	$(MAKE) eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-function-1.1
 	$(MAKE) eco-checks eco-mutants
 
