@@ -105,23 +105,6 @@ def parse_function(text):
     return tree
 
 
-def evaluate(tree, values):
-    kind = tree[0]
-    if kind == "var":
-        return values[tree[1]]
-    if kind == "const":
-        return tree[1]
-    if kind == "not":
-        return 1 - evaluate(tree[1], values)
-    left = evaluate(tree[1], values)
-    right = evaluate(tree[2], values)
-    if kind == "and":
-        return left & right
-    if kind == "or":
-        return left | right
-    return left ^ right
-
-
 def read_liberty(paths):
     cells = {}
     for path in paths:
@@ -572,8 +555,7 @@ def main():
             points[net_driver[choice[1]]].append(locations[routed_name])
     for instance, pin, net, choice in connections:
         if choice[0] == "routed" and not (pin == "CLK" and synth.is_sequential(instance)):
-            point = min((driver_location(candidate) for candidate in choice[1] if driver_location(candidate)),
-                        key=lambda item: 0, default=None)
+            point = next((location for location in map(driver_location, choice[1]) if location), None)
             if point:
                 points[instance].append(point)
     links = defaultdict(set)
