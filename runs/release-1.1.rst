@@ -1,18 +1,44 @@
-Release 1.1 (signoff-8, signoff-9)
-==================================
+Release 1.1 (signoff-8 to signoff-10)
+=====================================
 
 Release 1.1 of ``dpm_scorer`` is the routed block of release 1.0 with the
 functional ECO that fixes the power-up findings O-01 and O-02, and 560 spare
-cells. signoff-9 is ``make signoff SIGNOFF_FLAGS=--release`` run as one
-command in a clean clone of RELEASE_COMMIT with an empty ``build/``: it
+cells. signoff-10 is ``make signoff SIGNOFF_FLAGS=--release`` run as one
+command in a clean clone of 31cf498 with an empty ``build/``: it
 built release 1.0's layout from the committed files, then the patched RTL's
 synthesis, the patch, the ECO stage, equivalence, the feed points and the
 views, and ran the whole sign-off command of release 1.1 and the project's
-checks. It took RELEASE_TIME on 15 cores.
+checks. It took 29 min 17 s on 15 cores and ended with exit status 0.
 
 .. code-block:: text
 
-RELEASE_EXCERPT
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  lock         1 of 1 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 197 s
+   PASS  slack        36 of 36 items passed, 225 s
+   PASS  equiv        6 of 6 items passed, 285 s
+   PASS  rtl          7 of 7 items passed, 1140 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_stripe_cycles=85997 synth_cells=53169 die_area_um2=78318
+     core_area_um2=77097 cell_area_um2=11660 wire_length_um=7.9967e+05 power_mw=107.57
+     period_ns=0.909 setup_slack_ns=0.051421 hold_slack_ns=0.003594 timed_endpoints=81774
+     exceptions=15 excepted_endpoints=1618 max_delays_ns=0.909
+   SIGNOFF PASS dpm_scorer_1_1: 32 passed; not applicable: antenna, levels
+
+The same command then passed ``make eco-checks``, ``make eco-mutants``,
+``make eco-checks-final``, ``make eco-check-abstract``, ``make
+eco-check-timing-model`` and ``make eco-compare-views``. The pending list is
+empty.
+
+signoff-9 was the same command on 2cbd536, with the same result (SIGNOFF
+PASS, 32 checks, 29 min 9 s), and CI passed on that commit. The next commit
+removed an unused function from the patch builder; its edit script stayed
+byte for byte the same, but the layout commit that the views name moved, so
+the views were written again and the release run was repeated.
+
+CI (``.ci/run`` with no HOME, which calls ``make ci``) passed in a clean clone
+of 31cf498 in 9 min 48 s, and in one of 2cbd536 in 10 min 20 s.
 
 signoff-8 was the same sign-off run with ``--record``, in the work tree at
 f3b7049 on the layout of fbacef8, 21 min 12 s:
@@ -101,7 +127,7 @@ Against release 1.0
 -------------------
 
 =======================  ======================  ======================
-class                    signoff-7 (1.0)         signoff-8 (1.1)
+class                    signoff-7 (1.0)         signoff-8 to -10 (1.1)
 =======================  ======================  ======================
 setup, SS                +51.5 ps                +51.4 ps
 hold, worst corner       +3.6 ps                 +3.6 ps
@@ -149,13 +175,25 @@ The two added arcs are ``fabric_rst_n``'s setup and hold checks against
 (14.5 ps), ``ahb_hrdata[9]`` (14.3 ps), ``detect_tvalid`` (8.1 ps) and
 ``ahb_hrdata[10]`` (7.5 ps); 26 more ports move by 1 to 4 ps. ``make
 eco-check-timing-model`` held every model to flat timing of the ECO's layout:
-132 entries within 5 ps. ``make eco-check-abstract`` passed.
+132 entries within 5 ps, the worst 1.3 ps at ``ahb_hrdata[19]``
+(``runs/timing_model_1.1.rst``, against 1.2 ps in release 1.0). ``make eco-check-abstract`` passed.
 
 The GDS is written with a fixed date in its library and structure records
 (``scripts/gds_fixed_date.py``), so its sum repeats from build to build.
-The sums that signoff-9 built:
+The sums that signoff-10 built:
 
-VIEW_SUMS
+==========================  ===========  ================================================================
+file                        bytes        SHA-256
+==========================  ===========  ================================================================
+``dpm_scorer.gds``          109,088,016  28149c43e3fedcdb939f56adf78cbbc4da3abf49542a66bf437f580aef3bf20b
+``dpm_scorer.v``            9,154,254    d23773043a9fb3e556557354e9fe5bfbab3c7853548c4f37470e99032fed57ab
+``dpm_scorer_FF.spef``      61,856,884   d93743b2f8afc9cca14a71f00ffb2811af74ad6be1c4f848ae8ed7602413c457
+``dpm_scorer_SS.spef``      61,856,736   460d9fa41e3d41ea5fac646249f671af909f2b27c9ecab48e9a1d50174b94639
+``dpm_scorer_TT.spef``      61,856,787   8b2a4a3903d04a6d5da163f90d0ec84e1e4a0063a817796643cd15805378051f
+==========================  ===========  ================================================================
+
+The work tree and signoff-9 built the same GDS, netlist, DEF and parasitics,
+byte for byte, so these sums repeat.
 
 Not checked
 -----------

@@ -34,6 +34,8 @@ eco-1          8081a55  sign-off, part  +51.4               +3.6
 eco-2          f6d7993  sign-off, part
 eco-3          fbacef8  sign-off, part
 signoff-8      f3b7049  whole sign-off  +51.4               +3.6                 0    61,730  11,660
+signoff-9      2cbd536  whole, release  +51.4               +3.6                 0    61,730  11,660
+signoff-10     31cf498  whole, release  +51.4               +3.6                 0    61,730  11,660
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -84,8 +86,14 @@ Notes:
   and frozen checks passed. signoff-8 is the whole run on eco-3's layout with
   ``--record``, in the work tree at f3b7049 with documents not yet committed;
   ba6143e committed its record and those documents.
+- signoff-9 is ``make signoff SIGNOFF_FLAGS=--release`` as one command from a
+  clean clone of 2cbd536; its layout, views and sums equal those of the work
+  tree's eco-3. caa192a then removed an unused function from the patch
+  builder, which left the edit script as it was but moved the layout commit
+  that the views name, so signoff-10 repeated the release run on 31cf498,
+  release 1.1, with the same layout.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
-release-1.1.rst (the ECO, signoff-8 and signoff-9).
+release-1.1.rst (the ECO, signoff-8 to signoff-10).
