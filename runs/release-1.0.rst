@@ -134,6 +134,10 @@ fields, and with the dates set to one fixed value (``scripts/gds_fixed_date.py``
 both give f5dc9e8a.... "Byte for byte" in the records of signoff-6 and
 signoff-7 therefore holds for the routed netlist and the parasitics, and for
 the GDS up to its dates. Release 1.1 writes its GDS with the fixed date.
+signoff-11 rebuilt release 1.0 from a clean clone of 31cf498 and signed it
+off again with ``--release`` (SIGNOFF PASS, 31 checks): its netlist and SS
+parasitics have the sums above, and its GDS gives f5dc9e8a... with the fixed
+date.
 
 Abstract
 --------

@@ -36,6 +36,7 @@ eco-3          fbacef8  sign-off, part
 signoff-8      f3b7049  whole sign-off  +51.4               +3.6                 0    61,730  11,660
 signoff-9      2cbd536  whole, release  +51.4               +3.6                 0    61,730  11,660
 signoff-10     31cf498  whole, release  +51.4               +3.6                 0    61,730  11,660
+signoff-11     31cf498  whole, release  +51.5               +3.6       36        0    61,154  11,597
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -92,6 +93,10 @@ Notes:
   builder, which left the edit script as it was but moved the layout commit
   that the views name, so signoff-10 repeated the release run on 31cf498,
   release 1.1, with the same layout.
+- signoff-11 is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` as one command
+  from a clean clone of 31cf498: release 1.0 built and signed off again from
+  the head, with the netlist and SS parasitics of release 1.0's record, byte
+  for byte, and its GDS equal up to the date fields.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,

@@ -75,7 +75,11 @@ views in [views/](views/), with the record
 checks). Release 1.0 stays buildable from this checkout: `make final` builds
 its database and `make signoff-1.0` signs it off, with the sign-off
 configuration `signoff/dpm_scorer.toml`; `make signoff` builds release 1.0's
-layout first and then the ECO of release 1.1.
+layout first and then the ECO of release 1.1. signoff-11, `make signoff-1.0
+SIGNOFF_FLAGS=--release` as one command in a clean clone of 31cf498, gave
+`SIGNOFF PASS dpm_scorer: 31 passed; not applicable: frozen, antenna, levels`
+in 25 min 41 s, with release 1.0's project checks passing, and rebuilt
+release 1.0's netlist and parasitics with the sums of its record.
 
 ## Status
 
