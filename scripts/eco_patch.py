@@ -21,6 +21,9 @@ import re
 import sys
 from collections import defaultdict
 
+from check_netlist import NetlistError, read_verilog, top_module
+from layout_image import DefError, read_components, read_header
+
 
 class PatchError(Exception):
     pass
@@ -161,91 +164,53 @@ def read_liberty(paths):
 
 # netlists
 
+def net_name(bit):
+    """A bit as the check_netlist reader gives it, with constants as literals."""
+    if bit.startswith("const:"):
+        value = bit[len("const:"):]
+        if value not in ("1'b0", "1'b1"):
+            raise PatchError(f"constant {value} is not read")
+        return value
+    return bit
+
+
+def port_bits(module, direction):
+    bits = set()
+    for name, kind in module.directions.items():
+        if kind != direction:
+            continue
+        width = module.widths.get(name)
+        if width is None:
+            bits.add(name)
+        else:
+            msb, lsb = width
+            bits.update(f"{name}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1))
+    return bits
+
+
 class Netlist:
+    """The top module of a netlist, read by the project's strict reader, with one net a pin bit."""
+
     def __init__(self, path):
         self.path = path
+        try:
+            module = top_module(read_verilog(path))
+        except NetlistError as error:
+            raise PatchError(str(error)) from error
         self.instances = {}
         self.masters = {}
-        self.inputs = set()
-        self.outputs = set()
-        self.assigns = {}
-        self.read()
-
-    def read(self):
-        opener = gzip.open if self.path.endswith(".gz") else open
-        with opener(self.path, "rt") as handle:
-            text = handle.read()
-        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", "", text)
-        for statement in self.statements(text):
-            head = statement.split(None, 1)
-            if not head:
-                continue
-            keyword = head[0]
-            if keyword in ("module", "endmodule", "wire"):
-                continue
-            if keyword in ("input", "output", "inout"):
-                names = self.declared(statement)
-                (self.inputs if keyword == "input" else self.outputs).update(names)
-                continue
-            if keyword == "assign":
-                match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)\s*$", statement)
-                if not match:
-                    raise PatchError(f"{self.path}: unparsed assign: {statement[:80]}")
-                self.assigns[self.net_name(match.group(1))] = self.net_name(match.group(2))
-                continue
-            match = re.match(r"([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_$.\[\]]+)\s*\((.*)\)\s*$", statement, re.S)
-            if not match:
-                raise PatchError(f"{self.path}: unparsed statement: {statement[:80]}")
-            master, name, body = match.groups()
-            name = self.net_name(name)
+        for instance in module.instances:
             pins = {}
-            for pin, net in re.findall(r"\.([A-Za-z0-9_\[\]]+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", body):
-                net = net.strip()
-                if net.startswith("{"):
-                    bits = [bit for bit in re.findall(r"\\\S+|[^,\s{}]+", net)]
-                    for index, bit in enumerate(bits):
-                        pins[f"{pin}[{len(bits) - 1 - index}]"] = self.net_name(bit)
-                elif net:
-                    pins[pin] = self.net_name(net)
-            self.instances[name] = pins
-            self.masters[name] = master
-
-    @staticmethod
-    def statements(text):
-        buffer = []
-        escaped = False
-        for character in text:
-            if escaped:
-                buffer.append(character)
-                if character.isspace():
-                    escaped = False
-                continue
-            if character == "\\":
-                escaped = True
-                buffer.append(character)
-                continue
-            if character == ";":
-                yield "".join(buffer).strip()
-                buffer = []
-            else:
-                buffer.append(character)
-
-    @staticmethod
-    def net_name(token):
-        token = token.strip()
-        if token.startswith("\\"):
-            return token[1:]
-        return token
-
-    @staticmethod
-    def declared(statement):
-        match = re.match(r"(?:input|output|inout)\s*(?:wire\s*)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", statement, re.S)
-        names = [Netlist.net_name(name) for name in match.group(4).split(",") if name.strip()]
-        if not match.group(1):
-            return names
-        high, low = int(match.group(2)), int(match.group(3))
-        return [f"{name}[{bit}]" for name in names for bit in range(min(high, low), max(high, low) + 1)]
+            for pin, bits in instance.pins.items():
+                if len(bits) == 1:
+                    pins[pin] = net_name(bits[0])
+                for index, bit in enumerate(bits if len(bits) > 1 else []):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = net_name(bit)
+            self.instances[instance.name] = pins
+            self.masters[instance.name] = instance.master
+        self.inputs = port_bits(module, "input")
+        self.outputs = port_bits(module, "output")
+        self.assigns = {net_name(left): net_name(right) for left, right in module.assigns}
 
 
 def register_base(name):
@@ -368,27 +333,11 @@ class View:
 # placement
 
 def read_locations(path):
-    locations = {}
-    units = 1000
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        inside = False
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                if match:
-                    name = match.group(1).replace("\\", "")
-                    locations[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
-    if not locations:
-        raise PatchError(f"{path}: no placed components")
-    return locations
+    try:
+        units = read_header(path)[0]
+        return {name: (x / units, y / units) for name, _, x, y, _ in read_components(path)}
+    except (DefError, NetlistError) as error:
+        raise PatchError(str(error)) from error
 
 
 def distance(first, second):

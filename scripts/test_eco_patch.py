@@ -71,6 +71,7 @@ endmodule
 DEF = """VERSION 5.8 ;
 DESIGN top ;
 UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
 COMPONENTS 7 ;
     - root BUF + PLACED ( 0 0 ) N ;
     - a$_DFF_P_ DFF + PLACED ( 1000 1000 ) N ;
@@ -147,7 +148,7 @@ def test_missing_register_fails(tmp_path):
 def test_unparsed_netlist_fails(tmp_path):
     result = run(tmp_path, routed=ROUTED.replace("INV gate_2", "INV gate_2 junk"))
     assert result.returncode == 1
-    assert "unparsed statement" in result.stderr
+    assert "routed.v:11: expected (, found 'junk'" in result.stderr
 
 
 def wide_and(prefix, inputs, out):
@@ -188,7 +189,7 @@ endmodule
     (tmp_path / "small.lib").write_text(LIBERTY)
     (tmp_path / "routed.v").write_text(routed)
     (tmp_path / "synth.v").write_text(synth)
-    (tmp_path / "routed.def").write_text(f"UNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 11 ;\n{placed}\nEND COMPONENTS\n")
+    (tmp_path / "routed.def").write_text(f"UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 20000 20000 ) ;\nCOMPONENTS 11 ;\n{placed}\nEND COMPONENTS\n")
     result = subprocess.run([sys.executable, str(SCRIPT), "--routed", str(tmp_path / "routed.v"),
                              "--def", str(tmp_path / "routed.def"), "--synth", str(tmp_path / "synth.v"),
                              "--liberty", str(tmp_path / "small.lib"), "--tcl", str(tmp_path / "patch.tcl"),
