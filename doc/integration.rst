@@ -15,7 +15,7 @@ run of the sign-off command on release 1.0's layout, built from 6887d66 by
 layout with the parasitics that signoff-6 extracted. The ECO keeps the
 outline, the pins and their order, the placement of release 1.0's cells and
 its clock tree, as the sign-off command's frozen check shows, so those
-figures hold for release 1.1. Figures of release 1.1 name signoff-10.
+figures hold for release 1.1. Figures of release 1.1 name signoff-12.
 
 Outline and keep-outs
 ---------------------

@@ -1,23 +1,23 @@
-Release 1.1 (signoff-8 to signoff-10)
+Release 1.1 (signoff-8 to signoff-12)
 =====================================
 
 Release 1.1 of ``dpm_scorer`` is the routed block of release 1.0 with the
 functional ECO that fixes the power-up findings O-01 and O-02, and 560 spare
-cells. signoff-10 is ``make signoff SIGNOFF_FLAGS=--release`` run as one
-command in a clean clone of 31cf498 with an empty ``build/``: it
+cells. signoff-12 is ``make signoff SIGNOFF_FLAGS=--release`` run as one
+command in a clean clone of 482ccea with an empty ``build/``: it
 built release 1.0's layout from the committed files, then the patched RTL's
 synthesis, the patch, the ECO stage, equivalence, the feed points and the
 views, and ran the whole sign-off command of release 1.1 and the project's
-checks. It took 29 min 17 s on 15 cores and ended with exit status 0.
+checks. It took 29 min 10 s on 15 cores and ended with exit status 0.
 
 .. code-block:: text
 
-   PASS  rebuilt      11 of 11 items passed, 2 s
-   PASS  lock         1 of 1 items passed, 2 s
-   PASS  frozen       7 of 7 items passed, 197 s
-   PASS  slack        36 of 36 items passed, 225 s
-   PASS  equiv        6 of 6 items passed, 285 s
-   PASS  rtl          7 of 7 items passed, 1140 s
+   PASS  rebuilt      11 of 11 items passed, 1 s
+   PASS  lock         1 of 1 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 199 s
+   PASS  slack        36 of 36 items passed, 226 s
+   PASS  equiv        6 of 6 items passed, 286 s
+   PASS  rtl          7 of 7 items passed, 1156 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_stripe_cycles=85997 synth_cells=53169 die_area_um2=78318
@@ -31,14 +31,16 @@ The same command then passed ``make eco-checks``, ``make eco-mutants``,
 eco-check-timing-model`` and ``make eco-compare-views``. The pending list is
 empty.
 
-signoff-9 was the same command on 2cbd536, with the same result (SIGNOFF
-PASS, 32 checks, 29 min 9 s), and CI passed on that commit. The next commit
-removed an unused function from the patch builder; its edit script stayed
-byte for byte the same, but the layout commit that the views name moved, so
-the views were written again and the release run was repeated.
+signoff-9 on 2cbd536 (29 min 9 s) and signoff-10 on 31cf498 (29 min 17 s)
+were the same command, with the same verdict and the same layout, and CI
+passed on both commits. Each of the next commits changed the patch builder
+without changing its edit script (an unused function removed, then the
+project's shared netlist and DEF readers in place of its own), which moved
+the layout commit that the views name, so the views were written again and
+the release run repeated.
 
 CI (``.ci/run`` with no HOME, which calls ``make ci``) passed in a clean clone
-of 31cf498 in 9 min 48 s, and in one of 2cbd536 in 10 min 20 s.
+of 482ccea in 9 min 30 s, of 31cf498 in 9 min 48 s and of 2cbd536 in 10 min 20 s.
 
 signoff-8 was the same sign-off run with ``--record``, in the work tree at
 f3b7049 on the layout of fbacef8, 21 min 12 s:
@@ -127,7 +129,7 @@ Against release 1.0
 -------------------
 
 =======================  ======================  ======================
-class                    signoff-7 (1.0)         signoff-8 to -10 (1.1)
+class                    signoff-7 (1.0)         signoff-8 to -12 (1.1)
 =======================  ======================  ======================
 setup, SS                +51.5 ps                +51.4 ps
 hold, worst corner       +3.6 ps                 +3.6 ps
@@ -180,7 +182,7 @@ eco-check-timing-model`` held every model to flat timing of the ECO's layout:
 
 The GDS is written with a fixed date in its library and structure records
 (``scripts/gds_fixed_date.py``), so its sum repeats from build to build.
-The sums that signoff-10 built:
+The sums that signoff-12 built:
 
 ==========================  ===========  ================================================================
 file                        bytes        SHA-256
@@ -192,12 +194,38 @@ file                        bytes        SHA-256
 ``dpm_scorer_TT.spef``      61,856,787   8b2a4a3903d04a6d5da163f90d0ec84e1e4a0063a817796643cd15805378051f
 ==========================  ===========  ================================================================
 
-The work tree and signoff-9 built the same GDS, netlist, DEF and parasitics,
-byte for byte, so these sums repeat.
+The work tree, signoff-9 and signoff-10 built the same GDS, netlist, DEF and
+parasitics, byte for byte, so these sums repeat.
+
+Decisions on the way
+--------------------
+
+- The first form of the patch cleared the handshakes while the core saw the
+  fabric reset pin low, whatever the core reset did. The testbench's run
+  ``fabric_reset`` then failed: a start held across a fabric reset was
+  refused and lost ("the start held across a fabric reset was lost"), where
+  the interface specification lets it take effect. The clears now act only
+  while both resets are seen, and every bench run passes.
+- The sign-off command's mutant draw on release 1.1 fell on no line of the
+  patch. A trial configuration that kept every unchanged module out of the
+  draw put the draw on the changed modules, but caught only 25 of 30 over
+  all modules (83.3%, against the bar of 85%), on survivors in old logic of
+  ``config_sync`` and ``status_sync`` that the locked bench cannot reach. It
+  was not adopted; the patch's own mutants run in ``make eco-mutants``
+  instead, and the eleven that the power-up tests leave were each run through
+  the sign-off bench's twelve runs, which caught F3 and V5.
+- eco-1 to eco-3 are in the run table. The release run was repeated three
+  times on the same layout (signoff-9 on 2cbd536, signoff-10 on 31cf498,
+  signoff-12 on 482ccea), each time because a change to the patch builder that
+  left its edit script as it was moved the layout commit that the views name.
 
 Not checked
 -----------
 
 The views were not read by an SoC top level. The DRC deck ran on 164 of the
 die's 816 windows. The new flip-flops and the spare flip-flops are outside the
-scan chains, and no test patterns exist.
+scan chains, and no test patterns exist. The reading review worked the first
+two forms of the patch; the final form's same-cycle clear of the size check
+was checked with the review's own case for it and with the tests, not by a
+second review in full. The status and overlap tests run on the RTL; only the
+start test also runs on the routed netlist.

@@ -37,6 +37,7 @@ signoff-8      f3b7049  whole sign-off  +51.4               +3.6                
 signoff-9      2cbd536  whole, release  +51.4               +3.6                 0    61,730  11,660
 signoff-10     31cf498  whole, release  +51.4               +3.6                 0    61,730  11,660
 signoff-11     31cf498  whole, release  +51.5               +3.6       36        0    61,154  11,597
+signoff-12     482ccea  whole, release  +51.4               +3.6                 0    61,730  11,660
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -97,8 +98,13 @@ Notes:
   from a clean clone of 31cf498: release 1.0 built and signed off again from
   the head, with the netlist and SS parasitics of release 1.0's record, byte
   for byte, and its GDS equal up to the date fields.
+- signoff-12 is ``make signoff SIGNOFF_FLAGS=--release`` as one command from a
+  clean clone of 482ccea, release 1.1: e3138fb had the patch builder read
+  netlists and DEF with the project's shared readers, which left its edit
+  script and the layout as they were but moved the layout commit that the
+  views name, so the release run was repeated once more.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
-release-1.1.rst (the ECO, signoff-8 to signoff-10).
+release-1.1.rst (the ECO, signoff-8 to signoff-12).

@@ -11,7 +11,7 @@ ASAP7 block, L-shaped, with fourteen 256x128 SRAMs, clocked at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.1 (signoff-10): the L with the
+The picture is the routed block of release 1.1 (signoff-12): the L with the
 HOG block's notch at the upper right, the seven macro pairs outlined and
 named, the standard cells coloured by the unit they belong to, grey for cells
 that the flow inserted, the 40 spare cell groups in magenta and the pins in
@@ -30,7 +30,7 @@ are in [runs/](runs/runs.rst), the hand-off views of release 1.1 in
 
 ## Releases
 
-**Release 1.1** is commit 31cf498. It is a functional ECO on the routed
+**Release 1.1** is commit 482ccea. It is a functional ECO on the routed
 block of release 1.0 that fixes the two power-up findings of release 1.0 (design
 review, O-01 and O-02), so that chip integration no longer needs a fabric reset
 of 20 cycles or a core reset that never rises before the fabric reset. The
@@ -56,9 +56,9 @@ cells for later metal-only changes. What changed since release 1.0:
 - The GDS is written with a fixed date in its records, so that a rebuild gives
   the same sum.
 
-signoff-10, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of 31cf498, built release 1.0's layout, the ECO and the views in
-29 min 17 s and ended with
+signoff-12, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of 482ccea, built release 1.0's layout, the ECO and the views in
+29 min 10 s and ended with
 
     SIGNOFF PASS dpm_scorer_1_1: 32 passed; not applicable: antenna, levels
 
@@ -67,7 +67,7 @@ and the project's own checks passed. Its record is
 check's counts, the view comparisons with release 1.0, the timing model table
 (worst difference 1.3 ps against flat timing) and the sums of the GDS,
 netlist and parasitics, which repeat from build to build. CI (`.ci/run`,
-with no HOME) passed in a clean clone of 31cf498 in 9 min 48 s.
+with no HOME) passed in a clean clone of 482ccea in 9 min 30 s.
 
 **Release 1.0** is commit 547e854: the routed block built from 6887d66, its
 views in [views/](views/), with the record
@@ -83,36 +83,36 @@ release 1.0's netlist and parasitics with the sums of its record.
 
 ## Status
 
-Release 1.1 is signed off: signoff-10 above gave **SIGNOFF PASS**, and
+Release 1.1 is signed off: signoff-12 above gave **SIGNOFF PASS**, and
 signoff-8, the run that recorded the figures of
 [runs/signoff.csv](runs/signoff.csv) on the same layout, gave the same
-figures. The table gives signoff-10's.
+figures. The table gives signoff-12's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-10, 31cf498 |
-| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +51.4 ps | signoff-10, 31cf498 |
-| hold | met at SS, TT and FF in both modes | +3.6 ps worst | signoff-10, 31cf498 |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 17.7 ps port skew, 43.9 ps slew | signoff-10, 31cf498 |
-| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260) | signoff-10, 31cf498 |
-| cells | about 50,000, at most 100,000 | 53,169 synthesized, 61,730 placed (560 of them spares) | signoff-10, 31cf498 |
-| ECO, frozen against release 1.0 | ports, pins and their order, outline, placement, clock tree kept; cells added at most 600, removed at most 5, none resized or moved, nets rerouted at most 400 | kept; 581 added, 5 removed, 0 resized, 0 moved, 338 rerouted | signoff-10, 31cf498 |
-| IR drop | at most 3% of VDD per rail | 1.56% VDD, 2.28% VSS | signoff-10, 31cf498 |
-| power | for information | 107.6 mW on the workload | signoff-10, 31cf498 |
-| equivalence | final netlist equals the RTL | equal to the resynthesized netlist by proof (equiv); equal to the patched RTL (rtl) by proof except 591 of 60,396 compare points, which rest on 20,000 random cycles | signoff-10, 31cf498 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,774 endpoints | signoff-10, 31cf498 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | signoff-10, 31cf498 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-10, 31cf498 |
-| mutants of the patch | none survives unlisted | 30: 19 caught by the power-up tests, 2 more by the bench, 9 argued | `make eco-mutants`, signoff-10, 31cf498 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-10, 31cf498 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | signoff-10, 31cf498 |
-| abstract | notch free, every pin on its edge, signals on M7 or below; against release 1.0 | passes; equal to release 1.0's | `make eco-check-abstract`, `make eco-compare-views`, signoff-10, 31cf498 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries | `make eco-check-timing-model`, signoff-10, 31cf498 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start cases (69 on the routed netlist), 20 status cases, 14 overlap cases pass; release 1.0 fails 7, 21 and 15 | `make eco-checks`, `make eco-checks-final`, signoff-10, 31cf498 |
-| SLVT share | at most 28% of cells | passes | `make eco-checks-final`, signoff-10, 31cf498 |
-| scan | 16 chains within 2%, shifting | 16 chains of 1,215 or 1,216, all flushed in simulation; 3 new and 40 spare flip-flops unscanned | `make eco-checks-final`, signoff-10, 31cf498 |
-| no 256x256 macro | none in the build | none in any file of the build | `make eco-checks-final`, signoff-10, 31cf498 |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make eco-checks`, `make eco-checks-final`, signoff-10, 31cf498 |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-12, 482ccea |
+| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +51.4 ps | signoff-12, 482ccea |
+| hold | met at SS, TT and FF in both modes | +3.6 ps worst | signoff-12, 482ccea |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 17.7 ps port skew, 43.9 ps slew | signoff-12, 482ccea |
+| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260) | signoff-12, 482ccea |
+| cells | about 50,000, at most 100,000 | 53,169 synthesized, 61,730 placed (560 of them spares) | signoff-12, 482ccea |
+| ECO, frozen against release 1.0 | ports, pins and their order, outline, placement, clock tree kept; cells added at most 600, removed at most 5, none resized or moved, nets rerouted at most 400 | kept; 581 added, 5 removed, 0 resized, 0 moved, 338 rerouted | signoff-12, 482ccea |
+| IR drop | at most 3% of VDD per rail | 1.56% VDD, 2.28% VSS | signoff-12, 482ccea |
+| power | for information | 107.6 mW on the workload | signoff-12, 482ccea |
+| equivalence | final netlist equals the RTL | equal to the resynthesized netlist by proof (equiv); equal to the patched RTL (rtl) by proof except 591 of 60,396 compare points, which rest on 20,000 random cycles | signoff-12, 482ccea |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,774 endpoints | signoff-12, 482ccea |
+| coverage | 90% of lines and branches | 99.0% lines, 98.1% branches | signoff-12, 482ccea |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-12, 482ccea |
+| mutants of the patch | none survives unlisted | 30: 19 caught by the power-up tests, 2 more by the bench, 9 argued | `make eco-mutants`, signoff-12, 482ccea |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-12, 482ccea |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | signoff-12, 482ccea |
+| abstract | notch free, every pin on its edge, signals on M7 or below; against release 1.0 | passes; equal to release 1.0's | `make eco-check-abstract`, `make eco-compare-views`, signoff-12, 482ccea |
+| timing models | within 5 ps of flat timing | 132 of 132 entries | `make eco-check-timing-model`, signoff-12, 482ccea |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start cases (69 on the routed netlist), 20 status cases, 14 overlap cases pass; release 1.0 fails 7, 21 and 15 | `make eco-checks`, `make eco-checks-final`, signoff-12, 482ccea |
+| SLVT share | at most 28% of cells | passes | `make eco-checks-final`, signoff-12, 482ccea |
+| scan | 16 chains within 2%, shifting | 16 chains of 1,215 or 1,216, all flushed in simulation; 3 new and 40 spare flip-flops unscanned | `make eco-checks-final`, signoff-12, 482ccea |
+| no 256x256 macro | none in the build | none in any file of the build | `make eco-checks-final`, signoff-12, 482ccea |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make eco-checks`, `make eco-checks-final`, signoff-12, 482ccea |
 
 Open items stand in [signoff/pending](signoff/pending), which is empty. The
 main figures of the last recorded run are in
@@ -138,6 +138,13 @@ What remains open, with the reason:
   must be committed after power-up anyway (design review, P-07).
 - The three flip-flops that the ECO adds and the 40 spare flip-flops are not
   scanned.
+- The reading review of the patch covered its first two forms; the final
+  form's same-cycle clear of the size check was checked with the review's own
+  case and the tests, not reviewed again in full. The status and overlap
+  tests run on the RTL; only the start test also runs on the routed netlist.
+- The sign-off configuration of release 1.1 repeats most of release 1.0's;
+  they stand side by side so that release 1.0's signed-off configuration
+  stays as it was.
 - Part feature pair 1 runs 3 to 13 ps behind its earliest launching register
   at the fast corner, and hold repair covers it
   ([runs/signoff-6.rst](runs/signoff-6.rst)).
