@@ -1,19 +1,36 @@
 DESIGN := dpm_scorer
-BUILD := build
 PYTHON ?= python3
 THREADS := 8
+
+# release 1.2 is built from rtl/, constraints/ and flow/ into build/; releases 1.0
+# and 1.1 from release 1.0's frozen sources in releases/1.0/ into build/release-1.0/
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+SOURCE := .
+BUILD := build
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1_2.toml
+COMMITTED_VIEWS := views/release-1.2
+else ifeq ($(RELEASE),1.0)
+SOURCE := releases/1.0
+BUILD := build/release-1.0
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+COMMITTED_VIEWS := views
+else
+$(error RELEASE is 1.2 or 1.0; release 1.1 is built with RELEASE=1.0)
+endif
+DESIGN_JSON := $(SOURCE)/design.json
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(BUILD)/platform/asap7
 PLATFORM_READY := $(BUILD)/platform/ready
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
-FLOW_CONFIG := flow/config.mk
-FLOW_FILES := $(filter-out flow/views.tcl,$(shell find flow -type f 2>/dev/null | sort))
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := $(SOURCE)/constraints/func.sdc
+SHIFT_SDC := $(SOURCE)/constraints/shift.sdc
+FLOW_DIR := $(SOURCE)/flow
+FLOW_CONFIG := $(FLOW_DIR)/config.mk
+FLOW_FILES := $(filter-out flow/views.tcl,$(shell find $(FLOW_DIR) -type f 2>/dev/null | sort))
 
 STAMPS := $(BUILD)/stamps
 
@@ -49,8 +66,9 @@ include tools/views.mk
 
 # release 1.1 is an ECO on the routed block of release 1.0: its rtl and constraints
 # are the frozen ones with the patches in eco/ applied to a copy
+ifeq ($(RELEASE),1.0)
 ECO_DIR := $(BUILD)/eco
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst $(SOURCE)/rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_RTL_READY := $(ECO_DIR)/rtl/ready
 ECO_FUNC_SDC := $(ECO_DIR)/constraints/func.sdc
 ECO_SHIFT_SDC := $(ECO_DIR)/constraints/shift.sdc
@@ -58,13 +76,20 @@ ECO_SHIFT_SDC := $(ECO_DIR)/constraints/shift.sdc
 $(ECO_RTL_READY): eco/rtl.patch eco/constraints.patch $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/constraints
 	mkdir -p $(ECO_DIR)
-	cp -r rtl constraints $(ECO_DIR)/
+	cp -r $(SOURCE)/rtl $(SOURCE)/constraints $(ECO_DIR)/
 	patch -p1 -s -d $(ECO_DIR) < eco/rtl.patch
 	patch -p1 -s -d $(ECO_DIR) < eco/constraints.patch
 	touch $@
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_READY)
+else
+# release 1.2 holds release 1.1's patch in its rtl, and the power-up benches of
+# release 1.1 run on it
+ECO_DIR := $(BUILD)/powerup
+ECO_RTL_FILES := $(RTL_FILES)
+ECO_RTL_READY :=
+endif
 
 # routed layout, DEF, GDS and netlist for sign-off
 layout: final
@@ -189,7 +214,7 @@ FIGURE_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7
 # $(1) mode, $(2) corner
 define clock-figures
 	FIGURES_LIBS="$(call FIGURE_LIBS,$(2))" FIGURES_NETLIST=$(LAYOUT_DIR)/final.v FIGURES_SPEF=$(FIGURES_SPEF) \
-	FIGURES_SDC=constraints/$(1).sdc FIGURES_CORNER=$(2) FIGURES_OUT=$(FIGURES_DIR)/clocks_$(1)_$(2).txt \
+	FIGURES_SDC=$(SOURCE)/constraints/$(1).sdc FIGURES_CORNER=$(2) FIGURES_OUT=$(FIGURES_DIR)/clocks_$(1)_$(2).txt \
 	  sta -no_init -no_splash -threads 1 -exit scripts/clock_figures.tcl > $(FIGURES_DIR)/clocks_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(FIGURES_DIR)/clocks_$(1)_$(2).log; exit 1; }
 endef
@@ -219,19 +244,28 @@ power-sources: final
 	  || { echo "power-sources: the routed grid moved; commit the list in $(BUILD)/power_sources.toml"; exit 1; }
 
 # SIGNOFF_FLAGS can add --release and --record
-# make signoff builds release 1.0's layout, then the ECO on it, and signs off release
-# 1.1; make signoff-1.0 signs off release 1.0 alone
+# make signoff builds and signs off release 1.2; make signoff-1.0 and make
+# signoff-1.1 build release 1.0's layout from its frozen sources, and the ECO of
+# release 1.1 on it, and sign off either
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_1_1.toml
 
-signoff: final eco-equivalence eco-power-sources eco-views
+.PHONY: signoff-1.1
+ifeq ($(RELEASE),1.0)
+signoff-1.1: final eco-equivalence eco-power-sources eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks eco-mutants eco-checks-final eco-check-abstract eco-check-timing-model eco-compare-views
 
 signoff-1.0: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-final check-abstract check-timing-model
+else
+signoff-1.0 signoff-1.1:
+	$(MAKE) RELEASE=1.0 $@
+endif
 
 # release 1.1
+ifeq ($(RELEASE),1.0)
 include tools/eco.mk
 include tools/eco_release.mk
+endif
 include tools/eco_simulation.mk

@@ -1,28 +1,28 @@
 {
   "top": "dpm_scorer",
   "files": [
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/synchronizer.sv",
-    "build/eco/rtl/reset_synchronizer.sv",
-    "build/eco/rtl/sram_256x128.sv",
-    "build/eco/rtl/sram_pair.sv",
-    "build/eco/rtl/stream_in.sv",
-    "build/eco/rtl/feature_buffer.sv",
-    "build/eco/rtl/filter_memory.sv",
-    "build/eco/rtl/mac_lane.sv",
-    "build/eco/rtl/mac_array.sv",
-    "build/eco/rtl/sequencer.sv",
-    "build/eco/rtl/response_window.sv",
-    "build/eco/rtl/distance_transform.sv",
-    "build/eco/rtl/partial_score_store.sv",
-    "build/eco/rtl/detection_fifo.sv",
-    "build/eco/rtl/combiner.sv",
-    "build/eco/rtl/ahb_slave.sv",
-    "build/eco/rtl/config_registers.sv",
-    "build/eco/rtl/config_sync.sv",
-    "build/eco/rtl/filter_load_sync.sv",
-    "build/eco/rtl/status_sync.sv",
-    "build/eco/rtl/dpm_scorer.sv"
+    "build/release-1.0/eco/rtl/clock_gate.sv",
+    "build/release-1.0/eco/rtl/synchronizer.sv",
+    "build/release-1.0/eco/rtl/reset_synchronizer.sv",
+    "build/release-1.0/eco/rtl/sram_256x128.sv",
+    "build/release-1.0/eco/rtl/sram_pair.sv",
+    "build/release-1.0/eco/rtl/stream_in.sv",
+    "build/release-1.0/eco/rtl/feature_buffer.sv",
+    "build/release-1.0/eco/rtl/filter_memory.sv",
+    "build/release-1.0/eco/rtl/mac_lane.sv",
+    "build/release-1.0/eco/rtl/mac_array.sv",
+    "build/release-1.0/eco/rtl/sequencer.sv",
+    "build/release-1.0/eco/rtl/response_window.sv",
+    "build/release-1.0/eco/rtl/distance_transform.sv",
+    "build/release-1.0/eco/rtl/partial_score_store.sv",
+    "build/release-1.0/eco/rtl/detection_fifo.sv",
+    "build/release-1.0/eco/rtl/combiner.sv",
+    "build/release-1.0/eco/rtl/ahb_slave.sv",
+    "build/release-1.0/eco/rtl/config_registers.sv",
+    "build/release-1.0/eco/rtl/config_sync.sv",
+    "build/release-1.0/eco/rtl/filter_load_sync.sv",
+    "build/release-1.0/eco/rtl/status_sync.sv",
+    "build/release-1.0/eco/rtl/dpm_scorer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -81,9 +81,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "releases/1.0/flow/config.mk",
     "sdc": [
-      "build/eco/constraints/func.sdc"
+      "build/release-1.0/eco/constraints/func.sdc"
     ]
   },
   "goal": {

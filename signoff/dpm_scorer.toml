@@ -1,18 +1,18 @@
 include = ["signoff/dpm_scorer.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+design = "releases/1.0/design.json"
 
 [files]
-synth = "build/synth/dpm_scorer.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/release-1.0/synth/dpm_scorer.v"
+def = "build/release-1.0/layout/final.def"
+gds = "build/release-1.0/layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["releases/1.0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/1.0/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -20,19 +20,19 @@ name = "fakeram_256x128"
 # hand-off views, committed by make views-commit and built again by make views
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/views/*.lef"
+built = "build/release-1.0/views/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/views/*.lib"
+built = "build/release-1.0/views/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/views/*.sdc"
+built = "build/release-1.0/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/*_scan_chains.txt"
-built = "build/views/*_scan_chains.txt"
+built = "build/release-1.0/views/*_scan_chains.txt"
 
 # drivers and loads of the interface specification
 [[timing.port]]

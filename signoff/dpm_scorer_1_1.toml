@@ -3,17 +3,17 @@ name = "dpm_scorer_1_1"
 design = "eco/design.json"
 
 [files]
-synth = "build/eco/synth/dpm_scorer.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
+synth = "build/release-1.0/eco/synth/dpm_scorer.v"
+def = "build/release-1.0/eco/layout/final.def"
+gds = "build/release-1.0/eco/layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/constraints/func.sdc"]
+sdc = ["build/release-1.0/eco/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/shift.sdc"]
+sdc = ["build/release-1.0/eco/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -21,29 +21,29 @@ name = "fakeram_256x128"
 # hand-off views, committed by make eco-views-commit and built again by make eco-views
 [[rebuilt]]
 committed = "views/release-1.1/*.lef"
-built = "build/eco/views/*.lef"
+built = "build/release-1.0/eco/views/*.lef"
 
 [[rebuilt]]
 committed = "views/release-1.1/*.lib"
-built = "build/eco/views/*.lib"
+built = "build/release-1.0/eco/views/*.lib"
 
 [[rebuilt]]
 committed = "views/release-1.1/*.sdc"
-built = "build/eco/views/*.sdc"
+built = "build/release-1.0/eco/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/release-1.1/*_scan_chains.txt"
-built = "build/eco/views/*_scan_chains.txt"
+built = "build/release-1.0/eco/views/*_scan_chains.txt"
 
 [[rebuilt]]
 committed = "views/release-1.1/*_spare_cells.txt"
-built = "build/eco/views/*_spare_cells.txt"
+built = "build/release-1.0/eco/views/*_spare_cells.txt"
 
 # the ECO against release 1.0's routed block, which make builds from the same
 # commit; only the patch, its legalization and routing, the spare cells and the
 # fillers around them may differ
 [frozen]
-start = "build/layout/final.def"
+start = "build/release-1.0/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*", "u_config_sync.fabric_ready*", "u_fabric_reset_core_sync.*", "_090389_", "_090390_", "_090392_", "_090393_", "_090584_"]
 reason = "the spare flip-flops and the patch's three new registers are new clock tree sinks, and the patch removes the five gates of the old cones that drove nothing else"
