@@ -38,7 +38,7 @@ $(ECO_PATCH): $(STAMPS)/eco_patch.sha
 ECO11_VARIANT := release_1_1
 ECO11_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO11_VARIANT)
 ORFS_ECO11 = $(ORFS) FLOW_VARIANT=$(ECO11_VARIANT) SDC_FILE=$(abspath $(ECO_FUNC_SDC)) \
-             RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_HOLD_ARGS=-hold_missed_only
+             RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl) ECO_HOLD_ARGS=-hold_missed_only
 
 $(STAMPS)/eco_layout.sha: FORCE $(ECO_PATCH) $(ECO_RESULTS)/6_1_fill.odb
 	$(call stamp,$(ECO_PATCH) $(ECO_RESULTS)/6_1_fill.odb $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) eco/functional.tcl eco/spare_cells.tcl $(FLOW_FILES) $(STAMPS)/platform.sha,$(shell $(LAYPNR) --version) $(THREADS) $(DONT_USE_CELLS))

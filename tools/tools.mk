@@ -77,7 +77,7 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 # -hold_missed_only pads only the ends under the margin, where laypnr would
 # otherwise keep slack in hand at every end near it: at a margin of 4 ps the
 # ECO took 5,800 hold buffers without it and 370 with it
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_HOLD_ARGS=-hold_missed_only
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl) ECO_HOLD_ARGS=-hold_missed_only
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco \
@@ -89,7 +89,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_func ECO_IN=5_route ECO_SDC=func.sdc ECO_OUT=6_0_eco_func
 	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_shift ECO_IN=6_0_eco_func ECO_SDC=shift.sdc ECO_OUT=6_0_eco_shift
 	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_eco_check ECO_IN=6_0_eco_shift ECO_SDC=func.sdc ECO_OUT=6_0_eco_check
-	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_notch_pins RUN_SCRIPT=$(abspath flow/notch_pins.tcl) \
+	$(ORFS_ECO) run RUN_LOG_NAME_STEM=6_0_notch_pins RUN_SCRIPT=$(abspath $(FLOW_DIR)/notch_pins.tcl) \
 	  ECO_IN=6_0_eco_check ECO_SDC=func.sdc ECO_OUT=6_1_fill
 	cp $(ECO_RESULTS)/6_0_eco_check.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@test -f $@ || { echo "eco: no routed database written"; exit 1; }
@@ -238,7 +238,7 @@ CHECK_SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" SY
 check-platform: $(PLATFORM_READY)
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	SYNTH_TOP=sram_256x128 SYNTH_RTL=rtl/sram_256x128.sv SYNTH_OUT=$(CHECK_DIR)/current \
+	SYNTH_TOP=sram_256x128 SYNTH_RTL=$(SOURCE)/rtl/sram_256x128.sv SYNTH_OUT=$(CHECK_DIR)/current \
 	  $(CHECK_SYNTH) > $(CHECK_DIR)/current.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/current.log; echo "check-platform: FAIL, a design on fakeram_256x128 does not synthesize"; exit 1; }
 	@if SYNTH_TOP=withdrawn_macro SYNTH_RTL=tests/cases/withdrawn_macro.sv SYNTH_OUT=$(CHECK_DIR)/withdrawn \

@@ -15,7 +15,7 @@ VIEW_SPARES ?=
 # the chains are ordered again after the clock tree, and that report, where there is one, is the last
 VIEW_SCAN_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 VIEW_SCAN_REPORT ?= $(firstword $(wildcard $(VIEW_SCAN_REPORTS)/scan_chains_cts.rpt) $(VIEW_SCAN_REPORTS)/scan_chains.rpt)
-COMMITTED_VIEWS := views
+COMMITTED_VIEWS ?= views
 
 # the kit holds a second, newer SIMPLE RVT library at FF, which the other corners lack
 VIEW_CORNER_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*)) \
@@ -30,7 +30,7 @@ LAYOUT_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/synthe
 VIEW_LAYOUT_INPUTS ?= $(LAYOUT_INPUTS)
 LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(VIEW_LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_LAYOUT_INPUTS)),-dirty)
 
-VIEW_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=flow VIEW_ODB=$(VIEW_ODB) VIEW_TIMER_SETTINGS=tools/views_timer.tcl \
+VIEW_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(FLOW_DIR) VIEW_ODB=$(VIEW_ODB) VIEW_TIMER_SETTINGS=tools/views_timer.tcl \
                $(foreach corner,SS TT FF,VIEW_LIBS_$(corner)="$(call VIEW_CORNER_LIBS,$(corner))") \
                $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl
 
