@@ -1,0 +1,99 @@
+Macro clock gating
+==================
+
+Release 1.2 gates the clock of each of the seven macro pairs. The fourteen
+macros take ``core_clk`` on every edge in release 1.1, and the macro model
+charges its clock-pin energy on every edge, whatever the chip enable. On the
+sign-off workload that is 41.4 mW of the block's 107.6 mW, while each pair's
+chip enable is high on 0.6% to 38% of the cycles (18% on average).
+
+Plan
+----
+
+Each ``sram_pair`` holds one clock gate (``clock_gate``, the kit's integrated
+clock gate) between ``core_clk`` and the clock pins of both of its macros.
+
+========================  ==============================  ======================================
+pair                      gate enable                     register that drives it
+========================  ==============================  ======================================
+part feature pair 0       ``chip_enable[0]``              ``feature_buffer``, address stage
+part feature pair 1       ``chip_enable[1]``              ``feature_buffer``, address stage
+root feature pair         ``chip_enable[2]``              ``feature_buffer``, address stage
+filter pair 0             ``chip_enable[0]``              ``filter_memory``, address stage
+filter pair 1             ``chip_enable[1]``              ``filter_memory``, address stage
+distance pair 0           ``pair0_enable``                ``distance_transform``, request stage
+distance pair 1           ``pair1_enable``                ``distance_transform``, request stage
+========================  ==============================  ======================================
+
+The enable is the same register output that drives the macros' ``ce_in``, so
+nothing is added between the address stage and the macros. The gate's test
+enable is ``scan_en`` or ``test_mode``, so the macros are clocked on every
+edge in test mode and in scan shift, as in release 1.1.
+
+Operation
+---------
+
+The gate's latch is open while ``core_clk`` is low and closes at the rising
+edge. A macro therefore sees a rising edge exactly at the end of each cycle
+in which its chip enable register is high, which is the edge at which it
+reads or writes in release 1.1. No edge is removed from an access, and none
+is given to a cycle without one.
+
+- A read after an idle gap: the address stage sets the chip enable in cycle
+  n, the gate passes the edge that ends cycle n, and the read data appear
+  after that edge as before. The read stage (``read_done``, then the
+  operand register) is unchanged, so the read latency of at most four
+  cycles from address register to operand register stays.
+- Back-to-back reads: the enable stays high and every edge passes.
+- A write from the control port while the array reads: the write and the
+  read share the pair's chip enable register (a write takes the cycle, and
+  ``write_enable`` selects it), so the edge passes for either.
+- Between accesses the macros get no edge, so their read data hold the last
+  read word instead of going unknown, as the macro model has it after an
+  edge with the chip enable low. The design reads a macro's data only in the
+  cycle after a read (``read_done``), so nothing reads the held word.
+
+Reset, power-up and test
+------------------------
+
+- The chip enable registers are reset by the core reset, so the macro
+  clocks stop from the first edge in reset. The macros' contents do not
+  depend on the clock while it is stopped.
+- At power-up, before the core reset has acted, a chip enable register may
+  hold either value, so a macro may or may not be clocked. Its inputs are
+  then those of release 1.1 at the same point, and the contents are loaded
+  after reset anyway.
+- In test mode and in scan shift the test enable forces every edge through,
+  so the macros see the clock as in release 1.1 and the chains shift through
+  registers only (the macros are not on the chains).
+
+Timing
+------
+
+- The gate's enable is checked against the gate's own clock pin (the
+  clock-gating check of the timer). The gate stands next to its pair, where
+  the macro clock buffers stood in release 1.1, and takes the register tree
+  at the point that gives its macros the same lead over their launching
+  registers as in release 1.1 (30 ps at the fast corner). The enable
+  register therefore launches later than the gate closes, by the lead and
+  the buffers behind the gate, which costs setup on that one path and eases
+  hold. At the far pairs, whose enable registers stand beside the pair
+  (one copy of the address stage at each pair), the path is one register
+  to one gate across at most the pair's width.
+- The gated macro clocks keep their insertion delay relative to the read
+  stage, because the flow picks the feed point on the register tree so that
+  the macro clock pin arrives at the same lead as before. The read data
+  therefore reach ``read_done``'s registers at the same time as in release
+  1.1.
+- Hold at the fast corner: the enable path gains the lead as hold margin.
+  The macro inputs keep release 1.1's margin through the same lead.
+
+Expected saving
+---------------
+
+The macro model's clock-pin energy scales with the edges that reach the pin.
+With the workload's chip enable duty (0.9% and 0.6% for the distance pairs,
+23% and 25% for the part feature pairs, 2.1% for the root pair, 38% and 38%
+for the filter pairs), the fourteen clock pins take 18% of their release 1.1
+edges, which would save about 34 mW of the 41.4 mW. The seven gates add their
+own clock-pin power, about that of seven flip-flops.
