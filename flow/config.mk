@@ -75,12 +75,12 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 # macro clocks and the fabric tree, in ps
 # The lead is taken at the fast corner, where an input's shortest path is a
 # register's 28 ps clock-to-output against the macros' 50 ps hold and 8 ps of
-# uncertainty. The buffer delay is its estimate there, wire included.
+# uncertainty.
 export SRAM_CLOCK_LEAD = 30
 # more lead than this much past SRAM_CLOCK_LEAD costs hold on the read data
 export SRAM_CLOCK_LEAD_SPAN = 30
-export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER_DELAY = 20
+# the pair's clock gate drives both macros, its delay estimated at the fast corner
+export SRAM_CLOCK_GATE_DELAY = 25
 export SRAM_CLOCK_FEED_REACH_UM = 60
 # the slot blockage reaches this far past each pair
 export SRAM_SLOT_HALO_UM := $(MACRO_ROWS_HALO_X)

@@ -6,14 +6,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
-# SRAM clock pins onto the register tree
-# Each macro gets a buffer of its own, fed from a net of its clock's register
-# tree early enough that the macro is clocked SRAM_CLOCK_LEAD ahead of the
+# SRAM clock gates onto the register tree
+# Each pair's clock gate is fed from a net of its clock's register tree early
+# enough that the pair is clocked SRAM_CLOCK_LEAD ahead of the
 # earliest register that launches into it, at the fast corner, where the
 # macros' 50 ps of hold binds. The lead stands in for a few delay cells on
 # each of the 14 x 138 inputs, while setup into the macros, whose inputs come
 # from registers beside them, has time to spare. Only buffers and inverters
-# lead to a feed net, never a clock gate, and its inverters are even.
+# lead to a feed net, never another clock gate, and its inverters are even.
 proc clock_tree_nets {root_name} {
   set found {}
   set front [list [list [[ord::get_db_block] findNet $root_name] 0]]
@@ -55,7 +55,7 @@ proc net_distance {net x y} {
   set nearest ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] == "BLOCK" || [string match sram_clock_buffer_* [$inst getName]]} {
+    if {[[$inst getMaster] getType] == "BLOCK" || [dict exists $::sram_clock_gates [$inst getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -90,9 +90,9 @@ proc launch_arrival {inst_name} {
 # Each ps that the macro would be clocked late weighs as 3 um of wire, since
 # it costs hold on every input. Each ps of lead past SRAM_CLOCK_LEAD_SPAN
 # weighs as 1 um, since the read data then reaches its registers that much
-# earlier and costs hold there. Only nets within reach of the buffer
-# qualify, because a tap far off a trunk net slows the edge at the buffer
-# past the slew limit.
+# earlier and costs hold there. Only nets within reach of the gate qualify,
+# because a tap far off a trunk net slows the edge at the gate past the slew
+# limit.
 proc feed_net {candidates target x y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set reach [expr {$::env(SRAM_CLOCK_FEED_REACH_UM) * $dbu}]
@@ -117,9 +117,7 @@ proc feed_net {candidates target x y} {
 
 set dbu [$block getDefUnits]
 set lead $::env(SRAM_CLOCK_LEAD)
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set buffer_width [$buffer_master getWidth]
-set row_height [$buffer_master getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set candidates {}
 foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]] {
   foreach net [clock_tree_nets $root] {
@@ -130,92 +128,107 @@ foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]] {
   }
 }
 
-# Each buffer stands just outside the edge of the pair that its pins face, at
-# the clock pin's height. For the outer macro of a pair, whose pin edge faces
-# the channel without rows, that is beyond the inner macro, and the wire runs
-# over the inner macro on M5 and above.
-set macros {}
-set count 0
+# Each pair's gate stands just outside the edge of the pair that its macros'
+# pins face, at the first clock pin's height, and takes the register tree where
+# its macros end up SRAM_CLOCK_LEAD ahead of the earlier of their launching
+# registers. The outer macro's pin faces the channel without rows, so its wire
+# runs over the inner macro on M5 and above.
+set gate_macros [dict create]
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name root
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm clk]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign $entry inst_name root gate_name
+  dict lappend gate_macros $gate_name [list $inst_name [launch_arrival $inst_name]]
+}
+
+set gates {}
+dict for {gate_name members} $gate_macros {
+  set root [dict get $::sram_clock_gates $gate_name]
+  set gate [$block findInst $gate_name]
+  set gate_width [[$gate getMaster] getWidth]
+  set inst [$block findInst [lindex $members 0 0]]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set pair_box [$inst getBBox]
-  if {[string match *.u_upper.u_macro $inst_name]} {
-    set partner [$block findInst [string map {.u_upper. .u_lower.} $inst_name]]
-  } else {
-    set partner [$block findInst [string map {.u_lower. .u_upper.} $inst_name]]
+  set x_min [$pair_box xMin]
+  set x_max [$pair_box xMax]
+  foreach member $members {
+    set box [[$block findInst [lindex $member 0]] getBBox]
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
   }
-  set x_min [expr {min([$pair_box xMin], [[$partner getBBox] xMin])}]
-  set x_max [expr {max([$pair_box xMax], [[$partner getBBox] xMax])}]
   if {$pin_x - [$pair_box xMin] < [$pair_box xMax] - $pin_x} {
-    set x [expr {$x_min - round($::env(SRAM_SLOT_HALO_UM) * $dbu) - $buffer_width}]
+    set x [expr {$x_min - round($::env(SRAM_SLOT_HALO_UM) * $dbu) - $gate_width}]
   } else {
     set x [expr {$x_max + round($::env(SRAM_SLOT_HALO_UM) * $dbu)}]
   }
   set y [expr {$pin_y - $row_height / 2}]
 
-  set reference [launch_arrival $inst_name]
-  set target [expr {$reference - $lead - $::env(SRAM_CLOCK_BUFFER_DELAY)}]
+  set reference [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+  set target [expr {$reference - $lead - $::env(SRAM_CLOCK_GATE_DELAY)}]
   set feed [feed_net [dict get $candidates $root] $target $x $y]
   if {$feed == ""} {
-    utl::error FLW 964 "no net of the $root tree lies within reach of the buffer for $inst_name"
+    utl::error FLW 964 "no net of the $root tree lies within reach of the clock gate $gate_name"
   }
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $feed 0]
-  set net [odb::dbNet_create $block "sram_clock_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend macros [list $inst_name $buffer $reference $feed $root]
-  incr count
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [lindex $feed 0]
+  lappend gates [list $gate_name $feed $root $members]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The buffer's own delay depends on the feed net's slew, so a macro clocked
-# later than its aim moves to an earlier feed net.
+# The gate's delay depends on the feed net's slew, so a pair clocked later than
+# its aim moves to an earlier feed net.
+proc pair_short {members} {
+  set short ""
+  foreach member $members {
+    lassign $member inst_name reference
+    set late [expr {[get_property [get_pins $inst_name/clk] arrival_min_rise] - ($reference - $::env(SRAM_CLOCK_LEAD))}]
+    if {$short == "" || $late > $short} {
+      set short $late
+    }
+  }
+  return $short
+}
+
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   set updated {}
-  foreach entry $macros {
-    lassign $entry inst_name buffer reference feed root
-    set arrival [get_property [get_pins $inst_name/clk] arrival_min_rise]
-    set short [expr {$arrival - ($reference - $lead)}]
+  foreach entry $gates {
+    lassign $entry gate_name feed root members
+    set short [pair_short $members]
     if {$short > 0} {
-      lassign [$buffer getLocation] x y
+      set gate [$block findInst $gate_name]
+      lassign [$gate getLocation] x y
       set earlier [feed_net [dict get $candidates $root] [expr {[lindex $feed 1] - $short}] $x $y]
       if {[lindex $earlier 1] < [lindex $feed 1]} {
-        set input [$buffer findITerm A]
+        set input [$gate findITerm CLK]
         $input disconnect
         $input connect [lindex $earlier 0]
         set feed $earlier
         incr moved
       }
     }
-    lappend updated [list $inst_name $buffer $reference $feed $root]
+    lappend updated [list $gate_name $feed $root $members]
   }
-  set macros $updated
+  set gates $updated
   if {$moved == 0} {
     break
   }
   estimate_parasitics -placement
 }
 
-foreach entry $macros {
-  lassign $entry inst_name buffer reference feed
-  set output [$buffer findITerm Y]
-  lassign [$output getAvgXY] found out_x out_y
-  lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found pin_x pin_y
-  set macro_pin [get_pins $inst_name/clk]
-  set feed_pin [get_pins "[$buffer getName]/A"]
-  utl::info FLW 965 [format "%s: buffer %.1f um from its clock pin, fed from %s with a slew of %.1f ps, %.1f ps ahead of its earliest launching register at the fast corner, clock at %.1f ps slow" \
-    $inst_name [expr {double(abs($out_x - $pin_x) + abs($out_y - $pin_y)) / $dbu}] [[lindex $feed 0] getName] \
-    [get_property $feed_pin slew_max] [expr {$reference - [get_property $macro_pin arrival_min_rise]}] \
-    [get_property $macro_pin arrival_max_rise]]
+foreach entry $gates {
+  lassign $entry gate_name feed root members
+  set feed_pin [get_pins "$gate_name/CLK"]
+  lassign [[[$block findInst $gate_name] findITerm GCLK] getAvgXY] found out_x out_y
+  foreach member $members {
+    lassign $member inst_name reference
+    lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found pin_x pin_y
+    set macro_pin [get_pins $inst_name/clk]
+    utl::info FLW 965 [format "%s: gate %s %.1f um from its clock pin, fed from %s with a slew of %.1f ps, %.1f ps ahead of its earliest launching register at the fast corner, clock at %.1f ps slow" \
+      $inst_name $gate_name [expr {double(abs($out_x - $pin_x) + abs($out_y - $pin_y)) / $dbu}] [[lindex $feed 0] getName] \
+      [get_property $feed_pin slew_max] [expr {$reference - [get_property $macro_pin arrival_min_rise]}] \
+      [get_property $macro_pin arrival_max_rise]]
+  }
 }
 
 # fabric tree as late as the core tree

@@ -26,4 +26,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# spare cells for later metal-only changes, placed in the free sites left by
+# the legalized design and kept off the chains
+source [file join $::env(DESIGN_DIR) .. eco spare_cells.tcl]
+check_placement -verbose
+
 write_def $::env(RESULTS_DIR)/3_place.def
