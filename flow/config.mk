@@ -79,11 +79,26 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SRAM_CLOCK_LEAD = 30
 # more lead than this much past SRAM_CLOCK_LEAD costs hold on the read data
 export SRAM_CLOCK_LEAD_SPAN = 30
-# the pair's clock gate drives both macros, its delay estimated at the fast corner
-export SRAM_CLOCK_GATE_DELAY = 25
+# the pair's clock gate drives both macros; its delay to the far macro's pin is
+# an estimate at the fast corner from extracted parasitics (47 to 52 ps with the
+# RVT gate, 11 ps more to the far pin)
+export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
+export SRAM_CLOCK_GATE_DELAY = 50
 export SRAM_CLOCK_FEED_REACH_UM = 60
+# a pair more than this short of its lead takes an earlier tree net through a
+# buffer of its own; its delay and that of its wire are estimates at the fast
+# corner
+export SRAM_CLOCK_TAP_SHORT = 5
+export SRAM_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_TAP_DELAY = 15
+export SRAM_CLOCK_TAP_PS_PER_UM = 0.15
+export SRAM_CLOCK_TAP_REACH_UM = 150
 # the slot blockage reaches this far past each pair
 export SRAM_SLOT_HALO_UM := $(MACRO_ROWS_HALO_X)
+# the flow passes the macro row halo to the floorplan step alone, and the spare
+# cells after placement keep clear of it too
+export SPARE_HALO_X_UM := $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y_UM := $(MACRO_ROWS_HALO_Y)
 export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
 

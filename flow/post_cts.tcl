@@ -89,8 +89,9 @@ proc launch_arrival {inst_name} {
 # the fast corner
 # Each ps that the macro would be clocked late weighs as 3 um of wire, since
 # it costs hold on every input. Each ps of lead past SRAM_CLOCK_LEAD_SPAN
-# weighs as 1 um, since the read data then reaches its registers that much
-# earlier and costs hold there. Only nets within reach of the gate qualify,
+# weighs the same, since the read data then reaches its registers that much
+# earlier and costs hold on as many of them, and the gate's delay makes the
+# tree's levels lie far enough apart that the choice is often between the two. Only nets within reach of the gate qualify,
 # because a tap far off a trunk net slows the edge at the gate past the slew
 # limit.
 proc feed_net {candidates target x y} {
@@ -106,7 +107,7 @@ proc feed_net {candidates target x y} {
     }
     set late [expr {max(0.0, $arrival - $target)}]
     set early [expr {max(0.0, $target - $span - $arrival)}]
-    set cost [expr {double($distance) / $dbu + 3.0 * $late + $early}]
+    set cost [expr {double($distance) / $dbu + 3.0 * $late + 3.0 * $early}]
     if {$best == "" || $cost < $best_cost} {
       set best $candidate
       set best_cost $cost
@@ -216,9 +217,110 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# early taps
+# A pair that no tree net within reach of its gate clocks early enough takes an
+# earlier net further off, through a clock buffer of its own placed at that
+# net's nearest pin. The buffer and its wire count SRAM_CLOCK_TAP_DELAY and
+# SRAM_CLOCK_TAP_PS_PER_UM in the aim.
+proc nearest_pin {net x y} {
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] == "BLOCK" || [dict exists $::sram_clock_gates [$inst getName]]
+        || [string match sram_clock_tap_* [$inst getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest == {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $pin_x $pin_y]
+      }
+    }
+  }
+  return $nearest
+}
+
+proc tap_net {candidates target x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set reach [expr {$::env(SRAM_CLOCK_TAP_REACH_UM) * $dbu}]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival
+    set pin [nearest_pin $net $x $y]
+    if {$pin == {} || [lindex $pin 0] > $reach} {
+      continue
+    }
+    set distance_um [expr {double([lindex $pin 0]) / $dbu}]
+    set at_gate [expr {$arrival + $::env(SRAM_CLOCK_TAP_DELAY) + $::env(SRAM_CLOCK_TAP_PS_PER_UM) * $distance_um}]
+    set late [expr {max(0.0, $at_gate - $target)}]
+    set early [expr {max(0.0, $target - $::env(SRAM_CLOCK_LEAD_SPAN) - $at_gate)}]
+    set cost [expr {0.2 * $distance_um + 3.0 * $late + 3.0 * $early}]
+    if {$best == {} || $cost < $best_cost} {
+      set best [list $net $arrival {*}[lrange $pin 1 2]]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set tap_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_TAP_BUFFER)]
+set taps [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  set updated {}
+  foreach entry $gates {
+    lassign $entry gate_name feed root members
+    set short [pair_short $members]
+    if {$short > $::env(SRAM_CLOCK_TAP_SHORT)} {
+      set gate [$block findInst $gate_name]
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      set target [expr {[get_property [get_pins $gate_name/CLK] arrival_min_rise] - $short}]
+      set tap [tap_net [dict get $candidates $root] $target $x $y]
+      if {$tap != {} && [lindex $tap 1] < [lindex $feed 1]} {
+        lassign $tap net arrival pin_x pin_y
+        if {![dict exists $taps $gate_name]} {
+          set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_[dict size $taps]"]
+          set tap_net [odb::dbNet_create $block "sram_clock_tap_[dict size $taps]"]
+          $tap_net setSigType CLOCK
+          [$buffer findITerm Y] connect $tap_net
+          set input [$gate findITerm CLK]
+          $input disconnect
+          $input connect $tap_net
+          dict set taps $gate_name $buffer
+        }
+        set buffer [dict get $taps $gate_name]
+        $buffer setLocation $pin_x [expr {$pin_y - $row_height / 2}]
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        set feed [list $net $arrival]
+        utl::info FLW 969 [format "%s: %.1f ps short, tapped from %s at %.1f ps, %.1f um off" $gate_name $short \
+          [$net getName] $arrival [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]]
+        incr moved
+      }
+    }
+    lappend updated [list $gate_name $feed $root $members]
+  }
+  set gates $updated
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach {gate_name buffer} $taps {
+  $buffer setDoNotTouch 1
+}
+utl::info FLW 968 "[dict size $taps] SRAM clock gates fed through early taps"
+
 foreach entry $gates {
   lassign $entry gate_name feed root members
   set feed_pin [get_pins "$gate_name/CLK"]
+  if {[dict exists $taps $gate_name]} {
+    set feed_pin [get_pins "[[dict get $taps $gate_name] getName]/A"]
+  }
   lassign [[[$block findInst $gate_name] findITerm GCLK] getAvgXY] found out_x out_y
   foreach member $members {
     lassign $member inst_name reference

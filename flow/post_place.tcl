@@ -20,6 +20,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 utl::info FLW 925 "moved $moved input port buffers beside their pins"
 detailed_placement
 
+# test nets
+# The constraints hold scan_en and test_mode constant, so repair leaves their
+# nets alone, while their slew is still limited. They are repaired once with the
+# case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(FUNC_SDC_FILE)
+detailed_placement
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
@@ -28,7 +38,11 @@ estimate_parasitics -placement
 
 # spare cells for later metal-only changes, placed in the free sites left by
 # the legalized design and kept off the chains
-source [file join $::env(DESIGN_DIR) .. eco spare_cells.tcl]
+set ::env(MACRO_ROWS_HALO_X) $::env(SPARE_HALO_X_UM)
+set ::env(MACRO_ROWS_HALO_Y) $::env(SPARE_HALO_Y_UM)
+# the script's procedures share its variables at the global level, where the
+# flow's hook procedure does not run
+uplevel #0 [list source [file join $::env(DESIGN_DIR) .. eco spare_cells.tcl]]
 check_placement -verbose
 
 write_def $::env(RESULTS_DIR)/3_place.def

@@ -7,7 +7,8 @@ set_wire_rc -clock -layer M5
 # The tree builder puts macros on a tree of their own, balanced apart from the
 # registers that feed them. The clock gate of each pair, which drives both of
 # its macros, is disconnected here and joined to the register tree after it, at
-# a lead of our choosing.
+# a lead of our choosing. The gate takes its LVT twin, which the cell models of
+# the simulations lack, to shorten the macros' clock.
 set ::sram_clock_pins {}
 set ::sram_clock_gates [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -36,6 +37,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     dict set ::sram_clock_gates $gate_name [$root getName]
     $gate_clock disconnect
+    if {[set fast_gate [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]] == "NULL"} {
+      utl::error FLW 961 "clock gate master $::env(SRAM_CLOCK_GATE) is missing"
+    }
+    $gate swapMaster $fast_gate
   }
   lappend ::sram_clock_pins [list [$inst getName] [dict get $::sram_clock_gates $gate_name] $gate_name]
 }

@@ -103,7 +103,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set name [$inst getName]
   set arrival [get_property [get_pins "$name/CLK"] arrival_min_rise]
-  set synchronizer [regexp {(^|[./])u_[^./]*sync[^./]*[./]} $name]
+  # a synchronizer's first stage must feed its next stage alone
+  set synchronizer [regexp {(^|[./])u_[^./]*sync[^./]*[./]first_stage} $name]
   puts $handle [format "%s %d %d %s %s %s %.2f %d" $name $x $y $domain $gate [$leaf getName] $arrival $synchronizer]
   incr flop_count
 }

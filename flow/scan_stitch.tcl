@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
   if {$domain ni {core_clk fabric_clk}} {
     utl::error FLW 954 "[$inst getName] is clocked from $domain"
   }
-  set synchronizer [regexp {(^|[./])u_[^./]*sync[^./]*[./]} [$inst getName]]
+  # a synchronizer's first stage must feed its next stage alone
+  set synchronizer [regexp {(^|[./])u_[^./]*sync[^./]*[./]first_stage} [$inst getName]]
   set strip [expr {int($x / $strip_width)}]
   set along [expr {$strip % 2 ? -$y : $y}]
   lappend flops [list $strip $along $inst $domain $synchronizer]
