@@ -1,0 +1,40 @@
+# release 1.2: the sign-off run, the project's checks of the routed block, the
+# power-up benches of release 1.1 on the rtl and the routed netlist, and the views
+# against release 1.1's
+POWERUP_CHECKS_DIR := $(BUILD)/checks/powerup
+PREVIOUS_VIEWS := views/release-1.1
+COMPARE_DIR := $(VIEW_DIR)/compare
+
+.PHONY: signoff powerup-checks powerup-checks-final compare-views
+
+powerup-checks:
+	$(call run-checks,eco-check-start-powerup eco-check-status-powerup eco-check-reset-overlap,\
+	  CHECKS_DIR=$(POWERUP_CHECKS_DIR))
+
+powerup-checks-final: $(FINAL_FILES)
+	$(call run-checks,eco-check-start-powerup-netlist eco-check-status-powerup-netlist eco-check-reset-overlap-netlist,\
+	  CHECKS_DIR=$(POWERUP_CHECKS_DIR) ECO_START_NETLIST=$(FINAL_NETLIST) ECO_STATUS_NETLIST=$(FINAL_NETLIST) \
+	  ECO_OVERLAP_NETLIST=$(FINAL_NETLIST))
+
+# each view against release 1.1's; a difference is listed, not failed
+# $(1) kind and options, $(2) release 1.1's view, $(3) this release's, $(4) name
+define compare-release-view
+	$(PYTHON) scripts/compare_views.py $(1) $(2) $(3) > $(COMPARE_DIR)/$(4).txt; status=$$?; \
+	if [ $$status -gt 1 ]; then cat $(COMPARE_DIR)/$(4).txt; exit 1; fi; tail -3 $(COMPARE_DIR)/$(4).txt
+
+endef
+
+compare-views:
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)
+	$(call compare-release-view,lef,$(PREVIOUS_VIEWS)/$(DESIGN).lef,$(VIEW_DIR)/$(DESIGN).lef,abstract)
+	$(call compare-release-view,scan,$(PREVIOUS_VIEWS)/$(DESIGN)_scan_chains.txt,$(VIEW_DIR)/$(DESIGN)_scan_chains.txt,scan_chains)
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	  $(call compare-release-view,liberty --tolerance-ps 1 --capacitance-tolerance 0.01,$(PREVIOUS_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib,\
+	  $(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib,model_$(mode)_$(corner))))
+
+signoff: final equivalence-final power-sources views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) checks-final powerup-checks powerup-checks-final eco-mutants check-macro-clock check-macro-clock-netlist \
+	  check-macro-clock-test-mode check-macro-clock-test-mode-netlist check-macro-clock-mutants check-abstract \
+	  check-timing-model compare-views
