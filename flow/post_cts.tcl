@@ -280,7 +280,7 @@ for {set round 0} {$round < 3} {incr round} {
       if {$tap != {} && [lindex $tap 1] < [lindex $feed 1]} {
         lassign $tap net arrival pin_x pin_y
         if {![dict exists $taps $gate_name]} {
-          set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_[dict size $taps]"]
+          set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_buffer_[dict size $taps]"]
           set tap_net [odb::dbNet_create $block "sram_clock_tap_[dict size $taps]"]
           $tap_net setSigType CLOCK
           [$buffer findITerm Y] connect $tap_net
