@@ -10,6 +10,9 @@ SOURCE := .
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(DESIGN)_1_2.toml
 COMMITTED_VIEWS := views/release-1.2
+# the spare cells stay off the chains, and have a view of their own
+SCAN_UNSCANNED := spare_*
+VIEW_SPARES := 1
 else ifeq ($(RELEASE),1.0)
 SOURCE := releases/1.0
 BUILD := build/release-1.0
@@ -85,10 +88,18 @@ $(ECO_RTL_READY): eco/rtl.patch eco/constraints.patch $(RTL_FILES) $(FUNC_SDC) $
 eco-rtl: $(ECO_RTL_READY)
 else
 # release 1.2 holds release 1.1's patch in its rtl, and the power-up benches of
-# release 1.1 run on it
+# release 1.1, the benches of release 1.2 for the patch's argued mutants and the
+# mutants themselves run on a copy of it
 ECO_DIR := $(BUILD)/powerup
-ECO_RTL_FILES := $(RTL_FILES)
-ECO_RTL_READY :=
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_RTL_READY := $(ECO_DIR)/rtl/ready
+ECO_MUTANT_TESTS := start-powerup status-powerup reset-overlap verdict-core-reset queued-end
+
+$(ECO_RTL_READY): $(RTL_FILES)
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/
+	touch $@
 endif
 
 # routed layout, DEF, GDS and netlist for sign-off
@@ -117,9 +128,9 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) checks
-	$(MAKE) eco-rtl
+	$(MAKE) powerup-checks eco-mutants check-macro-clock check-macro-clock-test-mode check-macro-clock-mutants
+	$(MAKE) RELEASE=1.0 eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-function-1.1
-	$(MAKE) eco-checks eco-mutants
 
 # project checks beyond sign-off
 # the routed DEF and GDS are those of the sign-off configuration, and the routed netlist
@@ -144,7 +155,7 @@ test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py scripts/test_cell_account.py scripts/test_pictures.py \
 	  scripts/test_check_abstract.py scripts/test_integration_figures.py scripts/test_spare_cells.py \
 	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py \
-	  scripts/test_apply_mutant.py
+	  scripts/test_apply_mutant.py scripts/test_power_split.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -235,6 +246,14 @@ figures:
 	$(PYTHON) scripts/macro_map_pictures.py $(LAYOUT_DIR)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --before doc/macro_map_before.png --after doc/macro_map_after.png --run $(FIGURES_RUN)
 
+# power split of a sign-off run, from its report, instance table and activity
+POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
+.PHONY: power-split
+power-split:
+	$(PYTHON) scripts/power_split.py $(POWER_RUN) --limits signoff/$(DESIGN).limits.toml \
+	  --liberty $(LIB_DIR)/fakeram_256x128.lib --name $(notdir $(POWER_RUN))
+
 # sign-off from a clean checkout
 # The feed points follow the routed grid, so they are generated again and must
 # equal the committed list, which the sign-off configuration reads.
@@ -269,3 +288,11 @@ include tools/eco.mk
 include tools/eco_release.mk
 endif
 include tools/eco_simulation.mk
+
+# release 1.2
+ifeq ($(RELEASE),1.2)
+include tools/eco_tb12.mk
+include tools/release_1_2.mk
+include tools/macro_clock.mk
+include tools/crossing_faults.mk
+endif

@@ -10,8 +10,11 @@ chip enable is high on 0.6% to 38% of the cycles (18% on average).
 Plan
 ----
 
-Each ``sram_pair`` holds one clock gate (``clock_gate``, the kit's integrated
-clock gate) between ``core_clk`` and the clock pins of both of its macros.
+Each ``sram_pair`` holds one clock gate, the kit's x4 integrated clock gate
+(``ICGx4_ASAP7_75t_R``, 92 fF of load), between ``core_clk`` and the clock pins
+of both of its macros (25 fF each). It takes the place of the two macro clock
+buffers of release 1.1, so the pair's clock passes one cell after the tap on
+the register tree, as before.
 
 ========================  ==============================  ======================================
 pair                      gate enable                     register that drives it
@@ -21,8 +24,8 @@ part feature pair 1       ``chip_enable[1]``              ``feature_buffer``, ad
 root feature pair         ``chip_enable[2]``              ``feature_buffer``, address stage
 filter pair 0             ``chip_enable[0]``              ``filter_memory``, address stage
 filter pair 1             ``chip_enable[1]``              ``filter_memory``, address stage
-distance pair 0           ``pair0_enable``                ``distance_transform``, request stage
-distance pair 1           ``pair1_enable``                ``distance_transform``, request stage
+distance pair 0           ``pair0_enable``                ``distance_transform``, address stage
+distance pair 1           ``pair1_enable``                ``distance_transform``, address stage
 ========================  ==============================  ======================================
 
 The enable is the same register output that drives the macros' ``ce_in``, so
@@ -73,11 +76,14 @@ Timing
 - The gate's enable is checked against the gate's own clock pin (the
   clock-gating check of the timer). The gate stands next to its pair, where
   the macro clock buffers stood in release 1.1, and takes the register tree
-  at the point that gives its macros the same lead over their launching
-  registers as in release 1.1 (30 ps at the fast corner). The enable
-  register therefore launches later than the gate closes, by the lead and
-  the buffers behind the gate, which costs setup on that one path and eases
-  hold. At the far pairs, whose enable registers stand beside the pair
+  at the point that clocks its macros SRAM_CLOCK_LEAD (30 ps) ahead of the
+  earlier of their launching registers at the fast corner, with its own delay
+  (about 25 ps there) in place of the buffer's. Where no tree net within reach
+  is early enough, the pair runs short of the lead as in release 1.1 (part
+  feature pair 1 was 3 to 13 ps behind its launching registers in
+  signoff-6), and hold repair pads its inputs. The enable register launches
+  later than the gate closes, by the lead and the gate's delay, which costs
+  setup on that one path and eases hold. At the far pairs, whose enable registers stand beside the pair
   (one copy of the address stage at each pair), the path is one register
   to one gate across at most the pair's width.
 - The gated macro clocks keep their insertion delay relative to the read

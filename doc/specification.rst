@@ -386,9 +386,10 @@ cycle        register                                    placed
 ``t + 5``    operand (pair selected, gearbox)            in the array
 ===========  ==========================================  =================
 
-A read-data register loads only in the cycle after its pair was read, because
-the macro drives unknown data on ``rd_out`` after a cycle without a read. No
-multicycle path is needed. Concurrent assertions in the RTL check that a
+A read-data register loads only in the cycle after its pair was read. The
+macro drives unknown data on ``rd_out`` after a clocked cycle without a read,
+and from release 1.2 on it gets no edge without an access and holds its last
+word, which nothing reads. No multicycle path is needed. Concurrent assertions in the RTL check that a
 slot's operands reach the operand registers four cycles after its addresses
 reach the address registers, and that a response follows the filter's last
 slot by exactly 12 cycles; every run of the testbench evaluates them.
@@ -401,6 +402,13 @@ and staging registers, which run on ``fabric_clk``. The clocks are
 asynchronous. Each domain gates its clock by enable groups through the
 ``clock_gate`` wrapper, whose test enable is ``scan_en``, and every gate's
 enable includes its domain's reset.
+
+From release 1.2 on, each macro pair has its own clock gate in ``sram_pair``
+(macro clock gating, doc/macro_clock_gating.rst). Its enable is the pair's
+chip enable register alone, since the macros have no reset and need no edge
+while the core is in reset, and its test enable is ``scan_en`` or
+``test_mode``, so that the macros see every edge in test mode and in scan
+shift.
 
 Each reset pin is synchronized in its own domain by a ``reset_synchronizer``
 of two plain flip-flops, which synchronizes both assertion and release, so
@@ -491,12 +499,14 @@ input of the first core flip-flop behind it, and that hop is bounded alike.
 Scan
 ----
 
-Every flip-flop of release 1.0 is a scan flip-flop (``SDFH``), in 16 chains
+Every functional flip-flop is a scan flip-flop (``SDFH``), in 16 chains
 whose lengths lie within 2% of their mean, and no functional flip-flop has an
-asynchronous clear. Release 1.1 adds three functional flip-flops outside the
-chains and 40 spare flip-flops (``DFFASRHQNx1``, the kit's only flip-flop with
-a clear, its set and clear tied off), also outside the chains ("Release 1.1").
-The flow swaps the flip-flops after the floorplan and stitches the chains by
+asynchronous clear. Release 1.1 added three functional flip-flops outside the
+chains, which release 1.2, laid out anew, puts on them. The spare flip-flops
+(``DFFASRHQNx1``, the kit's only flip-flop with a clear, its set and clear tied
+off) stay outside the chains: their inputs are tied until a metal-only change
+uses one, and a chain through them would have to be cut and restitched by that
+change. The flow swaps the flip-flops after the floorplan and stitches the chains by
 location after the first global placement. Once the clock tree is built,
 every chain is ordered again so that flip-flops under one clock leaf, and
 leaves under one clock gate, follow each other, because a hop between clock
@@ -582,9 +592,9 @@ SLVT                        at most 28% of cells
 IR drop                     3% of VDD on each rail
 ==========================  =================================================
 
-Each SRAM is clocked by a buffer of its own, fed from the register tree so
-that the macro runs about 30 ps ahead of its earliest launching register at
-the fast corner, where its 50 ps input hold binds, and at most about 30 ps
+Each SRAM pair is clocked through its clock gate (in release 1.0 and 1.1, a
+buffer for each SRAM), fed from the register tree so that the macros run
+about 30 ps ahead of their earliest launching register at the fast corner, where its 50 ps input hold binds, and at most about 30 ps
 more, since its read data then reaches the registers behind it that much
 earlier.
 
@@ -606,7 +616,17 @@ change             reason
                    starts refused until ``fabric_rst_n`` is seen high, and the
                    registered size check falls with that flag. Made as the
                    ECO of release 1.1 (patch ``eco/rtl.patch``); ports and
-                   their cycles are unchanged.
+                   their cycles are unchanged. Release 1.2 carries the patch
+                   in ``rtl/``.
+``sram_pair``,     Design review R11-03: the power report of release 1.1
+``feature_``       charged 41.4 mW of its 107.6 mW to the macros' clock pins,
+``buffer``,        which took every edge while each pair was accessed on 0.6%
+``filter_``        to 38% of the workload's cycles. Each pair's clock passes
+``memory``,        a clock gate enabled by the register that drives its chip
+``distance_``      enable, forced on by ``scan_en`` or ``test_mode`` (macro
+``transform``,     clock gating plan and its review, G-01 to G-04). Release
+``dpm_scorer``     1.2; ports, their cycles and the read latency are
+                   unchanged.
 ``config_sync``    The start's decision read the fabric's width and height
                    through a combinational size check, so the start pulse and
                    every register that it loads received the crossing. On the
