@@ -124,6 +124,49 @@ eco-check-status-powerup: $(ECO_RTL_READY) $(PLATFORM_READY)
 	done; \
 	$(call eco-summary,STATUS-RELEASE)
 
+# A flat netlist has no handshake hierarchy for the bench to write and force, so a
+# generated module stands in for it under dut. It deposits the bench's writes into the
+# flops of the same names, and while the bench forces the end strobe and value it forces
+# the netlist's own strobe net and the nets that the pending registers take the value
+# from. Because those are nets of the flat netlist, the combiner and the sequencer see
+# the forced strobe too, until the core reset reaches them at core edge 3.
+# A netlist runs from random register contents. From x the reset synchronizers leave
+# the count's clear unknown at the first core edges, where the rtl takes the else
+# branch. In the gates the count, and through it the toggle, which no reset clears,
+# then stay unknown, so the seven c1 cases fail from x. run them with
+# ECO_STATUS_NETLIST_STARTS=x
+ECO_STATUS_NETLIST ?=
+ECO_STATUS_NETLIST_CASES ?= $(ECO_STATUS_CASES)
+ECO_STATUS_NETLIST_STARTS ?= 1 2 3 4
+ECO_STATUS_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)) $(LIB_DIR)/fakeram_256x128.lib
+
+.PHONY: eco-check-status-powerup-netlist
+eco-check-status-powerup-netlist: $(PLATFORM_READY)
+	@test -n "$(ECO_STATUS_NETLIST)" || { echo "STATUS-RELEASE: FAIL, no netlist, set ECO_STATUS_NETLIST"; exit 1; }
+	@test -f "$(ECO_STATUS_NETLIST)" || { echo "STATUS-RELEASE: FAIL, $(ECO_STATUS_NETLIST) is missing"; exit 1; }
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "STATUS-RELEASE: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@rm -rf $(ECO_STATUS_DIR)/netlist
+	@mkdir -p $(ECO_STATUS_DIR)/netlist
+	$(TO_KIT_NAMES) $(ECO_STATUS_NETLIST) > $(ECO_STATUS_DIR)/netlist/netlist.v
+	$(PYTHON) scripts/status_release_shadow.py --netlist $(ECO_STATUS_DIR)/netlist/netlist.v \
+	  --liberty $(ECO_STATUS_LIBS) --output $(ECO_STATUS_DIR)/netlist/status_release_shadow.sv
+	@failed=0; count=0; \
+	for case in $(ECO_STATUS_NETLIST_CASES); do \
+	  for start in $(ECO_STATUS_NETLIST_STARTS); do \
+	    count=$$((count + 1)); \
+	    set -- $$(echo $$case | tr , ' '); \
+	    if [ $$# -ne 5 ]; then echo "STATUS-RELEASE: case $$case is not five fields"; failed=$$((failed + 1)); continue; fi; \
+	    initial=""; test $$start = x || initial="-initreg random:$$start"; \
+	    log=$(ECO_STATUS_DIR)/netlist/eco_status_$$(echo $$case | tr , _)_$$start.log; \
+	    $(SIM_RUN) $$initial --top status_release_tb +incdir+eco/tb $(ECO_STATUS_DIR)/netlist/netlist.v \
+	      tb/fakeram_256x128.sv $(KIT_MODELS) $(ECO_STATUS_DIR)/netlist/status_release_shadow.sv \
+	      eco/tb/status_release_tb.sv +power_up_state=$$1 +early_ends=$$2 +core_start_ps=$$3 \
+	      +fabric_reset_cycles=$$4 +core_offset_ps=$$5 > $$log 2>&1; \
+	    $(call eco-case-verdict,$$log,STATUS-RELEASE,$$case from $$start); \
+	  done; \
+	done; \
+	$(call eco-summary,STATUS-RELEASE)
+
 # an overlap case is the fall and rise of core_rst_n and of fabric_rst_n in ps after
 # normal operation, the core resets alone before the overlap and the core cycles between
 # them, whether a stripe runs into the overlap, and the fabric clock's phase in ps. the
@@ -155,12 +198,45 @@ eco-check-reset-overlap: $(ECO_RTL_READY) $(PLATFORM_READY)
 	done; \
 	$(call eco-summary,RESET-OVERLAP)
 
+# the overlap bench reaches nothing inside dut, so it takes the flat netlist as it is.
+# a netlist runs from random register contents only: from x the handshake's toggle, which
+# no reset clears, stays unknown in the gates, and every STATUS read with it. run those
+# with ECO_OVERLAP_NETLIST_STARTS=x
+ECO_OVERLAP_NETLIST ?=
+ECO_OVERLAP_NETLIST_CASES ?= $(ECO_OVERLAP_CASES)
+ECO_OVERLAP_NETLIST_STARTS ?= 1 2 3 4
+
+.PHONY: eco-check-reset-overlap-netlist
+eco-check-reset-overlap-netlist: $(PLATFORM_READY)
+	@test -n "$(ECO_OVERLAP_NETLIST)" || { echo "RESET-OVERLAP: FAIL, no netlist, set ECO_OVERLAP_NETLIST"; exit 1; }
+	@test -f "$(ECO_OVERLAP_NETLIST)" || { echo "RESET-OVERLAP: FAIL, $(ECO_OVERLAP_NETLIST) is missing"; exit 1; }
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "RESET-OVERLAP: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@rm -rf $(ECO_OVERLAP_DIR)/netlist
+	@mkdir -p $(ECO_OVERLAP_DIR)/netlist
+	$(TO_KIT_NAMES) $(ECO_OVERLAP_NETLIST) > $(ECO_OVERLAP_DIR)/netlist/netlist.v
+	@failed=0; count=0; \
+	for case in $(ECO_OVERLAP_NETLIST_CASES); do \
+	  for start in $(ECO_OVERLAP_NETLIST_STARTS); do \
+	    count=$$((count + 1)); \
+	    set -- $$(echo $$case | tr , ' '); \
+	    if [ $$# -ne 8 ]; then echo "RESET-OVERLAP: case $$case is not eight fields"; failed=$$((failed + 1)); continue; fi; \
+	    initial=""; test $$start = x || initial="-initreg random:$$start"; \
+	    log=$(ECO_OVERLAP_DIR)/netlist/eco_overlap_$$(echo $$case | tr , _)_$$start.log; \
+	    $(SIM_RUN) $$initial --top reset_overlap_tb +incdir+eco/tb $(ECO_OVERLAP_DIR)/netlist/netlist.v \
+	      tb/fakeram_256x128.sv $(KIT_MODELS) eco/tb/reset_overlap_tb.sv +core_fall_ps=$$1 +core_rise_ps=$$2 \
+	      +fabric_fall_ps=$$3 +fabric_rise_ps=$$4 +early_resets=$$5 +early_gap_cycles=$$6 +running=$$7 \
+	      +fabric_phase_ps=$$8 > $$log 2>&1; \
+	    $(call eco-case-verdict,$$log,RESET-OVERLAP,$$case from $$start); \
+	  done; \
+	done; \
+	$(call eco-summary,RESET-OVERLAP)
+
 # mutants of the patch's new logic, each run against the power-up and overlap tests
 # from a copy of its own. every run of every test goes ahead, so that the table shows
 # each test that catches a mutant
 ECO_MUTANTS := eco/mutants.txt
 ECO_MUTANT_DIR := $(ECO_DIR)/mutants
-ECO_MUTANT_TESTS := start-powerup status-powerup reset-overlap
+ECO_MUTANT_TESTS ?= start-powerup status-powerup reset-overlap
 ECO_MUTANT_TIMEOUT := 120
 
 # each run takes one thread to build and one to simulate, so four runs at a time keep

@@ -7,9 +7,9 @@ COMPARE_DIR := $(VIEW_DIR)/compare
 
 .PHONY: signoff powerup-checks powerup-checks-final compare-views
 
-powerup-checks:
-	$(call run-checks,eco-check-start-powerup eco-check-status-powerup eco-check-reset-overlap,\
-	  CHECKS_DIR=$(POWERUP_CHECKS_DIR))
+powerup-checks: $(ECO_RTL_READY)
+	$(call run-checks,eco-check-start-powerup eco-check-status-powerup eco-check-reset-overlap \
+	  eco-check-verdict-core-reset eco-check-queued-end,CHECKS_DIR=$(POWERUP_CHECKS_DIR))
 
 powerup-checks-final: $(FINAL_FILES)
 	$(call run-checks,eco-check-start-powerup-netlist eco-check-status-powerup-netlist eco-check-reset-overlap-netlist,\
@@ -35,6 +35,6 @@ compare-views:
 
 signoff: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-final powerup-checks powerup-checks-final eco-mutants check-macro-clock check-macro-clock-netlist \
+	$(MAKE) power-split checks-final powerup-checks powerup-checks-final eco-mutants check-macro-clock check-macro-clock-netlist \
 	  check-macro-clock-test-mode check-macro-clock-test-mode-netlist check-macro-clock-mutants check-abstract \
 	  check-timing-model compare-views
