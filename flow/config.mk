@@ -54,7 +54,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 16
 export SCAN_BALANCE = 0.02
-export SCAN_ENABLE_FANOUT = 24
+# The lowest nets of the scan enable tree are kept from repair, and at 24 loads
+# one of them reached 0.342 ns of slew at SS in release 1.2, over the 0.32 limit.
+export SCAN_ENABLE_FANOUT = 20
 # After the clock tree, each ps that a scan hop's capture clock trails its
 # launch clock, past the tolerance, weighs as 10 um of wire in the order.
 export SCAN_ORDER_WEIGHT = 10
@@ -120,8 +122,9 @@ export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
 
 # ECO
 # The ECO's extraction read hold about 4 ps better than sign-off in function
-# and 5 ps in shift, so its hold repair aims 8 ps past zero.
-export ECO_HOLD_MARGIN = 8
+# and 5 ps in shift, and an input port path of release 1.2 left 0.4 ps short at
+# a margin of 8, so its hold repair aims 10 ps past zero.
+export ECO_HOLD_MARGIN = 10
 # options of the router's own for the ECO's hold repair
 export ECO_HOLD_ARGS ?=
 
