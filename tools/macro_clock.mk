@@ -3,8 +3,10 @@ MACRO_CLOCK_NETLIST ?= $(FINAL_NETLIST)
 # edges a macro may take beyond its accesses over the workload
 MACRO_CLOCK_MARGIN ?= 0
 # a netlist runs the workload from random register contents, because from X the bench
-# fails its first register reads on a synthesized netlist of release 1.1. the start from
-# X is the subject of the reset tests
+# fails its first register reads on a synthesized netlist of release 1.1. the test-mode
+# bench does too, because in shift the chains carry the unknown contents of registers
+# without reset into the chip enables, which the monitor counts. the start from X is the
+# subject of the reset tests
 MACRO_CLOCK_NETLIST_START ?= -initreg random:1
 
 MACRO_CLOCK_DIR = $(CHECKS_DIR)/macro_clock
@@ -52,7 +54,8 @@ check-macro-clock-test-mode-netlist: $(MACRO_CLOCK_NETLIST) $(PLATFORM_READY)
 	@mkdir -p $(MACRO_CLOCK_DIR)
 	@test -n "$(KIT_SEQ_MODEL)" || { echo "MACRO-CLOCK-TEST: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
 	$(TO_KIT_NAMES) $(MACRO_CLOCK_NETLIST) > $(MACRO_CLOCK_DIR)/test_mode_netlist.v
-	$(SIM_RUN) --top macro_clock_test_mode_tb $(MACRO_CLOCK_DIR)/test_mode_netlist.v tb/fakeram_256x128.sv $(KIT_MODELS) \
+	$(SIM_RUN) $(MACRO_CLOCK_NETLIST_START) --top macro_clock_test_mode_tb $(MACRO_CLOCK_DIR)/test_mode_netlist.v \
+	  tb/fakeram_256x128.sv $(KIT_MODELS) \
 	  $(MACRO_CLOCK_MONITOR) $(MACRO_CLOCK_TEST_TB) > $(MACRO_CLOCK_DIR)/test_mode_netlist.log 2>&1; \
 	$(call macro-clock-verdict,$(MACRO_CLOCK_DIR)/test_mode_netlist.log,MACRO-CLOCK-TEST)
 
