@@ -7,9 +7,10 @@ block fills the missing upper-right quarter, so that the two feature streams
 cross only the two edges of the notch. The ports and registers are given in
 the interface specification.
 
-These notes describe release 1.1, a functional ECO on the routed block of
-release 1.0 that removes release 1.0's two power-up rules ("Release 1.1"
-below). Each figure names the run that produced it. signoff-6 is the whole
+These notes describe release 1.2, a new implementation with gated macro
+clocks ("Release 1.2" below), and where its figures are not given, release
+1.1, a functional ECO on the routed block of release 1.0 that removes release
+1.0's two power-up rules ("Release 1.1"). Each figure names the run that produced it. signoff-6 is the whole
 run of the sign-off command on release 1.0's layout, built from 6887d66 by
 ``make signoff`` in a clean checkout; the clock figures are taken on that
 layout with the parasitics that signoff-6 extracted. The ECO keeps the
@@ -205,7 +206,9 @@ directly, so the internal reset follows the pin one edge later.
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, 19,446 in 16 chains. In
+Every functional flip-flop of the block is a scan flip-flop: 19,446 in 16
+chains in releases 1.0 and 1.1, and 19,449 in release 1.2, whose chains are of
+1,215 or 1,216 (``views/release-1.2/dpm_scorer_scan_chains.txt``). In
 signoff-6 the chain lengths differ by one flop at most, 0.08% of their mean
 of 1,215.4, by the flow's chain report after the clock tree. The scan
 flip-flop has an inverting output only, so a chain of odd length inverts.
@@ -400,6 +403,49 @@ The SoC must therefore:
 The abstract is unchanged, so the top level's floorplan, pin access and
 routing need no change.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the block, from RTL to GDS, with the
+outline, notch, pins, pin order, layers and grid of release 1.1, so that it
+drops into the same place. Its RTL carries release 1.1's patch and a clock
+gate on each macro pair (macro clock gating), and it was laid out anew, so
+every functional flip-flop, the three that release 1.1 added included, is on
+a scan chain. Its views are in ``views/release-1.2/``. Against release 1.1
+(``make compare-views``):
+
+==================  ==================================================================
+view                difference
+==================  ==================================================================
+abstract            none: 340 pins, their shapes and order, 642 obstruction
+                    rectangles and the size are equal
+scan chains         19,449 flip-flops in 16 chains of 1,215 or 1,216; the three
+                    flip-flops of release 1.1's patch are added, and the order of
+                    every chain is new, so test patterns must be made again
+timing models       every port's arcs change with the new layout and clock tree;
+                    the arcs and pin capacitances must be reloaded, and the models
+                    were checked against flat timing of this layout (``make
+                    check-timing-model``)
+constraints         unchanged in content; the macro clock gates are inside the block
+spare cells         574 cells in 41 groups, at new places
+==================  ==================================================================
+
+What changes for the SoC:
+
+- The fourteen macros are clocked only at the edges at which they are
+  accessed, which is invisible at the ports. In test mode and in scan shift
+  (``test_mode`` or ``scan_en`` high) they take every edge, as before.
+- The block's power on the sign-off workload is given in the README's targets
+  table, with its split; the macros' clock pins take about a fifth of release
+  1.1's share.
+- The netlist, GDS, parasitics, timing models, scan chain table and spare
+  cell list are new and replace release 1.1's.
+
+What does not change: the outline and notch, every pin's layer, shape and
+place, the supply straps and feed points, the ports' cycles and protocols,
+the reset rules of the interface specification, and the clocks' periods and
+uncertainties.
+
 Known limits
 ------------
 
@@ -408,8 +454,8 @@ Known limits
 - The power-up clears of release 1.1 rely on the clock periods of the
   interface specification: with a faster fabric clock, three fabric cycles
   may end before the core's clear reaches the fabric (design review, P-04).
-- Release 1.1's three new flip-flops and the spare flip-flops are not
-  scanned.
+- The spare flip-flops are not scanned (release 1.1's three new flip-flops
+  are, from release 1.2 on).
 - No capture mode is timed. In function the paths between the two clocks are
   bounded without a hold check, so a test set that captures across the clock
   domains must mask the receiving registers or capture one domain at a time.

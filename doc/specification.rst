@@ -656,3 +656,25 @@ applies that edit to release 1.0's routed database, adds the spare cells
 (``eco/spare_cells.tcl``), legalizes the new cells with every other cell
 locked, and routes again only the nets that it touched. Release 1.0's repair
 rounds and final steps follow unchanged.
+
+Release 1.2
+-----------
+
+Release 1.2 is laid out anew from ``rtl/``, which carries release 1.1's patch
+and the macro clock gates ("RTL freeze"), with the outline, pins and macro
+places of release 1.1. Release 1.0's RTL, constraints, flow and design file
+are frozen in ``releases/1.0/``, from which ``make`` still builds releases 1.0
+and 1.1.
+
+Each pair's clock gate takes the place of the two macro clock buffers of
+release 1.1 at the pair's pin edge. Before the clock tree is built its clock
+pin is taken off the tree, and after it the gate is fed from the tree net
+that clocks its later macro 30 ps ahead of their earliest launching register
+at the fast corner, counting the gate's own 50 ps there. A pair that no tree
+net within 60 um clocks early enough takes an earlier net up to 150 um away
+through a clock buffer of its own at that net. The gates are placed on their
+LVT twin, which the simulation models lack, so the RTL names the RVT cell.
+
+The spare cell groups of release 1.1 are placed after placement, in the free
+sites of the legalized design, and stay off the chains, which now hold every
+functional flip-flop.

@@ -38,6 +38,12 @@ signoff-9      2cbd536  whole, release  +51.4               +3.6                
 signoff-10     31cf498  whole, release  +51.4               +3.6                 0    61,730  11,660
 signoff-11     31cf498  whole, release  +51.5               +3.6       36        0    61,154  11,597
 signoff-12     482ccea  whole, release  +51.4               +3.6                 0    61,730  11,660
+signoff-13     abc6cf5  whole, release  +51.5               +3.6       36        0    61,154  11,597
+signoff-14     deeedec  whole, release  +51.4               +3.6                 0    61,730  11,660
+flow-6         pre      sign-off, part  +40.2               +5.5
+flow-7         pre      sign-off, part                      -0.4
+flow-8         da772f1  sign-off, part  +30.8               +5.6
+signoff-15     09a2267  whole sign-off  +30.8               +5.6                 0    64,005  11,799
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -104,7 +110,44 @@ Notes:
   script and the layout as they were but moved the layout commit that the
   views name, so the release run was repeated once more.
 
+- signoff-13 and signoff-14 are ``make signoff-1.0 SIGNOFF_FLAGS=--release``
+  in a clean clone of abc6cf5 and ``make signoff-1.1 SIGNOFF_FLAGS=--release``
+  in a clean clone of deeedec: releases 1.0 and 1.1 built from release 1.0's
+  sources as frozen in ``releases/1.0/`` and signed off again from the head of
+  release 1.2's work (SIGNOFF PASS with 31 and 32 checks, 31 min 14 s and
+  38 min 2 s, the project's checks of each passing). Release 1.0's routed
+  netlist and SS parasitics have the sums of its record, and its GDS gives
+  f5dc9e8a... with the fixed date; release 1.1's GDS, netlist and SS
+  parasitics have the sums of its record (GDS 28149c43...).
+
+- flow-6 to flow-8 are release 1.2's layout, from RTL with the macro clock
+  gates, each judged by the sign-off command's slack and electrical checks
+  (flow-6 and flow-7 also power) on the routed layout. flow-6 put each pair's
+  gate where release 1.1's macro clock buffers stood, with an estimate of 25
+  ps for its delay; the gate took 47 to 52 ps at the fast corner with
+  extracted parasitics, so the macros ran up to 49 ps behind their launching
+  registers, 704 macro inputs missed hold before repair and the flow placed
+  2,390 hold cells. Two clock gate enable pins on the constant test nets,
+  which repair never saw, missed the slew limit at SS. Power was 72.68 mW.
+  flow-7 counted the gate's real delay, put the gates on their LVT twin, fed
+  the pairs that no tree net within reach clocks early enough from an
+  earlier net through a buffer of their own, and repaired the test nets once
+  with their case analysis lifted (354 macro input ends before repair, 1,315
+  hold cells); one scan enable leaf net, kept from repair, still missed the
+  slew limit, and one input port path missed hold by 0.4 ps. flow-8 lowered
+  the scan enable fan-out from 24 to 20 and raised the ECO's hold margin
+  from 8 to 10 ps, and passed both checks. Its hold cells rose to 2,255,
+  with 473 functional hold ends before repair against 150 in flow-7 and 255
+  macro input ends; that rise was not analysed further.
+
+- signoff-15 is ``make signoff SIGNOFF_FLAGS=--record`` in the work tree at
+  09a2267 on flow-8's layout: SIGNOFF PASS with 30 checks, power 72.81 mW.
+  The macro clock test-mode bench then failed on the routed netlist, since it
+  counted edges with an unknown chip enable in shift; it was corrected, and
+  it and the checks after it passed (release-1.2.rst).
+
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
-release-1.1.rst (the ECO, signoff-8 to signoff-12).
+release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
+(release 1.2, with signoff-13 and signoff-14).

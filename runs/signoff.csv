@@ -27,3 +27,17 @@ dpm_scorer_1_1,setup_slack_ns,0.051421
 dpm_scorer_1_1,synth_cells,53169
 dpm_scorer_1_1,timed_endpoints,81774
 dpm_scorer_1_1,wire_length_um,799671
+dpm_scorer_1_2,bench_stripe_cycles,85997
+dpm_scorer_1_2,cell_area_um2,11798.6
+dpm_scorer_1_2,core_area_um2,77096.9
+dpm_scorer_1_2,die_area_um2,78318.4
+dpm_scorer_1_2,excepted_endpoints,1618
+dpm_scorer_1_2,exceptions,15
+dpm_scorer_1_2,hold_slack_ns,0.005606
+dpm_scorer_1_2,max_delays_ns,0.909
+dpm_scorer_1_2,period_ns,0.909
+dpm_scorer_1_2,power_mw,72.8132
+dpm_scorer_1_2,setup_slack_ns,0.030791
+dpm_scorer_1_2,synth_cells,53185
+dpm_scorer_1_2,timed_endpoints,81794
+dpm_scorer_1_2,wire_length_um,802375
