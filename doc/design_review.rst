@@ -185,24 +185,24 @@ Findings after release 1.1
 A reading of release 1.1 and of its sign-off run gave four findings, which
 release 1.2 answers.
 
-=====  ==========================================  ========  ===========================================  ==========================
-id     failing case                                severity  fix                                          covered by
-=====  ==========================================  ========  ===========================================  ==========================
-R11-01 the three flip-flops that the patch added   serious   release 1.2 is laid out anew, and every      scan chain table of
-       (the core's fabric reset synchronizer and             functional flip-flop is on a chain; the 40   release 1.2, scan shift
-       ``fabric_ready``) are on no scan chain,               spare flip-flops stay off, since their       test on the routed
-       against full scan                                     inputs are tied until a change uses them     netlist
-R11-02 two mutants of the patch that bypass one    serious   both are faults of release 1.2's sign-off    the faults check of the
-       or both stages of the core's fabric reset             configuration that the crossings check must  release 1.2 run
-       synchronizer (S2, S3) survive and are only            catch
-       argued
-R11-03 the fourteen macros' clock pins toggle on   serious   a clock gate on each pair, enabled by the    power on the sign-off
-       every core edge while each pair is                    pair's chip enable register (macro clock     workload, ``make
-       accessed on 0.6% to 38% of the cycles;                gating); review G-01 to G-04 below           check-macro-clock``
-       the macro model charges 41.4 mW for it
-R11-04 the records give the total power alone      minor     every run's record gives the power split     runs/runs.rst, the release
-                                                                                                          records
-=====  ==========================================  ========  ===========================================  ==========================
+======  ==========================================  ========  ===========================================  ==========================
+id      failing case                                severity  fix                                          covered by
+======  ==========================================  ========  ===========================================  ==========================
+R11-01  the three flip-flops that the patch added   serious   release 1.2 is laid out anew, and every      scan chain table of
+        (the core's fabric reset synchronizer and             functional flip-flop is on a chain; the 41   release 1.2, scan shift
+        ``fabric_ready``) are on no scan chain,               spare flip-flops stay off, since their       test on the routed
+        against full scan                                     inputs are tied until a change uses them     netlist
+R11-02  two mutants of the patch that bypass one    serious   both are faults of release 1.2's sign-off    the faults check of the
+        or both stages of the core's fabric reset             configuration that the crossings check must  release 1.2 run (both
+        synchronizer (S2, S3) survive and are only            catch                                        caught by ``reset/``
+        argued                                                                                             ``fabric_rst_n``, signoff-16)
+R11-03  the fourteen macros' clock pins toggle on   serious   a clock gate on each pair, enabled by the    power on the sign-off
+        every core edge while each pair is                    pair's chip enable register (macro clock     workload, ``make
+        accessed on 0.6% to 38% of the cycles;                gating); review G-01 to G-04 below           check-macro-clock``
+        the macro model charges 41.4 mW for it
+R11-04  the records give the total power alone      minor     every run's record gives the power split     runs/runs.rst, the release
+                                                                                                           records
+======  ==========================================  ========  ===========================================  ==========================
 
 Review of the macro clock gating plan
 -------------------------------------
@@ -221,7 +221,7 @@ id     failing case                                severity  fix                
 G-01   a gate ahead of each macro's clock buffer   serious   the gate is the kit's x4 clock gate, which   lead report of the clock
        adds 15 to 19 ps at the fast corner; part             drives both macros of its pair in place of   tree step; hold at FF in
        feature pair 1, which found no early                  the two buffers, so the pair's clock passes  both modes at sign-off
-       enough tree net within reach in release              one cell after its tap as before; pairs
+       enough tree net within reach in release               one cell after its tap as before; pairs
        1.0, would then run 18 to 28 ps behind its            short of the lead keep hold repair
        launching registers and miss the macros'
        50 ps hold on up to 276 inputs
@@ -237,5 +237,5 @@ G-03   the specification's clock section (every    minor     the specification s
        no longer describe the macro clocks
 G-04   the plan's gate, as the existing wrapper's  minor     the x4 gate drives at most 92 fF, and the    slew and capacitance
        x1 cell, drives at most 46 fF, and the                two clock pins and their wire take about     checks at sign-off
-       two macro clock pins take 50 fF                      60 fF
+       two macro clock pins take 50 fF                       60 fF
 =====  ==========================================  ========  ===========================================  ==========================

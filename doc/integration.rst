@@ -435,9 +435,11 @@ What changes for the SoC:
 - The fourteen macros are clocked only at the edges at which they are
   accessed, which is invisible at the ports. In test mode and in scan shift
   (``test_mode`` or ``scan_en`` high) they take every edge, as before.
-- The block's power on the sign-off workload is given in the README's targets
-  table, with its split; the macros' clock pins take about a fifth of release
-  1.1's share.
+- The block's power on the sign-off workload is 72.8 mW (signoff-16),
+  against 107.6 mW in release 1.1: the macros 59.0 mW (49.0 of them the
+  specification's fixed 3.5 mW a macro, 7.6 the macro model's clock pins),
+  sequential cells 6.5, combinational 3.9 and the clock tree 3.4 mW. The static
+  drop is 1.40% on VDD and 1.46% on VSS with the same bump array.
 - The netlist, GDS, parasitics, timing models, scan chain table and spare
   cell list are new and replace release 1.1's.
 

@@ -103,3 +103,18 @@ With the workload's chip enable duty (0.9% and 0.6% for the distance pairs,
 for the filter pairs), the fourteen clock pins take 18% of their release 1.1
 edges, which would save about 34 mW of the 41.4 mW. The seven gates add their
 own clock-pin power, about that of seven flip-flops.
+
+Result
+------
+
+On release 1.2's layout (signoff-15) the macros' clock pins draw 7.58 mW,
+against 41.43 mW in release 1.1, and the block 72.81 mW against 107.57 mW.
+``make check-macro-clock`` counts no edge without an access on any pair, on
+the RTL and on the routed netlist, and the pairs are clocked in 0.64% to
+38.2% of the workload's cycles. The seven gates draw 0.05 mW. The pairs'
+leads at the fast corner are those of the clock tree step's report
+(``FLW-0965``, flow-8): the filter pairs reach the aim (25 to 49 ps ahead),
+the part feature pairs come within 13 ps of their launching registers through
+early taps, the root feature pair runs 19 and 35 ps behind and the transform
+pairs 92 to 113 ps ahead, fed from the tree's root, so hold repair pads the
+inputs and read data (design review, G-01).

@@ -147,7 +147,8 @@ pair                     content                     word of an element
 part feature pair k      part cells of column        ``32*(r mod 6) + c/2``
 (k = 0, 1)               parity k, six rows          for cell ``(c, r)``, c mod 2 = k
 root feature pair        root cells, six rows        ``32*(r mod 6) + c``
-filter pair k            filter cells f, f mod 2 = k ``f/2``
+filter pair k            filter cells f with         ``f/2``
+                         f mod 2 = k
 transform pair k         ``Q`` of eight rows, rows   ``64*(y mod 4) + x``
 (k = 0, 1)               with ``(y mod 8)/4 = k``    for ``(x, y)``
 =======================  ==========================  ===========================
@@ -444,17 +445,17 @@ specification.
 Crossings
 ---------
 
-=================  =============================================  ===========
-crossing           scheme                                         direction
-=================  =============================================  ===========
-``config_sync``    four-phase request and acknowledge for start;  both
-                   configuration held stable by the held transfer
-``filter_load_sync`` four-phase request and acknowledge for       both
-                   commit; staging cell and index held stable
-``status_sync``    levels (busy, in reset) through two-flop       core to
-                   synchronizers; a stripe-end toggle that        fabric
-                   qualifies held counts and flags
-=================  =============================================  ===========
+====================  =============================================  ===========
+crossing              scheme                                         direction
+====================  =============================================  ===========
+``config_sync``       four-phase request and acknowledge for start;  both
+                      configuration kept by the held transfer
+``filter_load_sync``  four-phase request and acknowledge for         both
+                      commit; staging cell and index held stable
+``status_sync``       levels (busy, in reset) through two-flop       core to
+                      synchronizers; a stripe-end toggle that        fabric
+                      qualifies held counts and flags
+====================  =============================================  ===========
 
 The request is a register in the fabric domain; the acknowledge and a verdict
 bit are registers in the core domain. The core's responder is never held in

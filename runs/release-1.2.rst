@@ -4,7 +4,42 @@ Release 1.2 (signoff-13 to signoff-16)
 Release 1.2 of ``dpm_scorer`` is a new implementation of the block from RTL
 to GDS, with a clock gate on each macro pair, release 1.1's patch in the RTL,
 every functional flip-flop on a scan chain, and the outline, pins and macro
-places of release 1.1. @@RELEASE@@
+places of release 1.1. signoff-16 is ``make signoff
+SIGNOFF_FLAGS=--release`` run as one command in a clean clone of 0912df8 with
+an empty ``build/``: it built the layout from RTL, equivalence, the feed
+points and the views, and ran the whole sign-off command of release 1.2 and
+the project's checks. It took 40 min 8 s on 15 cores, with CI running beside
+it for the last quarter hour, and ended with exit status 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 318 s
+   PASS  routing      5 of 5 items passed, 846 s
+   PASS  ir           2 of 2 items passed, 1469 s
+   PASS  mutants      2 of 2 items passed, 1475 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 128 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_stripe_cycles=85997 synth_cells=53185 die_area_um2=78318
+     core_area_um2=77097 cell_area_um2=11799 wire_length_um=8.0238e+05 power_mw=72.813
+     period_ns=0.909 setup_slack_ns=0.030791 hold_slack_ns=0.005606 timed_endpoints=81794
+     exceptions=15 excepted_endpoints=1618 max_delays_ns=0.909
+   SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
+
+The same command then passed ``make power-split``, ``make checks-final``,
+``make powerup-checks`` and ``make powerup-checks-final``, ``make
+eco-mutants``, the five macro clock targets, ``make check-abstract``, ``make
+check-timing-model`` and ``make compare-views``. The pending list holds no
+row.
+
+CI (``.ci/run`` with no HOME, which calls ``make ci``) passed in a clean clone
+of 0912df8 in 12 min 55 s, beside the project's checks of signoff-16: the
+sign-off command's lock, design, bench, mutant and coverage checks of release
+1.2, placement, the floorplan check, equivalence, the early check, the
+project's checks, the power-up benches and both mutant sets on release 1.2's
+RTL, the macro clock tests, and the design and bench checks of release 1.1's
+patched RTL.
 
 signoff-15 was the same command with ``--record``, in the work tree at
 09a2267 with documents not yet committed, on the same layout. It recorded
@@ -50,12 +85,13 @@ Power
 -----
 
 ``make power-split`` splits the power of a run from its report, instance
-table and the workload's pin activity. The macro model charges 1.345 pJ on
+table and the workload's pin activity; signoff-15 and signoff-16 give the
+same split. The macro model charges 1.345 pJ on
 each edge of a macro's clock pin.
 
 =====================================  ============  ============
 part, mW                               release 1.1   release 1.2
-                                       (signoff-14)  (signoff-15)
+                                       (signoff-14)  (signoff-16)
 =====================================  ============  ============
 total                                  107.57        72.81
 macros                                 93.33         58.97
@@ -84,7 +120,7 @@ Against release 1.1
 
 =======================  ======================  ======================
 class                    release 1.1             release 1.2
-                         (signoff-14)            (signoff-15)
+                         (signoff-14)            (signoff-16)
 =======================  ======================  ======================
 setup, SS                +51.4 ps                +30.8 ps
 hold, worst              +3.6 ps                 +5.6 ps (shift, FF)
@@ -109,9 +145,10 @@ register into the core's registered size check
 (``u_config_registers.reg_width[3]`` to ``u_config_sync.size_valid``, bounded
 to one core period); the gating touches neither end of it. The placed cells grew by 2,275: 14 spare
 cells more, the early tap buffers and the gates in place of 14 buffers, and
-hold cells, since part feature pair 1 and the root feature pair still run
-behind their launching registers at the fast corner and the flow pads their
-inputs (2,255 hold cells in all, against 479 in release 1.0's layout).
+hold cells, since the root and part feature pairs still run behind their
+launching registers at the fast corner and the transform pairs far ahead,
+and the flow pads the inputs and read data (2,255 hold cells in all, against
+479 in release 1.0's layout).
 
 Equivalence
 -----------
@@ -156,16 +193,38 @@ Views
   check-timing-model``) all 132 entries are within 5 ps, the worst 4.0 ps.
 - The spare cell list holds 574 cells in 41 groups.
 
-@@SUMS@@
+The text views are committed in ``views/release-1.2/`` and equal the ones
+that signoff-16 built (``rebuilt``, 11 of 11). The large views stay build
+outputs of ``make views``; in signoff-16:
+
+==========================  ===========  ================================================================
+file                        bytes        SHA-256
+==========================  ===========  ================================================================
+``dpm_scorer.gds``          109,025,888  dfcf2b67d527fce05e72ff79eb61fca90984973f59847dc66c9d29751dc13477
+``dpm_scorer.v``            9,388,115    24691dc5ee90f8a2c3888ed5efbec73659fabc1986ce461b48357de3d33ff43a
+``dpm_scorer_SS.spef``      62,615,919   443d8864e1c24049fa295c06d559002ef6533de6a39c6e95e28a5035ee892773
+``dpm_scorer_TT.spef``      62,615,965   8c5516815481c18b0d608a32c9070f6a07a52ecd5d0f4e7a5f5701db44640f2c
+``dpm_scorer_FF.spef``      62,615,967   49b90514c7c1d5edf98e931036f1a37db73525be6f3028156b5bc10ae290b58f
+==========================  ===========  ================================================================
+
+The netlist and the three parasitics files equal those of signoff-15 in the
+work tree byte for byte. The GDS is written by the flow's stream step with
+the build date in its records, as in release 1.0, so its sum changes from
+build to build; with the dates set to one value (``scripts/gds_fixed_date.py``)
+the GDS of signoff-15 and signoff-16 both give 4badab5ed64ffdc6462c....
 
 What failed or went unchecked
 -----------------------------
 
 - The macro clock test-mode bench failed once on the routed netlist
   (above), a fault of the bench.
-- Part feature pair 1 and the root feature pair run 6 to 39 ps behind their
-  launching registers at the fast corner (clock tree step's lead report), and
-  hold repair pads their inputs.
+- The macro clocks miss their lead: the clock tree step's lead report of release 1.2's layout (flow-8) puts the
+  root feature pair 19 and 35 ps and the part feature pairs' upper macros 9
+  and 13 ps behind their earliest launching registers at the fast corner,
+  although the five early taps of that step fed them from nets up to 141 um
+  away, and the transform pairs 92 to 113 ps ahead, past the aim's span, since
+  the only tree net within their reach is the root's. Hold repair
+  pads the inputs and read data.
 - The RTL check leaves 590 compare points to random cycles.
 - The DRC deck ran on 164 of the die's 816 windows, as in every release.
 - The status and overlap benches run on the netlist from random starts only.

@@ -44,6 +44,7 @@ flow-6         pre      sign-off, part  +40.2               +5.5
 flow-7         pre      sign-off, part                      -0.4
 flow-8         da772f1  sign-off, part  +30.8               +5.6
 signoff-15     09a2267  whole sign-off  +30.8               +5.6                 0    64,005  11,799
+signoff-16     0912df8  whole, release  +30.8               +5.6                 0    64,005  11,799
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Notes:
@@ -145,9 +146,13 @@ Notes:
   The macro clock test-mode bench then failed on the routed netlist, since it
   counted edges with an unknown chip enable in shift; it was corrected, and
   it and the checks after it passed (release-1.2.rst).
+- signoff-16 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+  clean clone of 0912df8, release 1.2: SIGNOFF PASS with 31 checks and every
+  project check passing, in 40 min 8 s, with the layout, netlist and
+  parasitics of signoff-15.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
 release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
-(release 1.2, with signoff-13 and signoff-14).
+(release 1.2, signoff-15 and signoff-16, with signoff-13 and signoff-14).
