@@ -430,6 +430,28 @@ constraints         unchanged in content; the macro clock gates are inside the b
 spare cells         574 cells in 41 groups, at new places
 ==================  ==================================================================
 
+The timing models move at every port. The table gives the range of the
+change at the first point of each table (smallest transition and load), in
+function, from ``make compare-views`` of signoff-16's views; a positive change
+is a larger hold or setup requirement or a later output.
+
+====================  ======================  ======================  ======================
+ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
+====================  ======================  ======================  ======================
+``part_t*`` inputs    -9.5 to +67.9           -103.4 to +98.1         -
+``root_t*`` inputs    -9.1 to +54.5           -148.4 to +38.4         -
+``detect_tready``     +3.9 to +6.0            +13.3 to +30.9          -
+``detect_t*``         -                       -                       -14.0 to +72.5
+outputs
+``ahb_h*`` inputs     -37.6 to +38.0          -289.6 to +48.8         -
+``ahb_h*`` outputs    -                       -                       -173.9 to +96.1
+reset pins            -26.6 to -16.2          -104.5 to -57.9         -
+====================  ======================  ======================  ======================
+
+The stream inputs from the HOG block ask for up to 68 ps more hold at the
+fast corner than release 1.1's models did, so the notch interface must be
+timed again at the top level with these models.
+
 What changes for the SoC:
 
 - The fourteen macros are clocked only at the edges at which they are

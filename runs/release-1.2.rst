@@ -189,7 +189,9 @@ Views
   table entry (61,481 of 76,516 at SS in function over 1 ps or 1%), as a new
   layout and clock tree must; the largest differences are 290 ps at the
   corner of ``ahb_hwdata[18]``'s setup table and 286 ps at ``scan_out[10]``'s
-  output at 92 fF. Against flat timing of the routed block (``make
+  output at 92 fF. The integration notes ("Release 1.2") give the range of
+  the change by interface; the stream inputs ask for up to 68 ps more hold at
+  the fast corner. Against flat timing of the routed block (``make
   check-timing-model``) all 132 entries are within 5 ps, the worst 4.0 ps.
 - The spare cell list holds 574 cells in 41 groups.
 
