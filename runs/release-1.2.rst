@@ -79,7 +79,9 @@ Releases 1.0 and 1.1 were built again from the head and signed off with
 clean clone of abc6cf5, 31 min 14 s) and signoff-14 (``make signoff-1.1`` in a
 clean clone of deeedec, 38 min 2 s), both SIGNOFF PASS, with their project
 checks passing and their netlists, parasitics and GDS equal to their records
-(release 1.0's GDS up to its date fields).
+(release 1.0's GDS up to its date fields). After the records of this release
+both were repeated from a clean clone of 634a833 (signoff-17, 24 min 15 s,
+and signoff-18, 28 min 5 s), with the same verdicts and sums.
 
 Power
 -----
@@ -91,7 +93,7 @@ each edge of a macro's clock pin.
 
 =====================================  ============  ============
 part, mW                               release 1.1   release 1.2
-                                       (signoff-14)  (signoff-16)
+                                       (signoff-18)  (signoff-16)
 =====================================  ============  ============
 total                                  107.57        72.81
 macros                                 93.33         58.97

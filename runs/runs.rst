@@ -45,7 +45,28 @@ flow-7         pre      sign-off, part                      -0.4
 flow-8         da772f1  sign-off, part  +30.8               +5.6
 signoff-15     09a2267  whole sign-off  +30.8               +5.6                 0    64,005  11,799
 signoff-16     0912df8  whole, release  +30.8               +5.6                 0    64,005  11,799
+signoff-17     634a833  whole, release  +51.5               +3.6       36        0    61,154  11,597
+signoff-18     634a833  whole, release  +51.4               +3.6                 0    61,730  11,660
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
+
+Power on the sign-off workload, in mW, split by ``make power-split``
+(scripts/power_split.py) for each run with a power check: the macros' fixed
+3.5 mW a macro, the macro model's clock pins and its other pins and leakage,
+then sequential, combinational and clock tree cells; leakage of all parts is
+given apart, since it is counted within the others. flow-7's and flow-8's
+partial runs were stopped or left power out.
+
+=============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
+run            total    fixed  clock  other  seq.   comb.       clock tree  leak.  release
+                               pins   pins
+=============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
+signoff-13     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.0
+flow-6         72.68    49.00  7.58   2.39   6.48   3.96        3.26        1.94   1.2
+signoff-15     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94   1.2
+signoff-16     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94   1.2
+signoff-17     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.0
+signoff-18     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.1
+=============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
 
 Notes:
 
@@ -126,7 +147,7 @@ Notes:
   (flow-6 and flow-7 also power) on the routed layout. flow-6 put each pair's
   gate where release 1.1's macro clock buffers stood, with an estimate of 25
   ps for its delay; the gate took 47 to 52 ps at the fast corner with
-  extracted parasitics, so the macros ran up to 49 ps behind their launching
+  extracted parasitics, so the macros ran up to 37 ps behind their launching
   registers, 704 macro inputs missed hold before repair and the flow placed
   2,390 hold cells. Two clock gate enable pins on the constant test nets,
   which repair never saw, missed the slew limit at SS. Power was 72.68 mW.
@@ -150,6 +171,13 @@ Notes:
   clean clone of 0912df8, release 1.2: SIGNOFF PASS with 31 checks and every
   project check passing, in 40 min 8 s, with the layout, netlist and
   parasitics of signoff-15.
+- signoff-17 and signoff-18 repeated signoff-13 and signoff-14 from a clean
+  clone of 634a833, the head after release 1.2's records: ``make signoff-1.0``
+  and ``make signoff-1.1`` with ``--release`` gave SIGNOFF PASS with 31 and 32
+  checks in 24 min 15 s and 28 min 5 s, their project checks passing, with the
+  netlists, parasitics and GDS (release 1.1's; release 1.0's up to its dates)
+  of their records. The power split of release 1.1 above is signoff-18's,
+  since signoff-14's build was removed before the split was written.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,

@@ -85,7 +85,8 @@ from the frozen sources, the ECO and its views, and signs it off with
 SIGNOFF_FLAGS=--release` in a clean clone of deeedec, gave `SIGNOFF PASS
 dpm_scorer_1_1: 32 passed; not applicable: antenna, levels` in 38 min 2 s
 with release 1.1's project checks passing, and rebuilt its GDS, netlist and
-parasitics with the sums of its record.
+parasitics with the sums of its record. signoff-18 repeated it from a clean
+clone of 634a833 (28 min 5 s), with the same verdict and sums.
 
 **Release 1.0** is commit 547e854, with the record
 [runs/release-1.0.rst](runs/release-1.0.rst) (signoff-7, SIGNOFF PASS with 31
@@ -94,7 +95,8 @@ checks). `make signoff-1.0` builds and signs it off with
 SIGNOFF_FLAGS=--release` in a clean clone of abc6cf5, gave `SIGNOFF PASS
 dpm_scorer: 31 passed; not applicable: frozen, antenna, levels` in 31 min 14
 s with release 1.0's project checks passing, and rebuilt its netlist and SS
-parasitics with the sums of its record. The views of both earlier releases
+parasitics with the sums of its record; signoff-17 repeated it from a clean
+clone of 634a833 (24 min 15 s), with the same verdict and sums. The views of both earlier releases
 were stamped again with the commit of their frozen sources (2a81539) and are
 otherwise unchanged.
 
