@@ -65,26 +65,11 @@ eco-views: $(ECO_FINAL_FILES)
 eco-views-commit:
 	$(MAKE) --no-print-directory views-commit $(ECO_VIEW_SETTINGS)
 
-# each view of release 1.1 against release 1.0's; a difference is listed, not failed
+# each view of release 1.1 against release 1.0's
 ECO_COMPARE_DIR := $(ECO_VIEW_DIR)/compare
-define compare-view
-	$(PYTHON) scripts/compare_views.py $(1) $(2) $(3) > $(ECO_COMPARE_DIR)/$(4).txt; status=$$?; \
-	if [ $$status -gt 1 ]; then cat $(ECO_COMPARE_DIR)/$(4).txt; exit 1; fi; tail -3 $(ECO_COMPARE_DIR)/$(4).txt
-endef
 
 eco-compare-views:
-	rm -rf $(ECO_COMPARE_DIR)
-	mkdir -p $(ECO_COMPARE_DIR)
-	$(call compare-view,lef,$(COMMITTED_VIEWS)/$(DESIGN).lef,$(ECO_VIEW_DIR)/$(DESIGN).lef,abstract)
-	$(call compare-view,scan,$(COMMITTED_VIEWS)/$(DESIGN)_scan_chains.txt,$(ECO_VIEW_DIR)/$(DESIGN)_scan_chains.txt,scan_chains)
-	$(foreach mode,func shift,$(foreach corner,SS TT FF,\
-	  $(call compare-view,liberty --tolerance-ps 1 --capacitance-tolerance 0.01,$(COMMITTED_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib,\
-	  $(ECO_VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib,model_$(mode)_$(corner))$(newline)))
-
-define newline
-
-
-endef
+	$(call compare-release-views,$(COMMITTED_VIEWS),$(ECO_VIEW_DIR),$(ECO_COMPARE_DIR))
 
 # the grid is release 1.0's, so its feed points must be too
 eco-power-sources: $(ECO_FINAL_FILES)

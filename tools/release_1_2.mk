@@ -16,22 +16,9 @@ powerup-checks-final: $(FINAL_FILES)
 	  CHECKS_DIR=$(POWERUP_CHECKS_DIR) ECO_START_NETLIST=$(FINAL_NETLIST) ECO_STATUS_NETLIST=$(FINAL_NETLIST) \
 	  ECO_OVERLAP_NETLIST=$(FINAL_NETLIST))
 
-# each view against release 1.1's; a difference is listed, not failed
-# $(1) kind and options, $(2) release 1.1's view, $(3) this release's, $(4) name
-define compare-release-view
-	$(PYTHON) scripts/compare_views.py $(1) $(2) $(3) > $(COMPARE_DIR)/$(4).txt; status=$$?; \
-	if [ $$status -gt 1 ]; then cat $(COMPARE_DIR)/$(4).txt; exit 1; fi; tail -3 $(COMPARE_DIR)/$(4).txt
-
-endef
-
+# each view against release 1.1's
 compare-views:
-	rm -rf $(COMPARE_DIR)
-	mkdir -p $(COMPARE_DIR)
-	$(call compare-release-view,lef,$(PREVIOUS_VIEWS)/$(DESIGN).lef,$(VIEW_DIR)/$(DESIGN).lef,abstract)
-	$(call compare-release-view,scan,$(PREVIOUS_VIEWS)/$(DESIGN)_scan_chains.txt,$(VIEW_DIR)/$(DESIGN)_scan_chains.txt,scan_chains)
-	$(foreach mode,func shift,$(foreach corner,SS TT FF,\
-	  $(call compare-release-view,liberty --tolerance-ps 1 --capacitance-tolerance 0.01,$(PREVIOUS_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib,\
-	  $(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib,model_$(mode)_$(corner))))
+	$(call compare-release-views,$(PREVIOUS_VIEWS),$(VIEW_DIR),$(COMPARE_DIR))
 
 signoff: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -112,3 +112,24 @@ views-commit:
 	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_*.lib $(VIEW_DIR)/$(DESIGN)_*.sdc \
 	  $(VIEW_DIR)/$(DESIGN)_scan_chains.txt $(if $(VIEW_SPARES),$(VIEW_DIR)/$(DESIGN)_spare_cells.txt) \
 	  $(COMMITTED_VIEWS)/
+
+# one view against an earlier release's; a difference is listed, not failed
+# $(1) kind and options, $(2) the earlier view, $(3) this one, $(4) the listing
+define compare-view
+	$(PYTHON) scripts/compare_views.py $(1) $(2) $(3) > $(4); status=$$?; \
+	if [ $$status -gt 1 ]; then cat $(4); exit 1; fi; tail -3 $(4)
+
+endef
+
+# every view of a release against an earlier release's
+# $(1) the earlier views, $(2) these views, $(3) the folder of the listings
+define compare-release-views
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(call compare-view,lef,$(1)/$(DESIGN).lef,$(2)/$(DESIGN).lef,$(3)/abstract.txt)
+	$(call compare-view,scan,$(1)/$(DESIGN)_scan_chains.txt,$(2)/$(DESIGN)_scan_chains.txt,$(3)/scan_chains.txt)
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	  $(call compare-view,liberty --tolerance-ps 1 --capacitance-tolerance 0.01,$(1)/$(DESIGN)_$(mode)_$(corner).lib,\
+	  $(2)/$(DESIGN)_$(mode)_$(corner).lib,$(3)/model_$(mode)_$(corner).txt)))
+endef
+
