@@ -51,22 +51,29 @@ proc driver_pin {net} {
   return ""
 }
 
-proc net_distance {net x y} {
-  set nearest ""
+# nearest pin of a net to a point, other than a macro's, an SRAM clock gate's or
+# an early tap buffer's: its distance and place
+proc nearest_pin {net x y} {
+  set nearest {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] == "BLOCK" || [dict exists $::sram_clock_gates [$inst getName]]} {
+    if {[[$inst getMaster] getType] == "BLOCK" || [dict exists $::sram_clock_gates [$inst getName]]
+        || [string match sram_clock_tap_* [$inst getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {$found} {
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$nearest == "" || $distance < $nearest} {
-        set nearest $distance
+      if {$nearest == {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $pin_x $pin_y]
       }
     }
   }
   return $nearest
+}
+
+proc net_distance {net x y} {
+  return [lindex [nearest_pin $net $x $y] 0]
 }
 
 # earliest clock, at the fast corner, of the registers that launch into a macro
@@ -222,25 +229,6 @@ for {set round 0} {$round < 3} {incr round} {
 # earlier net further off, through a clock buffer of its own placed at that
 # net's nearest pin. The buffer and its wire count SRAM_CLOCK_TAP_DELAY and
 # SRAM_CLOCK_TAP_PS_PER_UM in the aim.
-proc nearest_pin {net x y} {
-  set nearest {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] == "BLOCK" || [dict exists $::sram_clock_gates [$inst getName]]
-        || [string match sram_clock_tap_* [$inst getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {$found} {
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$nearest == {} || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $pin_x $pin_y]
-      }
-    }
-  }
-  return $nearest
-}
-
 proc tap_net {candidates target x y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set reach [expr {$::env(SRAM_CLOCK_TAP_REACH_UM) * $dbu}]
