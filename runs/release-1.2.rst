@@ -1,10 +1,30 @@
-Release 1.2 (signoff-13 to signoff-16)
+Release 1.2 (signoff-13 to signoff-19)
 =======================================
 
 Release 1.2 of ``dpm_scorer`` is a new implementation of the block from RTL
 to GDS, with a clock gate on each macro pair, release 1.1's patch in the RTL,
 every functional flip-flop on a scan chain, and the outline, pins and macro
-places of release 1.1. signoff-16 is ``make signoff
+places of release 1.1. Release 1.2 is commit 2d90192. signoff-19 is ``make
+signoff SIGNOFF_FLAGS=--release`` as one command in a clean clone of 2d90192
+with an empty ``build/``; it ended in 35 min 21 s with exit status 0 and
+
+.. code-block:: text
+
+   SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
+
+with the figures below, record 16 of 16, and every project check passing. CI
+(``.ci/run`` with no HOME) passed in a clean clone of 2d90192 in 12 min 38 s.
+Its netlist and parasitics have the sums of signoff-16's below, and its GDS
+the same sum with the dates fixed.
+
+Release 1.2 was first signed off as 0912df8. A reading of the change then
+merged two pieces of code that it had written twice: the view comparison
+recipes of releases 1.1 and 1.2, and the clock tree step's search for a net's
+nearest pin. The second is a layout input; the layout it gave was byte for
+byte the same, but the layout commit that the views name moved to c7605e3,
+so the views were stamped again (2d90192) and the release run repeated.
+
+signoff-16 is ``make signoff
 SIGNOFF_FLAGS=--release`` run as one command in a clean clone of 0912df8 with
 an empty ``build/``: it built the layout from RTL, equivalence, the feed
 points and the views, and ran the whole sign-off command of release 1.2 and

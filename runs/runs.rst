@@ -47,6 +47,7 @@ signoff-15     09a2267  whole sign-off  +30.8               +5.6                
 signoff-16     0912df8  whole, release  +30.8               +5.6                 0    64,005  11,799
 signoff-17     634a833  whole, release  +51.5               +3.6       36        0    61,154  11,597
 signoff-18     634a833  whole, release  +51.4               +3.6                 0    61,730  11,660
+signoff-19     2d90192  whole, release  +30.8               +5.6                 0    64,005  11,799
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -66,6 +67,7 @@ signoff-15     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94
 signoff-16     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94   1.2
 signoff-17     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.0
 signoff-18     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.1
+signoff-19     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94   1.2
 =============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
 
 Notes:
@@ -142,6 +144,12 @@ Notes:
   f5dc9e8a... with the fixed date; release 1.1's GDS, netlist and SS
   parasitics have the sums of its record (GDS 28149c43...).
 
+- Three starts of release 1.2's flow stopped before flow-6, each at its first
+  use of a new step: the spare cell script found no macro row halo (the flow
+  passes it to the floorplan step alone), then no shared variables (the flow
+  sources a hook inside a procedure), and the chain order found no chain end
+  that was not a synchronizer, because it took every register of a ``*_sync``
+  unit for one. The fixes are in the flow commit 6d45b33.
 - flow-6 to flow-8 are release 1.2's layout, from RTL with the macro clock
   gates, each judged by the sign-off command's slack and electrical checks
   (flow-6 and flow-7 also power) on the routed layout. flow-6 put each pair's
@@ -178,9 +186,15 @@ Notes:
   netlists, parasitics and GDS (release 1.1's; release 1.0's up to its dates)
   of their records. The power split of release 1.1 above is signoff-18's,
   since signoff-14's build was removed before the split was written.
+- signoff-19 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+  2d90192, release 1.2 as finally released: SIGNOFF PASS with 31 checks, every
+  project check passing, 35 min 21 s. Two mends after signoff-16 left the
+  layout as it was (c7605e3 moved the clock tree step's pin search into one
+  procedure), but moved the layout commit that the views name.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
 release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
-(release 1.2, signoff-15 and signoff-16, with signoff-13 and signoff-14).
+(release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
+-17 and -18).

@@ -11,7 +11,7 @@ ASAP7 block, L-shaped, with fourteen 256x128 SRAMs, clocked at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.2 (signoff-15 and signoff-16): the L with the HOG
+The picture is the routed block of release 1.2 (signoff-15, -16 and -19): the L with the HOG
 block's notch at the upper right, the seven macro pairs outlined and named,
 the standard cells coloured by the unit they belong to, grey for cells that
 the flow inserted, the 41 spare cell groups in magenta and the pins in red.
@@ -31,7 +31,7 @@ and their records are in [runs/](runs/runs.rst), the hand-off views of release
 
 ## Releases
 
-**Release 1.2** is commit 0912df8. It is a new implementation of the block,
+**Release 1.2** is commit 2d90192. It is a new implementation of the block,
 from RTL to GDS, with the outline, pins and macro places of release 1.1, so
 that chip integration can drop it in. What changed since release 1.1:
 
@@ -61,10 +61,10 @@ that chip integration can drop it in. What changed since release 1.1:
 - The views: the abstract equals release 1.1's; the timing models, scan chain
   table and spare cell list are new.
 
-signoff-16, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of 0912df8 with an empty `build/`, built release 1.2 from RTL to
+signoff-19, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of 2d90192 with an empty `build/`, built release 1.2 from RTL to
 GDS, its equivalence, feed points and views, and ran the whole sign-off of
-release 1.2 and the project's checks in 40 min 8 s. It ended with
+release 1.2 and the project's checks in 35 min 21 s. It ended with
 
     SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
 
@@ -72,8 +72,13 @@ and every project check passed. Its record is
 [runs/release-1.2.rst](runs/release-1.2.rst): report excerpts, the power split
 against release 1.1, each class against release 1.1, the faults and mutants,
 the view comparisons and the sums of the GDS, netlist and parasitics. CI
-(`.ci/run`, with no HOME) passed in a clean clone of 0912df8 in 12 min 55 s,
-running beside the last quarter hour of signoff-16. Commits after 0912df8
+(`.ci/run`, with no HOME) passed in a clean clone of 2d90192 in 12 min 38 s, beside
+the last quarter hour of signoff-19.
+Release 1.2 was first signed off as 0912df8 (signoff-16, 40 min 8 s, CI
+passed); a reading of the change then merged two pieces of code that it had
+written twice, one of them in the clock tree step, which left the layout byte
+for byte as it was but moved the layout commit that the views name, so the
+views were stamped again and the release run repeated. Commits after 2d90192
 change documents and records only.
 
 **Release 1.1** is commit 482ccea: release 1.0's routed block with a
@@ -102,41 +107,41 @@ otherwise unchanged.
 
 ## Status
 
-Release 1.2 is signed off: signoff-16 above gave **SIGNOFF PASS**, and
+Release 1.2 is signed off: signoff-19 above gave **SIGNOFF PASS**, and
 signoff-15, `make signoff SIGNOFF_FLAGS=--record` in the work tree at 09a2267
 on the same layout, recorded the figures of [runs/signoff.csv](runs/signoff.csv),
-which signoff-16 matched (record, 16 of 16). In signoff-15 the macro clock
-test-mode bench failed on the routed netlist, because in shift it counted
-edges with an unknown chip enable; it judges the clock alone since, and
-passed in signoff-16. The table gives signoff-16's figures.
+which signoff-16 and signoff-19 matched (record, 16 of 16). In signoff-15 the
+macro clock test-mode bench failed on the routed netlist, because in shift it
+counted edges with an unknown chip enable; it judges the clock alone since,
+and passed in signoff-16 and signoff-19. The table gives signoff-19's figures.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-16, 0912df8 |
-| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +30.8 ps | signoff-16, 0912df8 |
-| hold | met at SS, TT and FF in both modes | +5.6 ps worst | signoff-16, 0912df8 |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 18.7 ps port skew, 43.5 ps slew | signoff-16, 0912df8 |
-| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260), as release 1.1 | signoff-16, 0912df8 |
-| cells | about 50,000, at most 100,000 | 53,185 synthesized, 64,005 placed (574 of them spares) | signoff-16, 0912df8 |
-| IR drop | at most 3% of VDD per rail | 1.40% VDD, 1.46% VSS | signoff-16, 0912df8 |
-| power | at most 80 mW on release 1.1's workload | 72.8 mW: macros 59.0 (the specification's 3.5 mW a macro 49.0, the macro model's clock pins 7.6, its other pins and leakage 2.4), sequential 6.5, combinational 3.9, clock tree 3.4; leakage 1.9 of it (release 1.1: 107.6, with macros 93.3 of which clock pins 41.4) | signoff-16, 0912df8, `make power-split` |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles; release 1.1 fails | `make check-macro-clock`, `-netlist`, signoff-16, 0912df8 |
-| equivalence | final netlist equals the RTL | equal to the synthesized netlist by proof (equiv); equal to the RTL (rtl) by proof except 590 of 60,403 compare points, which rest on 20,000 random cycles | signoff-16, 0912df8 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | signoff-16, 0912df8 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff-16, 0912df8 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-16, 0912df8 |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | `make check-macro-clock-mutants`, signoff-16, 0912df8 |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued (S2 and S3 caught by the crossing faults, F3 and V5 by the bench) | `make eco-mutants`, signoff-16, 0912df8 |
-| faults of the configuration | each caught | 5 of 5: withdrawn macro, gate enable forced on and off, fabric reset synchronizer of one stage and of none | signoff-16, 0912df8 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-16, 0912df8 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | signoff-16, 0912df8 |
-| abstract | notch free, every pin on its edge, signals on M7 or below; against release 1.1 | passes; equal to release 1.1's | `make check-abstract`, `make compare-views`, signoff-16, 0912df8 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries, worst 4.0 ps | `make check-timing-model`, signoff-16, 0912df8 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | `make powerup-checks`, `-final`, signoff-16, 0912df8 |
-| SLVT share | at most 28% of cells | passes | `make checks-final`, signoff-16, 0912df8 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed in simulation; the 41 spare flip-flops unscanned | `make checks-final`, signoff-16, 0912df8 |
-| no 256x256 macro | none in the build | none in any file of the build | `make checks-final`, signoff-16, 0912df8 |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks`, `make checks-final`, signoff-16, 0912df8 |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-19, 2d90192 |
+| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +30.8 ps | signoff-19, 2d90192 |
+| hold | met at SS, TT and FF in both modes | +5.6 ps worst | signoff-19, 2d90192 |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 18.7 ps port skew, 43.5 ps slew | signoff-19, 2d90192 |
+| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260), as release 1.1 | signoff-19, 2d90192 |
+| cells | about 50,000, at most 100,000 | 53,185 synthesized, 64,005 placed (574 of them spares) | signoff-19, 2d90192 |
+| IR drop | at most 3% of VDD per rail | 1.40% VDD, 1.46% VSS | signoff-19, 2d90192 |
+| power | at most 80 mW on release 1.1's workload | 72.8 mW: macros 59.0 (the specification's 3.5 mW a macro 49.0, the macro model's clock pins 7.6, its other pins and leakage 2.4), sequential 6.5, combinational 3.9, clock tree 3.4; leakage 1.9 of it (release 1.1: 107.6, with macros 93.3 of which clock pins 41.4) | signoff-19, 2d90192, `make power-split` |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles; release 1.1 fails | `make check-macro-clock`, `-netlist`, signoff-19, 2d90192 |
+| equivalence | final netlist equals the RTL | equal to the synthesized netlist by proof (equiv); equal to the RTL (rtl) by proof except 590 of 60,403 compare points, which rest on 20,000 random cycles | signoff-19, 2d90192 |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | signoff-19, 2d90192 |
+| coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff-19, 2d90192 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-19, 2d90192 |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | `make check-macro-clock-mutants`, signoff-19, 2d90192 |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued (S2 and S3 caught by the crossing faults, F3 and V5 by the bench) | `make eco-mutants`, signoff-19, 2d90192 |
+| faults of the configuration | each caught | 5 of 5: withdrawn macro, gate enable forced on and off, fabric reset synchronizer of one stage and of none | signoff-19, 2d90192 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-19, 2d90192 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | signoff-19, 2d90192 |
+| abstract | notch free, every pin on its edge, signals on M7 or below; against release 1.1 | passes; equal to release 1.1's | `make check-abstract`, `make compare-views`, signoff-19, 2d90192 |
+| timing models | within 5 ps of flat timing | 132 of 132 entries, worst 4.0 ps | `make check-timing-model`, signoff-19, 2d90192 |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | `make powerup-checks`, `-final`, signoff-19, 2d90192 |
+| SLVT share | at most 28% of cells | passes | `make checks-final`, signoff-19, 2d90192 |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed in simulation; the 41 spare flip-flops unscanned | `make checks-final`, signoff-19, 2d90192 |
+| no 256x256 macro | none in the build | none in any file of the build | `make checks-final`, signoff-19, 2d90192 |
+| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks`, `make checks-final`, signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), which holds no row. The main
 figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
