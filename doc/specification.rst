@@ -679,3 +679,68 @@ LVT twin, which the simulation models lack, so the RTL names the RVT cell.
 The spare cell groups of release 1.1 are placed after placement, in the free
 sites of the legalized design, and stay off the chains, which now hold every
 functional flip-flop.
+
+Speed plan for release 1.3
+--------------------------
+
+Release 1.3 is to run the core clock at 0.833 ns (1.2 GHz) at SS 0.63 V 100 C
+with 5% OCV, with the function, cycle timing, outline, pins and macro places of
+release 1.2. The plan starts from a trial, called trial-1.3-a below: release
+1.2's sources at f536fe7 with only the core period changed to 833 ps (in the
+functional constraints and the design file), laid out by the unchanged flow,
+then timed by ``signoff run --only slack,electrical,clocks``.
+
+Setup endpoints under 76 ps of slack at SS in trial-1.3-a, by class
+(``scripts/path_classes.tcl`` and ``scripts/path_classes.py``):
+
+==========================  ====================  ==========================
+class                       placement, ideal      after the clock tree and
+                            clocks: count, worst  its repair: count, worst
+==========================  ====================  ==========================
+operand to product          58, +44.3 ps          125, +7.7 ps
+``product_first`` to sum    35, +46.0 ps          109, +3.5 ps
+lane sum to adder tree      24, +47.7 ps          26, +8.4 ps
+stream inputs to the        0                     52, 5 failing,
+input stage                                       -22.8 ps
+distance transform          11, +37.9 ps          62, +0.3 ps
+sequencer                   12, +56.4 ps          54, +14.6 ps
+``detect_tready`` to        1, +73.6 ps           9, 1 failing, -0.5 ps
+combiner
+other                       19, +60.2 ps          136, +14.6 ps
+==========================  ====================  ==========================
+
+The failing stream input paths end at the enables of the input stage's clock
+gates (``root_tvalid`` to ``u_root_in.g_beat[2].u_beat_gate``), whose clock
+pins sit early on the tree, so the gating check loses that insertion delay
+from the 513 ps that the 320 ps budget leaves. Global routing repaired both
+classes (worst setup +7.4 ps, hold +5.1 ps in the flow's own timing, with
+3,054 hold buffers placed in all stages).
+
+The routed trial met setup and hold in sign-off's timing at 0.833 ns
+(trial-1.3-a, ``slack``, ``electrical`` and ``clocks`` passed): worst setup
++18.4 ps (func, SS), worst hold +6.3 ps (FF), clock skew 36 ps, port skew
+14 ps, clock slew 43 ps. The RTL of release 1.2 therefore needs no change for
+the period, and no change is planned. The plan fixes each class at its cause
+in the layout:
+
+* The gated branches of the MAC array (``u_operand_gate``, each lane's
+  ``u_product_gate`` and ``u_sum_gate``, the tree gates) are built by the clock
+  tree step as balanced branches, in place of the 54 ps of imbalance that
+  release 1.2 lost on its worst path.
+* ``product_first`` is copied by the layout where it fans out to the 32 lanes'
+  accumulators, since one flip-flop drives 768 loads there.
+* The input stage's clock gates are placed and clocked with their registers,
+  so that the gating checks of the stream inputs see the mean clock arrival
+  that the port budget counts from.
+* Each macro pair's clock gate is built by the clock tree step to the aim of
+  the Budgets section (30 ps ahead of the earliest launching register at FF,
+  at most about 30 ps more), not fed from a finished register tree.
+* The distance transform, the sequencer and ``detect_tready`` are left to
+  timing repair, which closed them in the trial.
+* Hold repair is judged against release 1.0's 479 cells once the branches are
+  balanced.
+
+Open in this plan: the reading review of the plan, the balanced gated branches
+and the macro clock aims, the copies of ``product_first``, the release 1.3
+configuration and views, and the frozen sources of release 1.2, from which
+it is to stay buildable once release 1.3 is the default build.

@@ -148,6 +148,15 @@ figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
+- Release 1.3, the 1.2 GHz speed grade (core clock 0.833 ns), is planned but not
+  built. Its speed plan stands in the specification ("Speed plan for release
+  1.3"): a trial of release 1.2's sources with only the period changed
+  (trial-1.3-a, from f536fe7) met setup (+18.4 ps) and hold (+6.3 ps) in
+  sign-off's slack, electrical and clocks checks, which were the only checks run
+  on it. Not done yet: the reading review of the plan, the balanced gated
+  branches and macro clock aims, the release 1.3 configuration, views and
+  release run, frozen sources that keep release 1.2 buildable once release 1.3
+  is the default, and the repeated release runs of 1.0, 1.1 and 1.2.
 - The sign-off command's equivalence of the routed netlist with the RTL (rtl)
   rests on 20,000 random cycles for 590 of its 60,403 compare points (the
   combiner's `apply_word` registers among them); equiv is a full proof.
