@@ -729,9 +729,9 @@ in the layout:
   release 1.2 lost on its worst path.
 * ``product_first`` is copied by the layout where it fans out to the 32 lanes'
   accumulators, since one flip-flop drives 768 loads there.
-* The input stage's clock gates are placed and clocked with their registers,
-  so that the gating checks of the stream inputs see the mean clock arrival
-  that the port budget counts from.
+* The input stage's clock gates are placed next to the stream input pins, so
+  that ``root_tvalid`` and ``part_tvalid`` reach their enables through one gate.
+  Clocking the gates later would delay every register behind them.
 * Each macro pair's clock gate is built by the clock tree step to the aim of
   the Budgets section (30 ps ahead of the earliest launching register at FF,
   at most about 30 ps more), not fed from a finished register tree.
@@ -740,7 +740,7 @@ in the layout:
 * Hold repair is judged against release 1.0's 479 cells once the branches are
   balanced.
 
-Open in this plan: the reading review of the plan, the balanced gated branches
+Open in this plan: the design review rows of the plan's reading review, the balanced gated branches
 and the macro clock aims, the copies of ``product_first``, the release 1.3
 configuration and views, and the frozen sources of release 1.2, from which
 it is to stay buildable once release 1.3 is the default build.
