@@ -18,8 +18,6 @@ if {$::env(PATHS_TREE)} {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $::env(PATHS_SLACK) -format end > $::env(PATHS_OUT).end
 set out [open $::env(PATHS_OUT) w]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                     -slack_max $::env(PATHS_SLACK)] {
