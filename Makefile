@@ -2,15 +2,25 @@ DESIGN := dpm_scorer
 PYTHON ?= python3
 THREADS := 8
 
-# release 1.2 is built from rtl/, constraints/ and flow/ into build/; releases 1.0
+# release 1.3 is built from rtl/, constraints/ and flow/ into build/; release 1.2
+# from its frozen sources in releases/1.2/ into build/release-1.2/; releases 1.0
 # and 1.1 from release 1.0's frozen sources in releases/1.0/ into build/release-1.0/
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
 SOURCE := .
 BUILD := build
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1_3.toml
+COMMITTED_VIEWS := views/release-1.3
+PREVIOUS_VIEWS := views/release-1.2
+# the spare cells stay off the chains, and have a view of their own
+SCAN_UNSCANNED := spare_*
+VIEW_SPARES := 1
+else ifeq ($(RELEASE),1.2)
+SOURCE := releases/1.2
+BUILD := build/release-1.2
 SIGNOFF_CONFIG := signoff/$(DESIGN)_1_2.toml
 COMMITTED_VIEWS := views/release-1.2
-# the spare cells stay off the chains, and have a view of their own
+PREVIOUS_VIEWS := views/release-1.1
 SCAN_UNSCANNED := spare_*
 VIEW_SPARES := 1
 else ifeq ($(RELEASE),1.0)
@@ -19,8 +29,10 @@ BUILD := build/release-1.0
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 COMMITTED_VIEWS := views
 else
-$(error RELEASE is 1.2 or 1.0; release 1.1 is built with RELEASE=1.0)
+$(error RELEASE is 1.3, 1.2 or 1.0; release 1.1 is built with RELEASE=1.0)
 endif
+# the rtl folder as design.json names it
+SOURCE_RTL := $(if $(filter .,$(SOURCE)),rtl,$(SOURCE)/rtl)
 DESIGN_JSON := $(SOURCE)/design.json
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -87,18 +99,18 @@ $(ECO_RTL_READY): eco/rtl.patch eco/constraints.patch $(RTL_FILES) $(FUNC_SDC) $
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_READY)
 else
-# release 1.2 holds release 1.1's patch in its rtl, and the power-up benches of
+# releases 1.2 and 1.3 hold release 1.1's patch in their rtl, and the power-up benches of
 # release 1.1, the benches of release 1.2 for the patch's argued mutants and the
 # mutants themselves run on a copy of it
 ECO_DIR := $(BUILD)/powerup
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst $(SOURCE_RTL)/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_RTL_READY := $(ECO_DIR)/rtl/ready
 ECO_MUTANT_TESTS := start-powerup status-powerup reset-overlap verdict-core-reset queued-end
 
 $(ECO_RTL_READY): $(RTL_FILES)
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/
+	cp -r $(SOURCE_RTL) $(ECO_DIR)/
 	touch $@
 endif
 
@@ -264,12 +276,13 @@ power-sources: final
 	  || { echo "power-sources: the routed grid moved; commit the list in $(BUILD)/power_sources.toml"; exit 1; }
 
 # SIGNOFF_FLAGS can add --release and --record
-# make signoff builds and signs off release 1.2; make signoff-1.0 and make
-# signoff-1.1 build release 1.0's layout from its frozen sources, and the ECO of
-# release 1.1 on it, and sign off either
+# make signoff builds and signs off release 1.3; make signoff-1.2 does so for
+# release 1.2 from its frozen sources; make signoff-1.0 and make signoff-1.1
+# build release 1.0's layout from its frozen sources, and the ECO of release 1.1
+# on it, and sign off either
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_1_1.toml
 
-.PHONY: signoff-1.1
+.PHONY: signoff-1.1 signoff-1.2
 ifeq ($(RELEASE),1.0)
 signoff-1.1: final eco-equivalence eco-power-sources eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -283,6 +296,9 @@ signoff-1.0 signoff-1.1:
 	$(MAKE) RELEASE=1.0 $@
 endif
 
+signoff-1.2:
+	$(MAKE) RELEASE=1.2 signoff
+
 # release 1.1
 ifeq ($(RELEASE),1.0)
 include tools/eco.mk
@@ -290,8 +306,8 @@ include tools/eco_release.mk
 endif
 include tools/eco_simulation.mk
 
-# release 1.2
-ifeq ($(RELEASE),1.2)
+# releases 1.2 and 1.3
+ifneq ($(RELEASE),1.0)
 include tools/eco_tb12.mk
 include tools/release_1_2.mk
 include tools/macro_clock.mk

@@ -1,19 +1,19 @@
 include = ["signoff/dpm_scorer.limits.toml", "signoff/power_sources.toml"]
 name = "dpm_scorer_1_2"
-design = "design.json"
+design = "releases/1.2/design.json"
 
 [files]
-synth = "build/synth/dpm_scorer.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/release-1.2/synth/dpm_scorer.v"
+def = "build/release-1.2/layout/final.def"
+gds = "build/release-1.2/layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["releases/1.2/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/1.2/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -21,23 +21,23 @@ name = "fakeram_256x128"
 # hand-off views, committed by make views-commit and built again by make views
 [[rebuilt]]
 committed = "views/release-1.2/*.lef"
-built = "build/views/*.lef"
+built = "build/release-1.2/views/*.lef"
 
 [[rebuilt]]
 committed = "views/release-1.2/*.lib"
-built = "build/views/*.lib"
+built = "build/release-1.2/views/*.lib"
 
 [[rebuilt]]
 committed = "views/release-1.2/*.sdc"
-built = "build/views/*.sdc"
+built = "build/release-1.2/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/release-1.2/*_scan_chains.txt"
-built = "build/views/*_scan_chains.txt"
+built = "build/release-1.2/views/*_scan_chains.txt"
 
 [[rebuilt]]
 committed = "views/release-1.2/*_spare_cells.txt"
-built = "build/views/*_spare_cells.txt"
+built = "build/release-1.2/views/*_spare_cells.txt"
 
 # power on the sign-off workload
 [[goal]]
@@ -84,29 +84,29 @@ output_ns = [0.0, 0.32]
 
 [[fault]]
 patch = "tests/faults/keep_withdrawn_macro.patch"
-command = "make check-platform"
+command = "make RELEASE=1.2 check-platform"
 says = "synthesis accepted fakeram7_256x256"
 
 # the macro clock gates: forced on, the macros take edges without accesses, which the
 # macro clock test counts; forced off, reads and writes are lost
 [[fault]]
-patch = "tests/faults/macro_clock_enable_on.patch"
-command = "make check-macro-clock"
+patch = "releases/1.2/faults/macro_clock_enable_on.patch"
+command = "make RELEASE=1.2 check-macro-clock"
 says = "over the margin"
 
 [[fault]]
-patch = "tests/faults/macro_clock_enable_off.patch"
+patch = "releases/1.2/faults/macro_clock_enable_off.patch"
 fails = "bench"
 
 # the core's synchronizer of fabric_rst_n with one stage, and with none
 [[fault]]
-patch = "tests/faults/fabric_reset_core_one_stage.patch"
-build = "make crossing-fault-def"
+patch = "releases/1.2/faults/fabric_reset_core_one_stage.patch"
+build = "make RELEASE=1.2 crossing-fault-def"
 fails = "crossings:reset/fabric_rst_n"
 
 [[fault]]
-patch = "tests/faults/fabric_reset_core_no_stage.patch"
-build = "make crossing-fault-def"
+patch = "releases/1.2/faults/fabric_reset_core_no_stage.patch"
+build = "make RELEASE=1.2 crossing-fault-def"
 fails = "crossings:reset/fabric_rst_n"
 
 [[inserted]]

@@ -1,0 +1,132 @@
+export DESIGN_NAME = dpm_scorer
+export DESIGN_NICKNAME = dpm_scorer
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# design inputs
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# the flow drops SDC_FILE after the floorplan, and the clock tree hook reads it again
+export FUNC_SDC_FILE := $(SDC_FILE)
+# RVT is read for the inputs' driving cell alone, so RVT cells must be barred
+# in DONT_USE_CELLS, which only make's command line can set
+export ASAP7_USE_VT ?= LVT SLVT RVT
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+# hand-off outline, in um
+# Fixed at RTL freeze from the frozen netlist of ced6ee7 (10,889 um2 of cells
+# with every flop at its scan twin's area, 19,663 um2 of macros). An L of
+# aspect 1.4 with the upper right quarter removed at 52% utilization has a
+# height of sqrt(4/3 * area / 0.52 / 1.4), rounded to two rows (0.54 um), and
+# a width of 1.4 times that, rounded to two sites (0.108 um), so that the
+# notch corner lies at half of each on the row and site grid.
+export DIE_WIDTH_UM = 331.128
+export DIE_HEIGHT_UM = 236.520
+export NOTCH_X_UM = 165.564
+export NOTCH_Y_UM = 118.260
+export CORE_MARGIN_UM = 1.08
+export START_UTILIZATION = 0.52
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_CHANNEL_UM = 5.0
+export MACRO_PLACE_HALO = 0 0
+export CORNER_BLOCKAGE_UM = 15
+export CORNER_DENSITY = 40
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export TAP_DISTANCE_UM = 25
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = 16
+export SCAN_BALANCE = 0.02
+# The lowest nets of the scan enable tree are kept from repair, and at 24 loads
+# one of them reached 0.342 ns of slew at SS in release 1.2, over the 0.32 limit.
+export SCAN_ENABLE_FANOUT = 20
+# After the clock tree, each ps that a scan hop's capture clock trails its
+# launch clock, past the tolerance, weighs as 10 um of wire in the order.
+export SCAN_ORDER_WEIGHT = 10
+export SCAN_ORDER_TOLERANCE = 5
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+# The skew bound keeps the port registers within sign-off's window and stops the
+# tree builder from spending skew on timing. The slew aim at the slow corner
+# leaves the clock pins well under the typical corner's limit of 60 ps.
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+
+# macro clocks and the fabric tree, in ps
+# The lead is taken at the fast corner, where an input's shortest path is a
+# register's 28 ps clock-to-output against the macros' 50 ps hold and 8 ps of
+# uncertainty.
+export SRAM_CLOCK_LEAD = 30
+# more lead than this much past SRAM_CLOCK_LEAD costs hold on the read data
+export SRAM_CLOCK_LEAD_SPAN = 30
+# the pair's clock gate drives both macros; its delay to the far macro's pin is
+# an estimate at the fast corner from extracted parasitics (47 to 52 ps with the
+# RVT gate, 11 ps more to the far pin)
+export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
+export SRAM_CLOCK_GATE_DELAY = 50
+export SRAM_CLOCK_FEED_REACH_UM = 60
+# a pair more than this short of its lead takes an earlier tree net through a
+# buffer of its own; its delay and that of its wire are estimates at the fast
+# corner
+export SRAM_CLOCK_TAP_SHORT = 5
+export SRAM_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_TAP_DELAY = 15
+export SRAM_CLOCK_TAP_PS_PER_UM = 0.15
+export SRAM_CLOCK_TAP_REACH_UM = 150
+# the slot blockage reaches this far past each pair
+export SRAM_SLOT_HALO_UM := $(MACRO_ROWS_HALO_X)
+# the flow passes the macro row halo to the floorplan step alone, and the spare
+# cells after placement keep clear of it too
+export SPARE_HALO_X_UM := $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y_UM := $(MACRO_ROWS_HALO_Y)
+export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 10
+
+# repair margins, in ps
+# A hold margin just under zero stops the padding of ends that meet hold
+# narrowly, most of them scan hops, and the ECO mends the ends that the
+# extracted routes show short. Setup keeps 10 ps for what extraction adds.
+export HOLD_SLACK_MARGIN = -1
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
+
+# ECO
+# The ECO's extraction read hold about 4 ps better than sign-off in function
+# and 5 ps in shift, and an input port path of release 1.2 left 0.4 ps short at
+# a margin of 8, so its hold repair aims 10 ps past zero.
+export ECO_HOLD_MARGIN = 10
+# options of the router's own for the ECO's hold repair
+export ECO_HOLD_ARGS ?=
+
+# reports
+export SKIP_REPORT_METRICS = 1
