@@ -71,7 +71,7 @@ MACRO_CLOCK_MUTANT_TIMEOUT := 120
 MACRO_CLOCK_MUTANT_JOBS := 4
 MACRO_CLOCK_MUTANT_SIM_RUN = timeout $(MACRO_CLOCK_MUTANT_TIMEOUT) $(SIM) sim --threads 1 --build-threads 1 --seed 1 -nospecify
 MACRO_CLOCK_MUTANT_FOLDER = $(MACRO_CLOCK_MUTANT_DIR)/$(MACRO_CLOCK_MUTANT)
-MACRO_CLOCK_MUTANT_RTL = $(patsubst rtl/%,$(MACRO_CLOCK_MUTANT_FOLDER)/rtl/%,$(RTL_FILES))
+MACRO_CLOCK_MUTANT_RTL = $(patsubst $(SOURCE_RTL)/%,$(MACRO_CLOCK_MUTANT_FOLDER)/rtl/%,$(RTL_FILES))
 
 # a failing run counts as a catch only with a fail line of the bench, the monitor or the
 # test-mode bench in a log that reached its summary. errors of the design's own assertions
@@ -99,8 +99,8 @@ macro-clock-mutant-run:
 	@test -n "$(MACRO_CLOCK_MUTANT)" || { echo "macro-clock-mutant-run: no mutant, set MACRO_CLOCK_MUTANT"; exit 1; }
 	@rm -rf $(MACRO_CLOCK_MUTANT_FOLDER)
 	@mkdir -p $(MACRO_CLOCK_MUTANT_FOLDER)
-	@if [ "$(MACRO_CLOCK_MUTANT)" = original ]; then cp -r rtl $(MACRO_CLOCK_MUTANT_FOLDER)/rtl; \
-	else $(PYTHON) scripts/apply_mutant.py apply $(MACRO_CLOCK_MUTANTS) $(MACRO_CLOCK_MUTANT) --source rtl \
+	@if [ "$(MACRO_CLOCK_MUTANT)" = original ]; then cp -r $(SOURCE_RTL) $(MACRO_CLOCK_MUTANT_FOLDER)/rtl; \
+	else $(PYTHON) scripts/apply_mutant.py apply $(MACRO_CLOCK_MUTANTS) $(MACRO_CLOCK_MUTANT) --source $(SOURCE_RTL) \
 	  --output $(MACRO_CLOCK_MUTANT_FOLDER)/rtl; fi
 	@for test in $(MACRO_CLOCK_MUTANT_TESTS); do \
 	  $(MAKE) --no-print-directory -o $(PLATFORM_READY) check-$$test \
@@ -111,7 +111,7 @@ macro-clock-mutant-run:
 	@echo "$(MACRO_CLOCK_MUTANT): $$(tr '\n' ' ' < $(MACRO_CLOCK_MUTANT_FOLDER)/results.txt)"
 
 check-macro-clock-mutants: $(PLATFORM_READY)
-	$(PYTHON) scripts/apply_mutant.py check $(MACRO_CLOCK_MUTANTS) --source rtl
+	$(PYTHON) scripts/apply_mutant.py check $(MACRO_CLOCK_MUTANTS) --source $(SOURCE_RTL)
 	rm -rf $(MACRO_CLOCK_MUTANT_DIR)
 	mkdir -p $(MACRO_CLOCK_MUTANT_DIR)
 	@start=$$(date +%s); \

@@ -1,8 +1,8 @@
-# release 1.2: the sign-off run, the project's checks of the routed block, the
-# power-up benches of release 1.1 on the rtl and the routed netlist, and the views
-# against release 1.1's
+# releases 1.2 and 1.3: the sign-off run, the project's checks of the routed block,
+# the power-up benches of release 1.1 on the rtl and the routed netlist, and the
+# views against the previous release's
 POWERUP_CHECKS_DIR := $(BUILD)/checks/powerup
-PREVIOUS_VIEWS := views/release-1.1
+# PREVIOUS_VIEWS, the views that these are compared with, is set by the Makefile for each release
 COMPARE_DIR := $(VIEW_DIR)/compare
 
 .PHONY: signoff powerup-checks powerup-checks-final compare-views
@@ -16,7 +16,7 @@ powerup-checks-final: $(FINAL_FILES)
 	  CHECKS_DIR=$(POWERUP_CHECKS_DIR) ECO_START_NETLIST=$(FINAL_NETLIST) ECO_STATUS_NETLIST=$(FINAL_NETLIST) \
 	  ECO_OVERLAP_NETLIST=$(FINAL_NETLIST))
 
-# each view against release 1.1's
+# each view against the previous release's
 compare-views:
 	$(call compare-release-views,$(PREVIOUS_VIEWS),$(VIEW_DIR),$(COMPARE_DIR))
 
