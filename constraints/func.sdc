@@ -1,5 +1,5 @@
 # core clock
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -96,9 +96,9 @@ set reset_stages [get_pins {
 # request with margin, and hold between the clocks has no meaning. the bounds end on
 # the receiving registers alone, so that any other path between the clocks is timed
 # as an ordinary path and shows as a violation.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to $fabric_to_core
+set_max_delay 833 -ignore_clock_latency -from [get_clocks fabric_clk] -to $fabric_to_core
 set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_to_core
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric
 
 # scan lockup latches
@@ -109,7 +109,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups] > 0} {
   # the hop into the core, bounded like a crossing
-  set_max_delay 909 -ignore_clock_latency -from $lockups -to [get_clocks core_clk]
+  set_max_delay 833 -ignore_clock_latency -from $lockups -to [get_clocks core_clk]
   # no hold check between the clocks
   set_false_path -hold -from $lockups -to [get_clocks core_clk]
 }
@@ -120,13 +120,13 @@ if {[llength $lockups] > 0} {
 # fabric_rst_n has a second synchronizer on the core clock.
 # the bound also ends on the second flop, which takes the pin in test mode, because
 # the timer keeps that arc of the mux with test_mode at 0.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_stages
+set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_stages
 
 # scan ports
 # scan_in and scan_out carry nothing in function and change only in test, so they
 # are bounded like asynchronous pins
-set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
