@@ -9,7 +9,7 @@ VIEW_LAYOUT_FILES ?= $(FINAL_FILES)
 VIEW_DEF ?= $(LAYOUT_DIR)/final.def
 VIEW_NETLIST ?= $(LAYOUT_DIR)/final.v
 VIEW_GDS ?= $(LAYOUT_DIR)/final.gds
-VIEW_CONSTRAINTS ?= constraints
+VIEW_CONSTRAINTS ?= $(SOURCE)/constraints
 # a layout with spare cells lists them in a view of their own
 VIEW_SPARES ?=
 # the chains are ordered again after the clock tree, and that report, where there is one, is the last
