@@ -313,3 +313,4 @@ include tools/release_1_2.mk
 include tools/macro_clock.mk
 include tools/crossing_faults.mk
 endif
+include tools/path_classes.mk
