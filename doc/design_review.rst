@@ -239,3 +239,85 @@ G-04   the plan's gate, as the existing wrapper's  minor     the x4 gate drives 
        x1 cell, drives at most 46 fF, and the                two clock pins and their wire take about     checks at sign-off
        two macro clock pins take 50 fF                       60 fF
 =====  ==========================================  ========  ===========================================  ==========================
+
+Findings after release 1.2
+--------------------------
+
+A reading of release 1.2 and of a repeated release run gave three findings,
+which release 1.3 answers.
+
+======  ==========================================  ========  ===========================================  ==========================
+id      failing case                                severity  fix                                          covered by
+======  ==========================================  ========  ===========================================  ==========================
+R12-01  release 1.2's worst setup path at SS        serious   the tree builder's skew limit is 15 ps in    the release 1.3 record:
+        (+30.8 ps, weight_operand[121] to lane                place of 30, so that it balances the gated   launch and capture
+        15's product) loses 54 ps between two                 branches and spends no skew on timing; the   arrivals on the ten worst
+        gated branches clocked at 358 and 304 ps;             macro clock gates are still fed from the     setup paths, macro clock
+        the macro clocks miss their aim (transform            built tree to the lead of the Budgets,       leads at FF and SS, hold
+        pairs 92 to 113 ps early at FF, the root              since the tree builder takes no lead for     cell count
+        feature pair up to 35 ps late), and hold              them
+        repair places 2,255 cells against release
+        1.0's 479
+R12-02  the release record names the bounded        minor     a record takes its worst path from the path  the release 1.3 record
+        crossing reg_width[3] to size_valid (+533             of the worst slack, with the ten worst
+        ps, the first path group of the report) as            paths from make clock-record
+        the worst setup path
+R12-03  the further power recovery named for        minor     none in release 1.3; fewer hold cells lower  the power split of the
+        release 1.2 (sequential power 6.5 mW,                 it                                           release 1.3 record
+        clock tree 3.4 mW, hold cells) was not
+        tried once the macro clock gates met the
+        power goal
+======  ==========================================  ========  ===========================================  ==========================
+
+
+Review of the speed plan
+------------------------
+
+The speed plan of release 1.3 (specification, "Speed plan for release 1.3")
+was read against the requirements and the specification before any change,
+apart from its writing, with the figures of the routed trial trial-1.3-a. The
+reading worked through the multiplier and adder tree stages at 0.833 ns at SS
+with the uncertainty, OCV and the clock gates' insertion, the macro read path
+from the far-leg pairs, the stream inputs within their 320 ps budget, hold at
+FF with the new tree, and scan shift at 100 MHz.
+
+======  ==========================================  ========  ===========================================  ==========================
+id      failing case                                severity  fix                                          covered by
+======  ==========================================  ========  ===========================================  ==========================
+S-01    the multiplier and adder tree stages at     minor     no RTL change; the stage depth is derived    setup at SS in the release
+        0.833 ns with 25 ps of uncertainty, 5% OCV            again for 0.833 ns in the Budgets            1.3 run
+        and the clock gates' insertion: the routed
+        trial's worst path is lane sum to adder
+        tree, +18.4 ps at SS with 738 ps from
+        clock pin to D and 43.8 ps lost between
+        gated branches; the Budgets' stage depth
+        was derived for 0.909 ns
+S-02    the macro read path from the far-leg        minor     none; every read path is timed at sign-off   setup at SS in the release
+        pairs: 218 ps clock to output with the 10%                                                         1.3 run
+        derate (240 ps) fits the read stage by
+        arithmetic, but the far-leg pairs' paths
+        were not checked one by one
+S-03    the stream inputs within their 320 ps       serious   timing repair closes the class after the     port budgets at sign-off
+        budget: in the trial, root_tvalid missed              clock tree, as in the trial; the gates stay  in the release 1.3 run
+        the input stage's clock gate enables by               where placement puts them
+        22.8 ps after the clock tree, since the
+        gates' clock pins sit early on the tree;
+        the plan's first fix, to clock the gates
+        later, would delay every register behind
+        them
+S-04    hold at FF with the new tree: hold cells    serious   each record gives the hold cell count by     hold at FF in both modes
+        sit on the macros' inputs and on paths                kind and the macro leads against their aim   in the release 1.3 run,
+        between gated branches, so balancing the                                                           its record
+        branches alone need not lower the count
+S-05    scan shift at 100 MHz: the trial had        none      none                                         shift mode at sign-off in
+        +4,819 ps of setup at SS and +6.3 ps of                                                            the release 1.3 run
+        hold at FF in shift mode
+S-06    the six bounds of one core period on the    serious   all six at 833 ps                            the functional
+        crossings, the lockup latches, the reset                                                           constraints, slack at
+        pins and the scan ports stayed at 909 ps                                                           sign-off
+        in the functional constraints
+S-07    the 1.2 GHz grade changes the plan's        minor     the Budgets give both grades; this table     the specification,
+        period, so its budgets need deriving again                                                         "Budgets"
+        and the change a review entry
+======  ==========================================  ========  ===========================================  ==========================
+

@@ -578,10 +578,12 @@ Budgets
 ==========================  =================================================
 item                        budget
 ==========================  =================================================
-core clock                  0.909 ns at SS 0.63 V 100 C, 25 ps setup and 8 ps
+core clock                  0.833 ns (release 1.3) or 0.909 ns (releases 1.0
+                            to 1.2) at SS 0.63 V 100 C, 25 ps setup and 8 ps
                             hold uncertainty, 5% OCV on cells and nets
 fabric clock                2.5 ns, 75 ps setup uncertainty
-stage depth                 about 650 ps of logic and wire at SS
+stage depth                 about 575 ps of logic and wire at SS at 0.833 ns,
+                            650 ps at 0.909 ns
 SRAM                        218 ps clock to output, 50 ps setup and hold,
                             typical view only, so 10% derate
 hold buffers                2,000 to 4,000, most of them on the macros'
@@ -592,6 +594,10 @@ cells                       about 50,000 at ``NUM_MACS = 32``, at most 100,000
 SLVT                        at most 28% of cells
 IR drop                     3% of VDD on each rail
 ==========================  =================================================
+
+The stage depth at 0.833 ns is that at 0.909 ns less the 76 ps by which the
+period is shorter, since the uncertainty, the flip-flops and the clock tree
+take the same time at either period.
 
 Each SRAM pair is clocked through its clock gate (in release 1.0 and 1.1, a
 buffer for each SRAM), fed from the register tree so that the macros run
