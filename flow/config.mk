@@ -67,10 +67,12 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 # The skew bound keeps the port registers within sign-off's window and stops the
-# tree builder from spending skew on timing. The slew aim at the slow corner
-# leaves the clock pins well under the typical corner's limit of 60 ps.
+# tree builder from spending skew on timing. At 30 ps the gated branches were
+# left up to 30 ps apart at the fast corner, and 687 ends missed hold before
+# repair; at 15 the tree is balanced and 333 did. The slew aim at the slow
+# corner leaves the clock pins well under the typical corner's limit of 60 ps.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
