@@ -746,7 +746,26 @@ in the layout:
 * Hold repair is judged against release 1.0's 479 cells once the branches are
   balanced.
 
-Open in this plan: the design review rows of the plan's reading review, the balanced gated branches
-and the macro clock aims, the copies of ``product_first``, the release 1.3
-configuration and views, and the frozen sources of release 1.2, from which
-it is to stay buildable once release 1.3 is the default build.
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 at a core clock of 0.833 ns (1.2 GHz), laid out
+anew from ``rtl/`` with the outline, notch, pins, pin order, layers, grid and
+macro places of release 1.2. The RTL is release 1.2's, and the RTL freeze
+table has no new row. The functional constraints give the core clock 833 ps
+and bound the crossings, the lockup latches, the reset pins and the scan
+ports by the same 833 ps; every other figure is release 1.2's. Release 1.2's
+RTL, constraints, flow, spare cell script and design file are frozen in
+``releases/1.2/``, from which ``make signoff-1.2`` builds it.
+
+The clock tree is built with a skew bound of 15 ps in place of 30, so that
+the tree builder balances the gated branches and spends no skew on timing
+(design review R12-01). The macro clock gates are still fed from the built
+register tree at the lead of the Budgets, as in release 1.2, because the
+tree builder takes no lead for them; the pairs that no tree net within reach
+clocks early enough stay short of the lead, and hold repair pads their
+inputs. The input stage's clock gates stay where placement puts them, since
+timing repair closes the stream inputs after the clock tree. ``product_first``
+is not copied, because its class met after the clock tree and its repair in
+the trial.
+
