@@ -168,7 +168,7 @@ test-checks:
 	  scripts/test_check_abstract.py scripts/test_integration_figures.py scripts/test_spare_cells.py \
 	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py \
 	  scripts/test_apply_mutant.py scripts/test_power_split.py \
-	  scripts/test_path_classes.py
+	  scripts/test_path_classes.py scripts/test_clock_record.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -258,6 +258,35 @@ figures:
 	$(PYTHON) scripts/pin_table.py $(LAYOUT_DIR)/final.def --run $(FIGURES_RUN)
 	$(PYTHON) scripts/macro_map_pictures.py $(LAYOUT_DIR)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --before doc/macro_map_before.png --after doc/macro_map_after.png --run $(FIGURES_RUN)
+
+# clock record of a sign-off run: the macro pairs' clock lead at SS and FF, the skew
+# of the ten worst setup paths at SS and the hold cells, from the routed netlist and
+# the parasitics of the run that RECORD_RUN names
+# sign-off writes its run under build/signoff/ whatever the release
+RECORD_DIR ?= $(BUILD)/record
+RECORD_PARASITICS ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+
+# $(1) corner
+define clock-record
+	RECORD_LIBS="$(call FIGURE_LIBS,$(1))" RECORD_NETLIST=$(LAYOUT_DIR)/final.v RECORD_SPEF=$(RECORD_PARASITICS)/$(1).spef \
+	RECORD_SDC=$(FUNC_SDC) RECORD_CORNER=$(1) RECORD_OUT=$(RECORD_DIR)/clocks_$(1).txt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/clock_record.tcl > $(RECORD_DIR)/clocks_$(1).log 2>&1 \
+	  || { grep -E '^(clock_record: FAIL|Error)' $(RECORD_DIR)/clocks_$(1).log | tail -5; \
+	       echo "clock-record: FAIL at $(1), see $(RECORD_DIR)/clocks_$(1).log"; exit 1; }
+endef
+
+.PHONY: clock-record
+clock-record:
+	@test -n "$(RECORD_RUN)" || { echo "clock-record: FAIL: name the sign-off run, RECORD_RUN=..."; exit 1; }
+	@for file in $(LAYOUT_DIR)/final.v $(RECORD_PARASITICS)/SS.spef $(RECORD_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "clock-record: FAIL: $$file is missing"; exit 1; }; done
+	mkdir -p $(RECORD_DIR)
+	rm -f $(RECORD_DIR)/clocks_SS.* $(RECORD_DIR)/clocks_FF.* $(RECORD_DIR)/clock_record.rst
+	$(call clock-record,SS)
+	$(call clock-record,FF)
+	$(PYTHON) scripts/clock_record.py --ss $(RECORD_DIR)/clocks_SS.txt --ff $(RECORD_DIR)/clocks_FF.txt \
+	  --netlist $(LAYOUT_DIR)/final.v --run $(RECORD_RUN) --output $(RECORD_DIR)/clock_record.rst
+	cat $(RECORD_DIR)/clock_record.rst
 
 # power split of a sign-off run, from its report, instance table and activity
 POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
