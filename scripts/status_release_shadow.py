@@ -281,11 +281,29 @@ def main():
     counts = next(bits for name, _, bits in deposits if name == "pending_count")
     pending_cones = [Cone(graph, exclusive, view.netlist.instances[flop]["D"]) for flop in pending]
     count_cones = [Cone(graph, exclusive, view.netlist.instances[flop]["D"]) for flop in counts]
-    gate_cone = Cone(graph, exclusive, view.netlist.instances[gate]["ENA"])
-    common = set(gate_cone.roots)
-    for cone in count_cones:
-        common &= set(cone.roots)
-    common = {root for root in common if not (graph.driver(root) and graph.driver(root)[0] in status_registers)}
+    def shared_roots(gate_cone):
+        common = set(gate_cone.roots)
+        for cone in count_cones:
+            common &= set(cone.roots)
+        return {root for root in common if not (graph.driver(root) and graph.driver(root)[0] in status_registers)}
+
+    # repair may merge the gate's enable logic with logic outside the handshake, so that
+    # the enable's cone ends ahead of the strobe. its cone is then taken a gate further
+    # back, up to three times, until the strobe is the one root that it shares
+    gate_cells = set(exclusive)
+    gate_cone = Cone(graph, gate_cells, view.netlist.instances[gate]["ENA"])
+    common = shared_roots(gate_cone)
+    for _ in range(3):
+        if common:
+            break
+        extra = {graph.driver(root)[0] for root in gate_cone.roots
+                 if graph.driver(root) and not graph.sequential(graph.driver(root)[0])
+                 and graph.driver(root)[0] not in status_registers}
+        if not extra - gate_cells:
+            break
+        gate_cells |= extra
+        gate_cone = Cone(graph, gate_cells, view.netlist.instances[gate]["ENA"])
+        common = shared_roots(gate_cone)
     if len(common) != 1:
         raise PatchError(f"{len(common)} nets from outside the handshake are read by both the count and the "
                          f"pending gate, where the strobe should be the only one: {', '.join(sorted(common))}")
