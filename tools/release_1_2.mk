@@ -20,8 +20,10 @@ powerup-checks-final: $(FINAL_FILES)
 compare-views:
 	$(call compare-release-views,$(PREVIOUS_VIEWS),$(VIEW_DIR),$(COMPARE_DIR))
 
+# every check runs, and the target fails at the end if any failed; a release adds
+# its own in RELEASE_CHECKS
 signoff: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) power-split checks-final powerup-checks powerup-checks-final eco-mutants check-macro-clock check-macro-clock-netlist \
-	  check-macro-clock-test-mode check-macro-clock-test-mode-netlist check-macro-clock-mutants check-abstract \
-	  check-timing-model compare-views
+	$(call run-checks,power-split checks-final powerup-checks powerup-checks-final eco-mutants check-macro-clock \
+	  check-macro-clock-netlist check-macro-clock-test-mode check-macro-clock-test-mode-netlist check-macro-clock-mutants \
+	  check-abstract check-timing-model compare-views $(RELEASE_CHECKS))
