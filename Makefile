@@ -168,7 +168,7 @@ test-checks:
 	  scripts/test_check_abstract.py scripts/test_integration_figures.py scripts/test_spare_cells.py \
 	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py \
 	  scripts/test_apply_mutant.py scripts/test_power_split.py \
-	  scripts/test_path_classes.py scripts/test_clock_record.py
+	  scripts/test_path_classes.py scripts/test_bench_period.py scripts/test_clock_record.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -343,3 +343,8 @@ include tools/macro_clock.mk
 include tools/crossing_faults.mk
 endif
 include tools/path_classes.mk
+
+# release 1.3's clock ratio on the power-up and crossing benches
+ifeq ($(RELEASE),1.3)
+include tools/bench_period.mk
+endif
