@@ -141,6 +141,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) powerup-checks eco-mutants check-macro-clock check-macro-clock-test-mode check-macro-clock-mutants
+	$(MAKE) check-ratio-1.3
 	$(MAKE) RELEASE=1.0 eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-function-1.1
 
