@@ -19,47 +19,8 @@ foreach path [concat $::env(FIGURES_LIBS) $::env(FIGURES_NETLIST) $::env(FIGURES
 set corner $::env(FIGURES_CORNER)
 
 # design and parasitics
-if {[catch {
-  foreach library $::env(FIGURES_LIBS) {
-    read_liberty $library
-  }
-  read_verilog $::env(FIGURES_NETLIST)
-  link_design dpm_scorer
-  read_spef $::env(FIGURES_SPEF)
-} message]} {
-  fail $message
-}
-
-# every driver with a load must be annotated
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  fail "no annotation count in: $annotation"
-}
-set bare 0
-foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {$driver ne ""} {
-    set net [get_nets -quiet -of_objects $driver]
-  } else {
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-      fail "cannot find the unannotated driver $name"
-    }
-  }
-  # an unconnected output pin has the net NULL
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    incr bare
-  }
-}
-if {$bare > 0} {
-  fail "$bare loaded drivers have no parasitics in $::env(FIGURES_SPEF)"
-}
+source [file join [file dirname [info script]] sta_design.tcl]
+load_routed_design $::env(FIGURES_LIBS) $::env(FIGURES_NETLIST) $::env(FIGURES_SPEF)
 
 # constraints after the clock tree, so that the port budgets count from the tree
 set ::clock_tree_built 1

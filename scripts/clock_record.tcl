@@ -31,49 +31,10 @@ foreach library $::env(RECORD_LIBS) {
 }
 
 # design and parasitics
-if {[catch {
-  foreach library $::env(RECORD_LIBS) {
-    read_liberty $library
-  }
-  read_verilog $::env(RECORD_NETLIST)
-  link_design dpm_scorer
-  read_spef $::env(RECORD_SPEF)
-} message]} {
-  fail $message
-}
+source [file join [file dirname [info script]] sta_design.tcl]
+load_routed_design $::env(RECORD_LIBS) $::env(RECORD_NETLIST) $::env(RECORD_SPEF)
 if {[llength [sta::scenes]] != 1} {
   fail "[llength [sta::scenes]] corners are loaded"
-}
-
-# every driver with a load must be annotated
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  fail "no annotation count in: $annotation"
-}
-set bare 0
-foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {$driver ne ""} {
-    set net [get_nets -quiet -of_objects $driver]
-  } else {
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-      fail "cannot find the unannotated driver $name"
-    }
-  }
-  # an unconnected output pin has the net NULL
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    incr bare
-  }
-}
-if {$bare > 0} {
-  fail "$bare loaded drivers have no parasitics in $::env(RECORD_SPEF)"
 }
 
 # constraints after the clock tree, so that the port budgets count from the tree
