@@ -8,7 +8,8 @@ cross only the two edges of the notch. The ports and registers are given in
 the interface specification.
 
 These notes describe release 1.2, a new implementation with gated macro
-clocks ("Release 1.2" below), and where its figures are not given, release
+clocks ("Release 1.2" below), and its 1.2 GHz speed grade, release 1.3
+("Release 1.3" below), and where its figures are not given, release
 1.1, a functional ECO on the routed block of release 1.0 that removes release
 1.0's two power-up rules ("Release 1.1"). Each figure names the run that produced it. signoff-6 is the whole
 run of the sign-off command on release 1.0's layout, built from 6887d66 by
@@ -469,6 +470,66 @@ What does not change: the outline and notch, every pin's layer, shape and
 place, the supply straps and feed points, the ports' cycles and protocols,
 the reset rules of the interface specification, and the clocks' periods and
 uncertainties.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
+function, port cycles, outline, notch, pins, pin order, layers, grid and
+macro places, laid out anew with the core clock at 0.833 ns. Either part
+takes the same place in the SoC. Its views are in ``views/release-1.3/``.
+The two grades side by side, from signoff-21 (release 1.3) and signoff-19
+(release 1.2):
+
+==============================  ==========================  ==========================
+item                            release 1.2                 release 1.3
+==============================  ==========================  ==========================
+core clock, function            0.909 ns (1.1 GHz)          0.833 ns (1.2 GHz)
+fabric clock, scan shift        2.5 ns, 10 ns               2.5 ns, 10 ns
+uncertainty, core clock         25 ps setup, 8 ps hold      25 ps setup, 8 ps hold
+port budgets                    320 ps, 500 ps, 1.25 ns     320 ps, 500 ps, 1.25 ns
+bounds of the crossings,        909 ps                      833 ps
+resets and scan ports
+worst setup slack at SS         +30.8 ps                    +15.0 ps (``detect_tready``)
+hold asked at the inputs at     up to 171 ps                up to 184 ps
+FF, from the models
+power on the sign-off workload  72.8 mW                     75.0 mW
+static drop VDD, VSS            1.40%, 1.46%                1.09%, 1.48%
+==============================  ==========================  ==========================
+
+Release 1.3's core clock reaches its registers at 339 ps on average at SS and
+221 ps at FF (signoff-21). The hold asked at the ports is the largest first entry (smallest
+transitions) of the hold tables of the functional models at FF, counted from
+the block's clock pin. Against release 1.2's models (``make compare-views`` of
+signoff-21's views), the first entries move by interface as follows; a
+positive change is a larger requirement or a later output.
+
+====================  ======================  ======================  ======================
+ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
+====================  ======================  ======================  ======================
+``part_t*`` inputs    -21.3 to +38.2          -107.1 to +120.2        -
+``root_t*`` inputs    -18.0 to +43.2          -122.6 to +94.7         -
+``part_tready``,      -                       -                       -71.0 to -62.9
+``root_tready``
+``detect_tready``     +19.2 to +20.4          -46.2 to -42.6          -
+``detect_t*``         -                       -                       -72.1 to +1.2
+outputs
+``ahb_h*`` ports      -14.7 to +59.0          -108.3 to +197.7        -3.7 to +186.4
+reset pins            +4.0 to +11.4           -9.4 to +97.5           -
+====================  ======================  ======================  ======================
+
+A top level that holds the notch interface with release 1.2's models must
+time it again with release 1.3's, at the new period: the stream inputs ask
+for up to 43 ps more hold at the fast corner. The abstract is equal to
+release 1.2's (340 pins, their shapes and order, the obstructions and the
+size), and the scan chain table keeps 19,449 flip-flops in 16 chains of
+1,215 or 1,216 in a new order, so test patterns must be made again. The spare
+cell list holds 574 cells in 41 groups at new places.
+
+What does not change: the outline and notch, every pin's layer, shape and
+place, the supply straps and feed points, the ports' cycles and protocols,
+the reset rules of the interface specification, the fabric clock and the scan
+clock, and the port budgets in ps.
 
 Known limits
 ------------
