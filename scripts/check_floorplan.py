@@ -16,7 +16,9 @@ Pin = collections.namedtuple("Pin", "name net use layer rect")
 
 MACRO = "fakeram_256x128"
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-SYNCHRONIZER = re.compile(r"(^|[./])u_[^./]*sync[^./]*[./]")
+# the first stage of a synchronizer, as the chain stitching step names it; the other
+# registers of a *_sync unit may end a chain
+SYNCHRONIZER = re.compile(r"(^|[./])u_[^./]*sync[^./]*[./]first_stage")
 
 # every macro stands upright with its pins on a vertical edge, facing the core
 SLOT_FACING = {"transform1": "left", "filter0": "right", "filter1": "left", "root": "left",

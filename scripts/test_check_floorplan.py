@@ -236,6 +236,13 @@ def test_chain_ending_on_synchronizer_fails(tmp_path):
     assert any("synchronizer" in line for line in failures(output)), output
 
 
+def test_chain_ending_on_other_sync_register_passes(tmp_path):
+    design = layout()
+    design["chains"][3][-1] = "u_config_sync.cfg_cost[219]"
+    code, output = run_check(tmp_path, design)
+    assert not any("synchronizer" in line for line in failures(output)), output
+
+
 def test_unbuffered_scan_enable_fails(tmp_path):
     code, output = run_check(tmp_path, layout(enable_tree=False))
     assert code == 1
