@@ -526,6 +526,12 @@ size), and the scan chain table keeps 19,449 flip-flops in 16 chains of
 1,215 or 1,216 in a new order, so test patterns must be made again. The spare
 cell list holds 574 cells in 41 groups at new places.
 
+The models of release 1.3 agree with flat timing of the routed block within
+5 ps at every port but ``root_tlast``, whose setup differs by up to 6.6 ps
+and hold by up to 5.8 ps at SS (``make check-timing-model``, signoff-24). A top
+level should keep that much margin on ``root_tlast`` until the model is
+mended.
+
 What does not change: the outline and notch, every pin's layer, shape and
 place, the supply straps and feed points, the ports' cycles and protocols,
 the reset rules of the interface specification, the fabric clock and the scan

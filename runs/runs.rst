@@ -48,6 +48,12 @@ signoff-16     0912df8  whole, release  +30.8               +5.6                
 signoff-17     634a833  whole, release  +51.5               +3.6       36        0    61,154  11,597
 signoff-18     634a833  whole, release  +51.4               +3.6                 0    61,730  11,660
 signoff-19     2d90192  whole, release  +30.8               +5.6                 0    64,005  11,799
+trial-1.3-a    pre      sign-off, part  +18.4               +6.3
+trial-1.3-b    pre      global route    +14.9               +4.6
+signoff-20     c90f3a2  whole, release  +51.5               +3.6       36        0    61,154  11,597
+signoff-21     5b72377  whole sign-off  +15.0               +4.0                 0    64,763  11,899
+signoff-22     b7f1c0b  whole, release  +51.4               +3.6                 0    61,730  11,660
+signoff-24     878d421  whole, release  +15.0               +4.0                 0    64,763  11,899
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -68,6 +74,9 @@ signoff-16     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94
 signoff-17     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.0
 signoff-18     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.1
 signoff-19     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94   1.2
+signoff-20     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.0
+signoff-21     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
+signoff-24     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
 =============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
 
 Notes:
@@ -192,9 +201,38 @@ Notes:
   layout as it was (c7605e3 moved the clock tree step's pin search into one
   procedure), but moved the layout commit that the views name.
 
+- trial-1.3-a is release 1.2's sources with only the core period at 833 ps,
+  laid out by the unchanged flow and timed by the sign-off command's slack,
+  electrical and clocks checks (trial-1.3-a.rst). trial-1.3-b is the head at
+  0.833 ns laid out through global route with three settings of the clock
+  tree step, its slacks the flow's own after global route; the skew bound
+  of 15 ps went into the flow (trial-1.3-b.rst).
+- signoff-20 is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` in a clean clone
+  of c90f3a2, release 1.0 from the head of release 1.3's work: SIGNOFF PASS
+  with 30 checks in about an hour beside release 1.3's layout runs, the
+  project's checks passing; the clone stood apart from the locked files, so
+  its lock check was not applicable.
+- signoff-21 is ``make signoff SIGNOFF_FLAGS=--record`` in the work tree at
+  5b72377 on release 1.3's layout: SIGNOFF PASS with 30 checks, power
+  75.01 mW. The status bench on the routed netlist could not run, and the
+  checks after it were not reached (release-1.3.rst).
+- signoff-22 is ``make signoff-1.1 SIGNOFF_FLAGS=--release`` in a clean clone
+  of b7f1c0b: SIGNOFF PASS with 32 checks, record 16 of 16, its project checks
+  passing, in 98 min beside release 1.3's runs, with its record's netlist.
+- signoff-23 is ``make signoff-1.2 SIGNOFF_FLAGS=--release`` in the same clone,
+  release 1.2 from its frozen sources. Its first start was stopped by the
+  machine's memory limit while two other sign-off runs were going, and a
+  second was stopped by hand to let signoff-24 finish; the third was still
+  running when these records were written.
+- signoff-24 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+  clean clone of 878d421, release 1.3: SIGNOFF PASS with 31 checks, record 16
+  of 16, and every project check passing but the timing models (``root_tlast``
+  6.6 ps off flat timing), so it ended with exit status 2 after 1 h 59 min.
+
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
 release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
 (release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
--17 and -18).
+-17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3.rst (release 1.3,
+signoff-21 and signoff-24, with signoff-20, -22 and -23).

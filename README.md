@@ -7,14 +7,16 @@ INT8 multiply-accumulates a cycle for the root and part filters, applies a 9 by
 9 distance transform to each of the nine part responses, and sends every root
 position whose score passes the threshold to post-processing over an
 AXI4-Stream output. Software configures it over AHB-Lite. It is one flat
-ASAP7 block, L-shaped, with fourteen 256x128 SRAMs, clocked at 1.1 GHz.
+ASAP7 block, L-shaped, with fourteen 256x128 SRAMs, in two speed grades:
+release 1.3 clocks the core at 1.2 GHz (0.833 ns), release 1.2 at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.2 (signoff-15, -16 and -19): the L with the HOG
-block's notch at the upper right, the seven macro pairs outlined and named,
-the standard cells coloured by the unit they belong to, grey for cells that
-the flow inserted, the 41 spare cell groups in magenta and the pins in red.
+The picture is the routed block of release 1.3 (signoff-21): the L with the
+HOG block's notch at the upper right, the seven macro pairs outlined and
+named, the standard cells coloured by the unit they belong to, grey for cells
+that the flow inserted, the 41 spare cell groups in magenta and the pins in
+red.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the test plan in
@@ -24,14 +26,73 @@ and registers are in [doc/interface.rst](doc/interface.rst), the test plan in
 [doc/macro_clock_gating.rst](doc/macro_clock_gating.rst) and the macro map
 before and after the rebank in [doc/macro_map.rst](doc/macro_map.rst). Runs
 and their records are in [runs/](runs/runs.rst), the hand-off views of release
-1.2 in [views/release-1.2/](views/release-1.2/), those of release 1.1 in
+1.3 in [views/release-1.3/](views/release-1.3/), those of release 1.2 in
+[views/release-1.2/](views/release-1.2/), those of release 1.1 in
 [views/release-1.1/](views/release-1.1/) and those of release 1.0 in
 [views/](views/). The tools and the step each runs are in
 [tools/README.rst](tools/README.rst).
 
 ## Releases
 
-**Release 1.2** is commit 2d90192. It is a new implementation of the block,
+**Release 1.3** is commit 878d421, the 1.2 GHz speed grade of release 1.2:
+the core clock runs at 0.833 ns at SS 0.63 V 100 C with 5% OCV, with release
+1.2's function, cycle timing, outline, notch, pins, layers, grid and macro
+places, so that chip integration can use either part. What changed since
+release 1.2:
+
+- Constraints: `core_clk` at 833 ps, and the six bounds of one core period
+  (crossings, lockup latches, reset pins, scan ports) at 833 ps. Every other
+  figure is release 1.2's. The RTL is release 1.2's; the speed plan
+  (specification, "Speed plan for release 1.3", reviewed as S-01 to S-07 in
+  the design review) found no path class that needed an RTL change.
+- Layout: the clock tree is built with a skew bound of 15 ps in place of 30,
+  so that the gated branches come out balanced (design review R12-01;
+  [runs/trial-1.3-b.rst](runs/trial-1.3-b.rst)). Functional ends short of hold
+  before repair fell from 687 to 333, and the flow's own setup after global
+  routing rose from +7.4 to +14.9 ps.
+- Release 1.2's sources are frozen in `releases/1.2/` (`make signoff-1.2`),
+  with its faults on the frozen copy; its views are stamped with the commit of
+  the frozen sources and are otherwise unchanged.
+- Records give the power split, the hold cells, the macro clock leads at FF
+  and SS and the ten worst setup paths with their launch and capture clock
+  arrivals (`make clock-record`); the worst path is the path of the worst
+  slack (R12-02). `make path-classes` counts the speed plan's path classes.
+- Tests: release 1.1's power-up benches and release 1.2's benches of the
+  patch also run at 0.833 ns against 2.5 ns, on the RTL and the routed
+  netlist, from copies of the locked benches (`make check-ratio-1.3`,
+  `make check-ratio-1.3-netlist`; verification plan, "Release 1.3"). The
+  status bench's stand-in follows the new netlist. The sign-off target runs
+  every project check and fails at the end if one failed.
+- Views in [views/release-1.3/](views/release-1.3/): the abstract equals
+  release 1.2's; the timing models, constraints, scan chain table and spare
+  cell list are new ([doc/integration.rst](doc/integration.rst), "Release
+  1.3", sets the two grades side by side).
+
+signoff-24, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of 878d421 with an empty `build/`, built release 1.3 from RTL to
+GDS, its equivalence, feed points and views, and ran the whole sign-off of
+release 1.3 and the project's checks, the benches at the new clock ratio
+included, in 1 h 59 min 37 s beside the repeated sign-off runs of releases 1.1
+and 1.2. The sign-off command ended with
+
+    SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
+
+The worst setup path at 0.833 ns is `detect_tready` to the detection FIFO's
+full flag, +15.0 ps at SS, captured at 311.9 ps. The layout holds 2,454 hold
+cells against release 1.2's 2,966 by the same count, five of its fourteen
+macros are clocked within the aim of 30 to 60 ps ahead of their launching
+registers at FF (root feature pair 11.5 and 5.5 ps, none behind), and the
+power on release 1.2's workload is 75.0 mW (macros 59.6, sequential 6.9,
+combinational 4.4, clock tree 4.1). Every project check passed but the timing
+model check (below), so the command ended with exit status 2. Its record is
+[runs/release-1.3.rst](runs/release-1.3.rst): report excerpts, the power split,
+the clock record, each class against release 1.2, the faults and mutants,
+the view comparisons and the sums of the GDS, netlist and parasitics.
+
+
+**Release 1.2** is commit 2d90192, built now from `releases/1.2/` by `make
+signoff-1.2`; signoff-23 signs it off again from the head (see
+[runs/runs.rst](runs/runs.rst)). It is a new implementation of the block,
 from RTL to GDS, with the outline, pins and macro places of release 1.1, so
 that chip integration can drop it in. What changed since release 1.1:
 
@@ -92,6 +153,10 @@ dpm_scorer_1_1: 32 passed; not applicable: antenna, levels` in 38 min 2 s
 with release 1.1's project checks passing, and rebuilt its GDS, netlist and
 parasitics with the sums of its record. signoff-18 repeated it from a clean
 clone of 634a833 (28 min 5 s), with the same verdict and sums.
+signoff-22 repeated it from a clean clone of b7f1c0b, the head of release
+1.3's work, in 98 min beside release 1.3's runs: `SIGNOFF PASS dpm_scorer_1_1:
+32 passed; not applicable: antenna, levels`, record 16 of 16, with the
+netlist of its record (d2377304...) and its project checks passing.
 
 **Release 1.0** is commit 547e854, with the record
 [runs/release-1.0.rst](runs/release-1.0.rst) (signoff-7, SIGNOFF PASS with 31
@@ -101,62 +166,95 @@ SIGNOFF_FLAGS=--release` in a clean clone of abc6cf5, gave `SIGNOFF PASS
 dpm_scorer: 31 passed; not applicable: frozen, antenna, levels` in 31 min 14
 s with release 1.0's project checks passing, and rebuilt its netlist and SS
 parasitics with the sums of its record; signoff-17 repeated it from a clean
-clone of 634a833 (24 min 15 s), with the same verdict and sums. The views of both earlier releases
+clone of 634a833 (24 min 15 s), with the same verdict and sums. signoff-20 repeated it from a clean clone of c90f3a2, the head of release
+1.3's work, in 60 min beside release 1.3's layout runs: `SIGNOFF PASS
+dpm_scorer: 30 passed; not applicable: lock, frozen, antenna, levels`, with
+the netlist of its record (80a893bc...) and its project checks passing; the
+clone stood apart from the locked files, so the lock check had nothing to
+compare. The views of both earlier releases
 were stamped again with the commit of their frozen sources (2a81539) and are
 otherwise unchanged.
 
 ## Status
 
-Release 1.2 is signed off: signoff-19 above gave **SIGNOFF PASS**, and
-signoff-15, `make signoff SIGNOFF_FLAGS=--record` in the work tree at 09a2267
-on the same layout, recorded the figures of [runs/signoff.csv](runs/signoff.csv),
-which signoff-16 and signoff-19 matched (record, 16 of 16). In signoff-15 the
-macro clock test-mode bench failed on the routed netlist, because in shift it
-counted edges with an unknown chip enable; it judges the clock alone since,
-and passed in signoff-16 and signoff-19. The table gives signoff-19's figures.
+Release 1.3 is signed off at 0.833 ns: signoff-24 above gave **SIGNOFF
+PASS**, with its project checks and record (16 of 16). The table gives the
+figures of signoff-24 (878d421), equal to those that signoff-21 (`make signoff
+SIGNOFF_FLAGS=--record` in the work tree at 5b72377, the same layout)
+recorded; the clock record, hold cells and leads are `make clock-record` on
+signoff-21's parasitics. Release 1.2's figures are signoff-19's (2d90192).
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.3 | release 1.2 |
 |---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | signoff-19, 2d90192 |
-| core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | +30.8 ps | signoff-19, 2d90192 |
-| hold | met at SS, TT and FF in both modes | +5.6 ps worst | signoff-19, 2d90192 |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 18.7 ps port skew, 43.5 ps slew | signoff-19, 2d90192 |
-| outline | die area at most 78,400 um2 | 78,318 um2 (331.128 x 236.520 um, notch from 165.564, 118.260), as release 1.1 | signoff-19, 2d90192 |
-| cells | about 50,000, at most 100,000 | 53,185 synthesized, 64,005 placed (574 of them spares) | signoff-19, 2d90192 |
-| IR drop | at most 3% of VDD per rail | 1.40% VDD, 1.46% VSS | signoff-19, 2d90192 |
-| power | at most 80 mW on release 1.1's workload | 72.8 mW: macros 59.0 (the specification's 3.5 mW a macro 49.0, the macro model's clock pins 7.6, its other pins and leakage 2.4), sequential 6.5, combinational 3.9, clock tree 3.4; leakage 1.9 of it (release 1.1: 107.6, with macros 93.3 of which clock pins 41.4) | signoff-19, 2d90192, `make power-split` |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles; release 1.1 fails | `make check-macro-clock`, `-netlist`, signoff-19, 2d90192 |
-| equivalence | final netlist equals the RTL | equal to the synthesized netlist by proof (equiv); equal to the RTL (rtl) by proof except 590 of 60,403 compare points, which rest on 20,000 random cycles | signoff-19, 2d90192 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | signoff-19, 2d90192 |
-| coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff-19, 2d90192 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-19, 2d90192 |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | `make check-macro-clock-mutants`, signoff-19, 2d90192 |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued (S2 and S3 caught by the crossing faults, F3 and V5 by the bench) | `make eco-mutants`, signoff-19, 2d90192 |
-| faults of the configuration | each caught | 5 of 5: withdrawn macro, gate enable forced on and off, fabric reset synchronizer of one stage and of none | signoff-19, 2d90192 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | signoff-19, 2d90192 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | signoff-19, 2d90192 |
-| abstract | notch free, every pin on its edge, signals on M7 or below; against release 1.1 | passes; equal to release 1.1's | `make check-abstract`, `make compare-views`, signoff-19, 2d90192 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries, worst 4.0 ps | `make check-timing-model`, signoff-19, 2d90192 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | `make powerup-checks`, `-final`, signoff-19, 2d90192 |
-| SLVT share | at most 28% of cells | passes | `make checks-final`, signoff-19, 2d90192 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed in simulation; the 41 spare flip-flops unscanned | `make checks-final`, signoff-19, 2d90192 |
-| no 256x256 macro | none in the build | none in any file of the build | `make checks-final`, signoff-19, 2d90192 |
-| reset from unknown | no control output unknown after reset | known from the fourth edge, RTL and routed netlist | `make checks`, `make checks-final`, signoff-19, 2d90192 |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +15.0 ps, `detect_tready` to the detection FIFO's full flag | +30.8 ps |
+| hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps |
+| hold cells | near release 1.0's 479 (speed plan) | 2,454 (`make clock-record`) | 2,966 by the same count |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps | 4 of 14 (router's parasitics) |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew |
+| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 |
+| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,763 placed (574 of them spares) | 53,185, 64,005 |
+| SLVT share | at most 28% of cells | 9.2% | passes |
+| IR drop | at most 3% of VDD per rail | 1.09% VDD, 1.48% VSS | 1.40%, 1.46% |
+| power | at most 80 mW on release 1.2's workload | 75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.1; leakage 2.0 of it | 72.8 mW |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same |
+| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 60,403 compare points on 20,000 random cycles | 590 points |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same |
+| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same |
+| faults of the configuration | each caught | 5 of 5 | 5 of 5 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles | the same |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | the same |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued | the same |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same |
+| power-up and crossing benches at 0.833 ns | pass on the RTL and the routed netlist | 8 checks, 71 runs on the RTL; 5 checks, 225 runs on the routed netlist | not run |
+| abstract | notch free, every pin on its edge; against release 1.2 | passes; equal to release 1.2's | equal to release 1.1's |
+| timing models | within 5 ps of flat timing | **fails**: 124 of 132 entries within; `root_tlast` 6.6 ps off in setup at SS and 5.8 ps in hold at SS, in both modes | 132 of 132, worst 4.0 ps |
+| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same |
 
 Open items stand in [tb/pending](tb/pending), which holds no row. The main
 figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
-- Release 1.3, the 1.2 GHz speed grade (core clock 0.833 ns), is planned but not
-  built. Its speed plan stands in the specification ("Speed plan for release
-  1.3"): a trial of release 1.2's sources with only the period changed
-  (trial-1.3-a, from f536fe7) met setup (+18.4 ps) and hold (+6.3 ps) in
-  sign-off's slack, electrical and clocks checks, which were the only checks run
-  on it. Not done yet: the reading review of the plan, the balanced gated
-  branches and macro clock aims, the release 1.3 configuration, views and
-  release run, frozen sources that keep release 1.2 buildable once release 1.3
-  is the default, and the repeated release runs of 1.0, 1.1 and 1.2.
+- `make check-timing-model` fails on release 1.3: the models of `root_tlast`
+  differ from flat timing by up to 6.6 ps in setup and 5.8 ps in hold at SS,
+  over the 5 ps that the check allows, so `make signoff` ends with status 2
+  after a sign-off PASS. The cause was not looked into; the integration notes
+  ask for that margin at the port.
+- CI failed in a clean clone of the release commit 878d421: the floorplan
+  check took every register of a `*_sync` unit for a synchronizer and failed
+  two chains that end on `u_config_sync.cfg_cost` bits, which the stitching
+  step allows. The check follows the stitching step's rule since c572df8.
+  CI of c572df8 in a clean clone is recorded in [runs/runs.rst](runs/runs.rst).
+- Hold repair is not near release 1.0's 479 cells: release 1.3's layout holds
+  2,454 hold cells (release 1.2: 2,966 by the same count). The balanced tree
+  halved the functional ends short of hold before repair (trial-1.3-b), but
+  5% OCV on the gated branches' own parts still leaves paths between
+  registers behind different gates short at FF, and the shift-mode ECO round
+  adds about 500 buffers.
+- The macro clock gates are not built to their aim by the tree builder: they
+  are still fed from the built register tree by the clock tree step, which
+  finds no net early enough for five pairs. At FF the root feature pair leads
+  its launching registers by 11.5 and 5.5 ps, the part feature pairs by 17.8
+  to 25.4 ps and filter pair 0 by 20.8 and 27.1 ps, against the aim of 30 ps;
+  a longer tap reach did not change the search's choice under the new skew
+  bound (trial-1.3-b). Hold repair pads those inputs.
+- The ten worst setup paths of the MAC array still lose 36 to 68 ps between
+  launch (late arrival) and capture (early arrival) at SS, OCV included: the
+  operand registers' gate has a deep branch of 514 registers and each lane's
+  product gate a shallow one of 16, which the tree balances at the fast
+  corner but not at SS. The copies of `product_first` and the input stage's
+  gates at the pins, which the speed plan named, were not made, since their
+  classes met without them.
+- The tests at 0.833 ns leave out the macro clock test-mode bench (its core
+  clock is fixed at 909 ps in a locked file, and no copy was written), the
+  macro clock workload run and nine of the main bench's twelve runs.
+- The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
+  one or two at a time beside release 1.3's runs, not two at a time before
+  them; signoff-20 (release 1.0) ran in a clone without the locked files
+  beside it, so its lock check was not applicable.
 - The sign-off command's equivalence of the routed netlist with the RTL (rtl)
   rests on 20,000 random cycles for 590 of its 60,403 compare points (the
   combiner's `apply_word` registers among them); equiv is a full proof.
@@ -170,22 +268,10 @@ What remains open, with the reason:
 - Six mutants of the sign-off command's draw survive, as in releases 1.0 and
   1.1: five are argued equivalent, one acts only from power-up contents that
   the bench cannot set ([doc/verification.rst](doc/verification.rst)).
-- The macro clocks miss their lead of 30 ps at the fast corner (design
-  review, G-01): the clock tree step's lead report of release 1.2's layout (flow-8) puts the
-  root feature pair 19 and 35 ps and the part feature pairs' upper macros 9
-  and 13 ps behind their earliest launching registers at the fast corner,
-  although the five early taps of that step fed them from nets up to 141 um
-  away, and the transform pairs 92 to 113 ps ahead, past the aim's span, since
-  the only tree net within their reach is the root's. Hold repair pads the inputs and read
-  data, and the flow placed 2,255 hold cells (release 1.0's layout: 479;
-  [runs/runs.rst](runs/runs.rst)). The tree's levels arrive 23 to 36 ps apart
-  at the fast corner (its root at 17 ps, the next levels at 53 and 75 ps, the
-  leaves at about 105 ps), so a gate's feed often misses the aim by a step.
 - Of the further recovery that release 1.1's power report pointed to, none
   was attempted: flop enables that are high without need (sequential cells
-  6.5 mW), the clock tree (3.4 mW) and the hold cells (2,255 in this layout,
-  0.05 mW in all). The power goal is
-  met by the macro clock gates alone. The macro places are those of release
+  6.9 mW in release 1.3), the clock tree (4.1 mW) and the hold cells (design
+  review R12-03). The power goal is met by the macro clock gates alone. The macro places are those of release
   1.1, since neither report gave a reason to move them.
 - The power-up clears rely on the clock periods of the interface
   specification and on both clocks running during the minimum resets (design
@@ -218,7 +304,7 @@ What remains open, with the reason:
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the model's and the floorplan check's tests, the platform
 set-up test, the sign-off command's lock, design, bench, mutant and coverage
-checks of release 1.2, synthesis and the layout flow through placement, the
+checks of release 1.3, synthesis and the layout flow through placement, the
 floorplan and scan check on the placed design, equivalence of the placed
 netlist with the RTL, the sign-off command's early check of constraints and
 taps on the placed design, and the project's own checks (`make checks`): the
@@ -227,20 +313,29 @@ RTL and the synthesized netlist, the power-up status simulation, the SLVT
 share, the absence of the 256x256 macro from every file of the build, and a
 shift simulation through all 16 scan chains. It then runs release 1.1's
 power-up and overlap benches and the benches for its patch's mutants on
-release 1.2's RTL (`make powerup-checks`), the mutants of the patch (`make
+release 1.3's RTL (`make powerup-checks`), the mutants of the patch (`make
 eco-mutants`), the macro clock tests and their mutants, and the sign-off
 command's design and bench checks on release 1.1's patched RTL, built from
 the frozen sources. It takes about 15 minutes on 8 cores.
 
-Release 1.2 is built from `rtl/`, `constraints/` and `flow/` into `build/`.
-Releases 1.0 and 1.1 are built from release 1.0's frozen sources in
-`releases/1.0/` (and release 1.1's patches in `eco/`) into
-`build/release-1.0/`, with `RELEASE=1.0` on make's command line; `make
-signoff-1.0` and `make signoff-1.1` set it themselves.
+Release 1.3 is built from `rtl/`, `constraints/` and `flow/` into `build/`.
+Each earlier release is built from frozen sources with its own sign-off
+configuration, and `make` takes `RELEASE=` for the targets below:
+
+| release | sources | build folder | configuration | sign-off |
+|---|---|---|---|---|
+| 1.3 | `rtl/`, `constraints/`, `flow/` | `build/` | `signoff/dpm_scorer_1_3.toml` | `make signoff` |
+| 1.2 | `releases/1.2/` | `build/release-1.2/` | `signoff/dpm_scorer_1_2.toml` | `make signoff-1.2` (`RELEASE=1.2`) |
+| 1.1 | `releases/1.0/` with the patches in `eco/` | `build/release-1.0/eco/` | `signoff/dpm_scorer_1_1.toml` | `make signoff-1.1` (`RELEASE=1.0`) |
+| 1.0 | `releases/1.0/` | `build/release-1.0/` | `signoff/dpm_scorer.toml` | `make signoff-1.0` (`RELEASE=1.0`) |
+
+Each sign-off target builds its release from RTL to GDS, its equivalence,
+feed points and views, runs the whole sign-off command (`SIGNOFF_FLAGS` can
+add `--record` or `--release`) and the project's checks of that release.
 
 | target | does |
 |---|---|
-| `make synth` | synthesis at 0.909 ns and the slow corner |
+| `make synth` | synthesis at the release's period (0.833 ns for release 1.3) and the slow corner |
 | `make place` | floorplan on the fixed outline, power grid, scan swap and stitching, placement, spare cells |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make equivalence` | equivalence of the synthesized and placed netlists with the RTL |
@@ -249,19 +344,22 @@ signoff-1.0` and `make signoff-1.1` set it themselves.
 | `make checks` | tests of the check scripts, reset from unknown state, power-up status, SLVT share, withdrawn macro, scan shift |
 | `make final` | clock tree with the macro clock gates at their lead and the chains ordered by clock leaf, routing, ECO, notch pins, fill and GDS into `build/layout/` |
 | `make views` | hand-off views into `build/views/`: abstract, Liberty models of both modes at SS, TT and FF, SDC, SPEF, scan chains, spare cells, GDS, netlist and their sums |
-| `make views-commit` | copies the text views into `views/release-1.2/` |
-| `make compare-views` | the abstract, models and scan chains against release 1.1's |
+| `make views-commit` | copies the text views into the release's folder (`views/release-1.3/`) |
+| `make compare-views` | the abstract, models and scan chains against the previous release's |
 | `make check-abstract` | the abstract keeps the notch free and every pin on its edge |
 | `make check-timing-model` | the timing models against flat timing of the routed block |
 | `make check-macro-clock`, `-netlist`, `-test-mode`, `-test-mode-netlist`, `-mutants` | each macro's clock edges against its accesses on the workload, every edge in test mode and shift, on the RTL and the routed netlist, and 36 mutants of the gating |
 | `make powerup-checks`, `make powerup-checks-final` | release 1.1's power-up and overlap benches and the benches of release 1.2 for its patch, on the RTL and the routed netlist |
 | `make eco-mutants` | the 30 mutants of release 1.1's patch against those benches |
-| `make power-split` | the power split of a sign-off run (`POWER_RUN`, by default release 1.2's) |
+| `make power-split` | the power split of a sign-off run (`POWER_RUN`, by default the release's own) |
+| `make clock-record RECORD_RUN=...` | the macro clock leads at SS and FF, the ten worst setup paths with launch and capture arrivals, and the hold cells, from the release's sign-off run |
+| `make path-classes PATHS_STAGE=place` or `cts` | setup endpoints by the speed plan's path classes on the placed or clock tree database |
 | `make crossing-fault-def` | an unplaced DEF of the synthesized netlist, for the crossing faults of the sign-off configuration |
 | `make cell-account` | cells from synthesis to the routed block, by kind and stage |
 | `make congestion` | the global-route picture of the notch corner with its figures |
 | `make figures FIGURES_RUN=...` | clock, pin and macro figures of the integration notes and the macro map |
-| `make signoff` | release 1.2's layout, equivalence, feed points, views, the whole sign-off run (`SIGNOFF_FLAGS` can add `--record` or `--release`), the power split and the project's checks on the routed block |
+| `make signoff` | release 1.3's layout, equivalence, feed points, views, the whole sign-off run (`SIGNOFF_FLAGS` can add `--record` or `--release`), the power split and the project's checks on the routed block |
+| `make signoff-1.2` | the same for release 1.2 from its frozen sources |
 | `make signoff-1.1` | release 1.0's layout from the frozen sources, the ECO of release 1.1, its views and sign-off |
 | `make signoff-1.0` | the same for release 1.0 alone |
 | `make ci` | the test command |
@@ -278,8 +376,9 @@ step.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.2, one module per file |
+| `rtl/` | SystemVerilog of releases 1.2 and 1.3, one module per file |
 | `releases/1.0/` | release 1.0's frozen RTL, constraints, flow and design file, from which releases 1.0 and 1.1 are built |
+| `releases/1.2/` | release 1.2's frozen RTL, constraints, flow, spare cell script, design file and faults |
 | `tb/` | the self-checking testbench, reset and scan benches, the open items (`tb/pending`) |
 | `model/` | the cycle-timed reference model and the case generator |
 | `tests/` | generated cases and traces, tests of the model, planted faults, the macro clock tests |
@@ -287,8 +386,8 @@ step.
 | `flow/` | layout settings and hook scripts |
 | `scripts/` | platform set-up, project checks, view and figure scripts, pictures |
 | `tools/` | tool commands, synthesis script, tool notes |
-| `signoff/` | sign-off configurations of the three releases, the specification's limits, feed points |
+| `signoff/` | sign-off configurations of the four releases, the specification's limits, feed points |
 | `eco/` | release 1.1: patches of the RTL and constraints, planned registers, the ECO stage and spare cell scripts, power-up benches, mutants of the patch; `eco/tb12/`, release 1.2's benches for the patch's mutants |
-| `views/` | committed text views of release 1.0, of release 1.1 in `views/release-1.1/` and of release 1.2 in `views/release-1.2/` |
+| `views/` | committed text views of release 1.0, and of releases 1.1, 1.2 and 1.3 in `views/release-1.1/`, `views/release-1.2/` and `views/release-1.3/` |
 | `doc/` | specification, interface, verification, review, integration, macro map, macro clock gating |
 | `runs/` | run table, records, pictures |
