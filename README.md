@@ -177,8 +177,9 @@ otherwise unchanged.
 
 ## Status
 
-Release 1.3 is signed off at 0.833 ns: signoff-24 above gave **SIGNOFF
-PASS**, with its project checks and record (16 of 16). The table gives the
+Release 1.3 passes sign-off at 0.833 ns: signoff-24 above gave **SIGNOFF
+PASS**, record 16 of 16, and every project check passed but the timing model
+check, which fails at `root_tlast` (open items). The table gives the
 figures of signoff-24 (878d421), equal to those that signoff-21 (`make signoff
 SIGNOFF_FLAGS=--record` in the work tree at 5b72377, the same layout)
 recorded; the clock record, hold cells and leads are `make clock-record` on
