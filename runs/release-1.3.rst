@@ -46,7 +46,9 @@ compare-views``, and the benches at the new clock ratio (``RATIO-1.3: PASS,
 CI (``.ci/run`` with no HOME) failed in a clean clone of 878d421 after 17 min
 51 s, at the floorplan check of the placed design, which took two chain ends
 on ``u_config_sync.cfg_cost`` bits for synchronizer first stages; the check
-follows the stitching step's rule since c572df8 (README, open items).
+follows the stitching step's rule since c572df8 (README, open items), and
+CI then passed in a clean clone of c572df8 in 35 min 20 s, the benches at
+the new clock ratio on the RTL included.
 
 The netlist, the views' three parasitics files and the text views of
 signoff-24 equal signoff-21's byte for byte; the GDS differs only in its

@@ -228,6 +228,9 @@ Notes:
   clean clone of 878d421, release 1.3: SIGNOFF PASS with 31 checks, record 16
   of 16, and every project check passing but the timing models (``root_tlast``
   6.6 ps off flat timing), so it ended with exit status 2 after 1 h 59 min.
+- CI (``.ci/run`` with no HOME) failed in a clean clone of 878d421 after
+  17 min 51 s at the floorplan check's chain end rule, and passed in a clean
+  clone of c572df8, which mends that rule, in 35 min 20 s.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,

@@ -228,7 +228,9 @@ What remains open, with the reason:
   check took every register of a `*_sync` unit for a synchronizer and failed
   two chains that end on `u_config_sync.cfg_cost` bits, which the stitching
   step allows. The check follows the stitching step's rule since c572df8.
-  CI of c572df8 in a clean clone is recorded in [runs/runs.rst](runs/runs.rst).
+  CI (`.ci/run` with no HOME) then passed in a clean clone of c572df8 in
+  35 min 20 s, beside signoff-23. No `--release` run was made of c572df8 or
+  a later commit.
 - Hold repair is not near release 1.0's 479 cells: release 1.3's layout holds
   2,454 hold cells (release 1.2: 2,966 by the same count). The balanced tree
   halved the functional ends short of hold before repair (trial-1.3-b), but
