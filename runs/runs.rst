@@ -53,6 +53,7 @@ trial-1.3-b    pre      global route    +14.9               +4.6
 signoff-20     c90f3a2  whole, release  +51.5               +3.6       36        0    61,154  11,597
 signoff-21     5b72377  whole sign-off  +15.0               +4.0                 0    64,763  11,899
 signoff-22     b7f1c0b  whole, release  +51.4               +3.6                 0    61,730  11,660
+signoff-23     b7f1c0b  whole, release  +30.8               +5.6                 0    64,005  11,799
 signoff-24     878d421  whole, release  +15.0               +4.0                 0    64,763  11,899
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
@@ -222,8 +223,10 @@ Notes:
 - signoff-23 is ``make signoff-1.2 SIGNOFF_FLAGS=--release`` in the same clone,
   release 1.2 from its frozen sources. Its first start was stopped by the
   machine's memory limit while two other sign-off runs were going, and a
-  second was stopped by hand to let signoff-24 finish; the third was still
-  running when these records were written.
+  second was stopped by hand to let signoff-24 finish. The third gave SIGNOFF
+  PASS with 31 checks, record 16 of 16, its project checks passing (the timing
+  models within 5 ps among them), exit status 0 after 94 min 19 s, with
+  release 1.2's netlist (24691dc5...).
 - signoff-24 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
   clean clone of 878d421, release 1.3: SIGNOFF PASS with 31 checks, record 16
   of 16, and every project check passing but the timing models (``root_tlast``

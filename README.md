@@ -91,8 +91,11 @@ the view comparisons and the sums of the GDS, netlist and parasitics.
 
 
 **Release 1.2** is commit 2d90192, built now from `releases/1.2/` by `make
-signoff-1.2`; signoff-23 signs it off again from the head (see
-[runs/runs.rst](runs/runs.rst)). It is a new implementation of the block,
+signoff-1.2`. signoff-23, `make signoff-1.2 SIGNOFF_FLAGS=--release` in a
+clean clone of b7f1c0b, gave `SIGNOFF PASS dpm_scorer_1_2: 31 passed; not
+applicable: frozen, antenna, levels`, record 16 of 16, with its project checks
+passing and release 1.2's netlist (24691dc5...), in 94 min 19 s beside
+release 1.3's runs. It is a new implementation of the block,
 from RTL to GDS, with the outline, pins and macro places of release 1.1, so
 that chip integration can drop it in. What changed since release 1.1:
 
