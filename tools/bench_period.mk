@@ -48,26 +48,19 @@ RATIO_RTL_CHECKS := eco-check-start-powerup eco-check-status-powerup eco-check-r
 RATIO_NETLIST_CHECKS := eco-check-start-powerup-netlist eco-check-status-powerup-netlist \
   eco-check-reset-overlap-netlist ratio-bench-crossings-netlist ratio-reset-x-netlist
 
-# every check runs, each log must show the monitor's period, and the summary names the
-# checks that failed
+# every check runs as make checks runs them, and then each log must show the monitor's
+# period
 # $(1) checks, $(2) folder, $(3) more settings, $(4) name
 define ratio-checks
 	@rm -rf $(2)
 	@mkdir -p $(2)
-	@failed=""; count=0; start=$$(date +%s); \
-	for check in $(1); do \
-	  count=$$((count + 1)); begun=$$(date +%s); \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -o $(ECO_RTL_READY) -o $(PLATFORM_READY) -o $(RATIO_READY) $$check \
-	    CHECKS_DIR=$(2) $(RATIO_SETTINGS) $(3) || failed="$$failed $$check"; \
-	  echo "$$check: $$(($$(date +%s) - begun)) s"; \
-	done; \
-	logs=$$(find $(2) -name '*.log' | wc -l); \
+	$(call run-checks,$(1),-o $(ECO_RTL_READY) -o $(PLATFORM_READY) -o $(RATIO_READY) CHECKS_DIR=$(2) \
+	  $(RATIO_SETTINGS) $(3))
+	@logs=$$(find $(2) -name '*.log' | wc -l); \
 	unmonitored=$$(find $(2) -name '*.log' | xargs -r grep -L '^CORE-PERIOD: $(RATIO_PERIOD_PS).0 ps over' | wc -l); \
 	echo "core period $(RATIO_PERIOD_PS).0 ps in $$((logs - unmonitored)) of $$logs logs"; \
-	if [ $$logs -eq 0 ] || [ $$unmonitored -ne 0 ]; then failed="$$failed core-period"; fi; \
-	if [ -n "$$failed" ]; then echo "$(strip $(4)): FAIL:$$failed ($$count checks, $$(($$(date +%s) - start)) s)"; exit 1; fi; \
-	echo "$(strip $(4)): PASS, $$count checks, $$logs runs at $(RATIO_PERIOD_PS) ps against 2500 ps, $$(($$(date +%s) - start)) s"
+	if [ $$logs -eq 0 ] || [ $$unmonitored -ne 0 ]; then echo "$(strip $(4)): FAIL: core-period"; exit 1; fi; \
+	echo "$(strip $(4)): PASS, $(words $(1)) checks, $$logs runs at $(RATIO_PERIOD_PS) ps against 2500 ps"
 endef
 
 .PHONY: check-ratio-1.3 check-ratio-1.3-netlist check-ratio-1.3-mutants ratio-status-powerup ratio-bench-crossings \
