@@ -31,6 +31,8 @@ COMMITTED_VIEWS := views
 else
 $(error RELEASE is 1.3, 1.2 or 1.0; release 1.1 is built with RELEASE=1.0)
 endif
+# the sign-off command writes its run under build/signoff/, named after the configuration
+SIGNOFF_RUN_DIR := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 # the rtl folder as design.json names it
 SOURCE_RTL := $(if $(filter .,$(SOURCE)),rtl,$(SOURCE)/rtl)
 DESIGN_JSON := $(SOURCE)/design.json
@@ -232,7 +234,7 @@ check-timing-model:
 # figures of the integration notes and the macro map, from the routed layout and
 # the parasitics of the sign-off run that FIGURES_RUN names
 FIGURES_DIR := $(BUILD)/figures
-FIGURES_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+FIGURES_SPEF ?= $(SIGNOFF_RUN_DIR)/parasitics/SS.spef
 FIGURE_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*))) \
               $(LIB_DIR)/fakeram_256x128.lib
 
@@ -263,9 +265,8 @@ figures:
 # clock record of a sign-off run: the macro pairs' clock lead at SS and FF, the skew
 # of the ten worst setup paths at SS and the hold cells, from the routed netlist and
 # the parasitics of the run that RECORD_RUN names
-# sign-off writes its run under build/signoff/ whatever the release
 RECORD_DIR ?= $(BUILD)/record
-RECORD_PARASITICS ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+RECORD_PARASITICS ?= $(SIGNOFF_RUN_DIR)/parasitics
 
 # $(1) corner
 define clock-record
@@ -290,7 +291,7 @@ clock-record:
 	cat $(RECORD_DIR)/clock_record.rst
 
 # power split of a sign-off run, from its report, instance table and activity
-POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_RUN ?= $(SIGNOFF_RUN_DIR)
 
 .PHONY: power-split
 power-split:

@@ -6,20 +6,11 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {FIGURES_LIBS FIGURES_NETLIST FIGURES_SPEF FIGURES_SDC FIGURES_CORNER FIGURES_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach path [concat $::env(FIGURES_LIBS) $::env(FIGURES_NETLIST) $::env(FIGURES_SPEF) $::env(FIGURES_SDC)] {
-  if {![file isfile $path]} {
-    fail "$path is missing"
-  }
-}
+source [file join [file dirname [info script]] sta_design.tcl]
+require_inputs FIGURES
 set corner $::env(FIGURES_CORNER)
 
 # design and parasitics
-source [file join [file dirname [info script]] sta_design.tcl]
 load_routed_design $::env(FIGURES_LIBS) $::env(FIGURES_NETLIST) $::env(FIGURES_SPEF)
 
 # constraints after the clock tree, so that the port budgets count from the tree

@@ -6,16 +6,8 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {RECORD_LIBS RECORD_NETLIST RECORD_SPEF RECORD_SDC RECORD_CORNER RECORD_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach path [concat $::env(RECORD_LIBS) $::env(RECORD_NETLIST) $::env(RECORD_SPEF) $::env(RECORD_SDC)] {
-  if {![file isfile $path]} {
-    fail "$path is missing"
-  }
-}
+source [file join [file dirname [info script]] sta_design.tcl]
+require_inputs RECORD
 file delete -force $::env(RECORD_OUT) $::env(RECORD_OUT).part
 set corner $::env(RECORD_CORNER)
 set mode [file rootname [file tail $::env(RECORD_SDC)]]
@@ -31,7 +23,6 @@ foreach library $::env(RECORD_LIBS) {
 }
 
 # design and parasitics
-source [file join [file dirname [info script]] sta_design.tcl]
 load_routed_design $::env(RECORD_LIBS) $::env(RECORD_NETLIST) $::env(RECORD_SPEF)
 if {[llength [sta::scenes]] != 1} {
   fail "[llength [sta::scenes]] corners are loaded"

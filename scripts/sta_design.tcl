@@ -1,4 +1,19 @@
-# the routed netlist with its parasitics; the caller's fail stops the session
+# a session's inputs from the environment, PREFIX_LIBS to PREFIX_OUT; the caller's
+# fail stops the session
+proc require_inputs {prefix} {
+  foreach name {LIBS NETLIST SPEF SDC CORNER OUT} {
+    if {![info exists ::env(${prefix}_$name)] || $::env(${prefix}_$name) eq ""} {
+      fail "${prefix}_$name is not set"
+    }
+  }
+  foreach path [concat $::env(${prefix}_LIBS) $::env(${prefix}_NETLIST) $::env(${prefix}_SPEF) $::env(${prefix}_SDC)] {
+    if {![file isfile $path]} {
+      fail "$path is missing"
+    }
+  }
+}
+
+# the routed netlist with its parasitics
 proc load_routed_design {libraries netlist spef} {
   if {[catch {
     foreach library $libraries {

@@ -2,6 +2,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 SCRIPT = Path(__file__).with_name("bench_period.py")
 REPOSITORY = SCRIPT.parent.parent
 
@@ -59,44 +61,24 @@ def test_even_period_keeps_the_clock(tmp_path):
     assert "forever #(CORE_HALF_NS) core_clk = !core_clk;" in text
 
 
-def test_missing_declaration_fails(tmp_path):
-    source = write(tmp_path, "small_tb.sv", BENCH.replace("localparam real CORE_HALF_NS = 0.4545;\n", ""))
+# each bad bench: the text replaced, its replacement and the message
+BAD_BENCHES = [
+    ("localparam real CORE_HALF_NS = 0.4545;\n", "", "found 0 times"),
+    ("localparam real CORE_HALF_NS", "parameter real CORE_HALF_NS", "found 0 times"),
+    ("  localparam real FABRIC_HALF_NS",
+     "  localparam real CORE_HALF_NS = 0.4545;\n  localparam real FABRIC_HALF_NS", "found 2 times"),
+    ("endmodule", "  defparam CORE_HALF_NS = 0.5;\nendmodule", "assigned 2 times"),
+    ("forever #(CORE_HALF_NS)", "forever #(0.4545)", "clock statement"),
+]
+
+
+@pytest.mark.parametrize("old, new, message", BAD_BENCHES)
+def test_bad_bench_fails(tmp_path, old, new, message):
+    assert old in BENCH
+    source = write(tmp_path, "small_tb.sv", BENCH.replace(old, new))
     result, output = run(tmp_path, source)
     assert result.returncode == 1
-    assert "found 0 times" in result.stderr
-    assert not output.exists()
-
-
-def test_other_form_of_declaration_fails(tmp_path):
-    source = write(tmp_path, "small_tb.sv", BENCH.replace("localparam real CORE_HALF_NS", "parameter real CORE_HALF_NS"))
-    result, output = run(tmp_path, source)
-    assert result.returncode == 1
-    assert "found 0 times" in result.stderr
-    assert not output.exists()
-
-
-def test_declaration_twice_fails(tmp_path):
-    twice = BENCH.replace("  localparam real FABRIC_HALF_NS", "  localparam real CORE_HALF_NS = 0.4545;\n"
-                          "  localparam real FABRIC_HALF_NS")
-    source = write(tmp_path, "small_tb.sv", twice)
-    result, output = run(tmp_path, source)
-    assert result.returncode == 1
-    assert "found 2 times" in result.stderr
-    assert not output.exists()
-
-
-def test_second_assignment_fails(tmp_path):
-    source = write(tmp_path, "small_tb.sv", BENCH.replace("endmodule", "  defparam CORE_HALF_NS = 0.5;\nendmodule"))
-    result, output = run(tmp_path, source)
-    assert result.returncode == 1
-    assert "assigned 2 times" in result.stderr
-
-
-def test_clock_statement_missing_fails(tmp_path):
-    source = write(tmp_path, "small_tb.sv", BENCH.replace("forever #(CORE_HALF_NS)", "forever #(0.4545)"))
-    result, output = run(tmp_path, source)
-    assert result.returncode == 1
-    assert "clock statement" in result.stderr
+    assert message in result.stderr
     assert not output.exists()
 
 

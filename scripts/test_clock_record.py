@@ -2,6 +2,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 SCRIPT = Path(__file__).with_name("clock_record.py")
 
 NETLIST = """module dpm_scorer (clk, d, q);
@@ -84,12 +86,24 @@ def test_missing_paths_fail(tmp_path):
     assert "0 setup paths" in result.stderr
 
 
-def test_cut_record_fails(tmp_path):
-    netlist_path = tmp_path / "final.v"
-    text = record("FF", netlist_path, LEADS_FF, PATHS)
-    result, _ = run(tmp_path, fast=text.replace("end 2 10\n", ""))
+# each bad record: its corner, the text replaced, its replacement and the message
+BAD_RECORDS = [
+    ("FF", "end 2 10\n", "", "no end line"),
+    ("SS", "mode func\n", "mode func\nWarning: something odd\n", "cannot read 'Warning: something odd'"),
+    ("SS", "path 1 5.00 300.00 290.00 -10.00", "path 1 5.00 300.00 290.00 10.00", "skew"),
+    ("SS", "worst_slack 5.00", "worst_slack 1.00", "worst slack"),
+]
+
+
+@pytest.mark.parametrize("corner, old, new, message", BAD_RECORDS)
+def test_bad_record_fails(tmp_path, corner, old, new, message):
+    leads = LEADS_SS if corner == "SS" else LEADS_FF
+    text = record(corner, tmp_path / "final.v", leads, PATHS)
+    assert old in text
+    changed = {"slow" if corner == "SS" else "fast": text.replace(old, new)}
+    result, _ = run(tmp_path, **changed)
     assert result.returncode != 0
-    assert "no end line" in result.stderr
+    assert message in result.stderr
 
 
 def test_missing_lead_fails(tmp_path):
@@ -97,30 +111,6 @@ def test_missing_lead_fails(tmp_path):
     result, _ = run(tmp_path, fast=record("FF", netlist_path, LEADS_FF[:1], PATHS))
     assert result.returncode != 0
     assert "different macros" in result.stderr
-
-
-def test_garbage_line_fails(tmp_path):
-    netlist_path = tmp_path / "final.v"
-    text = record("SS", netlist_path, LEADS_SS, PATHS)
-    result, _ = run(tmp_path, slow=text.replace("mode func\n", "mode func\nWarning: something odd\n"))
-    assert result.returncode != 0
-    assert "cannot read 'Warning: something odd'" in result.stderr
-
-
-def test_inconsistent_skew_fails(tmp_path):
-    netlist_path = tmp_path / "final.v"
-    text = record("SS", netlist_path, LEADS_SS, PATHS)
-    result, _ = run(tmp_path, slow=text.replace("path 1 5.00 300.00 290.00 -10.00", "path 1 5.00 300.00 290.00 10.00"))
-    assert result.returncode != 0
-    assert "skew" in result.stderr
-
-
-def test_worst_path_first(tmp_path):
-    netlist_path = tmp_path / "final.v"
-    text = record("SS", netlist_path, LEADS_SS, PATHS)
-    result, _ = run(tmp_path, slow=text.replace("worst_slack 5.00", "worst_slack 1.00"))
-    assert result.returncode != 0
-    assert "worst slack" in result.stderr
 
 
 def test_missing_record_fails(tmp_path):
@@ -134,16 +124,19 @@ def test_missing_record_fails(tmp_path):
     assert "cannot read" in result.stderr
 
 
-def test_unread_netlist_statement_fails(tmp_path):
-    result, _ = run(tmp_path, netlist=NETLIST.replace("assign q = n2;", "specify q = n2;"))
-    assert result.returncode != 0
-    assert "cannot read the statement" in result.stderr
+# each bad netlist: the text replaced, its replacement and the message
+BAD_NETLISTS = [
+    ("assign q = n2;", "specify q = n2;", "cannot read the statement"),
+    ("BUFx2_ASAP7_75t_L hold4", "NAND2x1_ASAP7_75t_L hold4", "no buffer"),
+]
 
 
-def test_hold_cell_that_is_no_buffer_fails(tmp_path):
-    result, _ = run(tmp_path, netlist=NETLIST.replace("BUFx2_ASAP7_75t_L hold4", "NAND2x1_ASAP7_75t_L hold4"))
+@pytest.mark.parametrize("old, new, message", BAD_NETLISTS)
+def test_bad_netlist_fails(tmp_path, old, new, message):
+    assert old in NETLIST
+    result, _ = run(tmp_path, netlist=NETLIST.replace(old, new))
     assert result.returncode != 0
-    assert "no buffer" in result.stderr
+    assert message in result.stderr
 
 
 def test_netlist_without_hold_names_fails(tmp_path):
