@@ -33,7 +33,8 @@ models, below). The sign-off command's part ended with
      excepted_endpoints=1618 max_delays_ns=0.833
    SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
 
-The pending list holds no row. The run took about three times release 1.2's
+The pending list held no row; the misses below were entered in ``tb/pending``
+after the run. The run took about three times release 1.2's
 time, because releases 1.1 and 1.2 were signed off beside it on the same 15
 cores. The project's checks that followed all passed but ``make
 check-timing-model``: ``make power-split``, ``make checks-final``, the
@@ -146,10 +147,13 @@ filter pair 1           47.7, 40.2       60.0, 52.1
 ======================  ===============  ===============
 
 Each pair gives its lower and upper macro. Five of the fourteen macros are
-within the aim, and none is clocked after its launching registers, against
-the root feature pair's 11 and 17 ps behind in release 1.2 (``make
-clock-record`` on release 1.2's layout with the router's parasitics). The
-transform pairs no longer run 92 to 113 ps ahead.
+within the aim, and none is clocked after its launching registers. In
+release 1.2 (``make clock-record`` on signoff-23's parasitics) four were
+within, the root feature pair ran 10.5 and 16.5 ps behind at FF, the part
+feature pairs led by 7.8 to 14.4 ps and the transform pairs by 106 to 118 ps.
+signoff-23's worst setup path is the one that design review R12-01 names,
+``weight_operand[121]`` to lane 15's ``product[15]`` at +30.8 ps, launched at
+358.0 ps and captured at 304.0 ps (-54.0 ps).
 
 Hold cells by the same count (every ``HB*xp67`` cell and every buffer named by
 hold repair, spare cells aside): 2,454 in release 1.3 against 2,966 in

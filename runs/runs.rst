@@ -208,6 +208,17 @@ Notes:
   0.833 ns laid out through global route with three settings of the clock
   tree step, its slacks the flow's own after global route; the skew bound
   of 15 ps went into the flow (trial-1.3-b.rst).
+- rebuild-1.2 is ``make RELEASE=1.2 views`` in the work tree at 0bc61f4,
+  release 1.2 built from its frozen sources in ``releases/1.2/``: the routed
+  netlist has release 1.2's sum (24691dc5...), and each view equals the
+  committed one but for its stamp line, which c90f3a2 renewed.
+- The status bench on release 1.3's routed netlist (``make
+  eco-check-status-powerup-netlist`` in the work tree at cc429b0, after the
+  stand-in script followed the gate's enable further back) passed 80 runs;
+  with the gate's strobe input tied low in a copy of the netlist the script
+  stopped, as it should. The benches at the new clock ratio were run while
+  they were written, on the RTL and on the routed netlists of releases 1.2
+  and 1.3 (verification plan, "Release 1.3").
 - signoff-20 is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` in a clean clone
   of c90f3a2, release 1.0 from the head of release 1.3's work: SIGNOFF PASS
   with 30 checks in about an hour beside release 1.3's layout runs, the

@@ -183,42 +183,46 @@ otherwise unchanged.
 Release 1.3 passes sign-off at 0.833 ns: signoff-24 above gave **SIGNOFF
 PASS**, record 16 of 16, and every project check passed but the timing model
 check, which fails at `root_tlast` (open items). The table gives the
-figures of signoff-24 (878d421), equal to those that signoff-21 (`make signoff
-SIGNOFF_FLAGS=--record` in the work tree at 5b72377, the same layout)
-recorded; the clock record, hold cells and leads are `make clock-record` on
-signoff-21's parasitics. Release 1.2's figures are signoff-19's (2d90192).
+run and commit of each figure; signoff-24's figures equal those that signoff-21
+(`make signoff SIGNOFF_FLAGS=--record` in the work tree at 5b72377, the same
+layout) recorded.
 
-| target | specification | release 1.3 | release 1.2 |
-|---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +15.0 ps, `detect_tready` to the detection FIFO's full flag | +30.8 ps |
-| hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps |
-| hold cells | near release 1.0's 479 (speed plan) | 2,454 (`make clock-record`) | 2,966 by the same count |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps | 4 of 14 (router's parasitics) |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew |
-| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 |
-| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,763 placed (574 of them spares) | 53,185, 64,005 |
-| SLVT share | at most 28% of cells | 9.2% | passes |
-| IR drop | at most 3% of VDD per rail | 1.09% VDD, 1.48% VSS | 1.40%, 1.46% |
-| power | at most 80 mW on release 1.2's workload | 75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.1; leakage 2.0 of it | 72.8 mW |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same |
-| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 60,403 compare points on 20,000 random cycles | 590 points |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same |
-| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same |
-| faults of the configuration | each caught | 5 of 5 | 5 of 5 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles | the same |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | the same |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued | the same |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same |
-| power-up and crossing benches at 0.833 ns | pass on the RTL and the routed netlist | 8 checks, 71 runs on the RTL; 5 checks, 225 runs on the routed netlist | not run |
-| abstract | notch free, every pin on its edge; against release 1.2 | passes; equal to release 1.2's | equal to release 1.1's |
-| timing models | within 5 ps of flat timing | **fails**: 124 of 132 entries within; `root_tlast` 6.6 ps off in setup at SS and 5.8 ps in hold at SS, in both modes | 132 of 132, worst 4.0 ps |
-| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same |
+| target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
+|---|---|---|---|---|---|
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-24, 878d421 | signoff-19, 2d90192 |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +15.0 ps, `detect_tready` to the detection FIFO's full flag, captured at 311.9 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-24, 878d421; capture arrival by `make clock-record` on signoff-21 (5b72377, the layout of 8b472ba that signoff-24 rebuilt) | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps | signoff-24, 878d421 | signoff-19, 2d90192 |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,454 | 2,966 by the same count | `make clock-record` on signoff-21 (5b72377, the layout of 8b472ba that signoff-24 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | **missed**: 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps, none behind | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind, transform pairs 106 to 118 ps ahead | `make clock-record` on signoff-21 (5b72377, the layout of 8b472ba that signoff-24 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-24, 878d421 | signoff-19, 2d90192 |
+| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-24, 878d421 | signoff-19, 2d90192 |
+| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,763 placed (574 of them spares) | 53,185, 64,005 | signoff-24, 878d421 | signoff-19, 2d90192 |
+| SLVT share | at most 28% of cells | 9.2% | passes | signoff-24, 878d421, `make checks-final` | signoff-19, 2d90192 |
+| IR drop | at most 3% of VDD per rail | 1.09% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-24, 878d421 | signoff-19, 2d90192 |
+| power | at most 80 mW on release 1.2's workload | 75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.1; leakage 2.0 of it | 72.8 mW | signoff-24, 878d421, `make power-split` | signoff-19, 2d90192 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-24, 878d421 | signoff-19, 2d90192 |
+| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 60,403 compare points on 20,000 random cycles | 590 points | signoff-24, 878d421 | signoff-19, 2d90192 |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-24, 878d421 | signoff-19, 2d90192 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-24, 878d421 | signoff-19, 2d90192 |
+| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-24, 878d421 | signoff-19, 2d90192 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-24, 878d421 | signoff-19, 2d90192 |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-24, 878d421, `make checks-final` | signoff-19, 2d90192 |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles | the same | signoff-24, 878d421, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | the same | signoff-24, 878d421, `make check-macro-clock-mutants` | signoff-19, 2d90192 |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued | the same | signoff-24, 878d421, `make eco-mutants` | signoff-19, 2d90192 |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-24, 878d421, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
+| power-up and crossing benches at 0.833 ns | pass on the RTL and the routed netlist | 8 checks, 71 runs on the RTL; 5 checks, 225 runs on the routed netlist | not run | signoff-24, 878d421, `make check-ratio-1.3`, `-netlist` | - |
+| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-24, 878d421, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
+| timing models | within 5 ps of flat timing | **fails**: 124 of 132 entries within; `root_tlast` 6.6 ps off in setup and 5.8 ps in hold at SS, in both modes | 132 of 132, worst 4.0 ps | signoff-24, 878d421, `make check-timing-model` | signoff-19, 2d90192 |
+| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-24, 878d421, `make checks-final` | signoff-19, 2d90192 |
 
-Open items stand in [tb/pending](tb/pending), which holds no row. The main
-figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
+Open items stand in [tb/pending](tb/pending), a row each with its figure:
+the timing models at `root_tlast`, the hold cell count, the macro clock
+leads, CI at the release commit and the runs not made at 0.833 ns. Their keys
+(`release_1_3:...`) are the project's own, since none of them is a check of
+the sign-off command; signoff-24 ran before the rows were written, with an
+empty list. The main figures of the last recorded run are in
+[runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
