@@ -127,6 +127,11 @@ export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
 # and 5 ps in shift, and an input port path of release 1.2 left 0.4 ps short at
 # a margin of 8, so its hold repair aims 10 ps past zero.
 export ECO_HOLD_MARGIN = 10
+# An input port's buffer stands 2 um inside the pin's edge. The ECO gives a
+# port a new buffer at its pin where the first load stands further than this
+# from it: release 1.3's timing models of root_tlast, whose buffer repair had
+# put 99 um away (15 fF on the port), were 6.6 ps off flat timing at SS.
+export PORT_BUFFER_REACH_UM = 20
 # options of the router's own for the ECO's hold repair
 export ECO_HOLD_ARGS ?=
 

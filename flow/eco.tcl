@@ -26,7 +26,11 @@ proc timing_summary {label} {
 
 # bare input ports
 # Repair before the ECO can fold an input port's buffer into the logic behind
-# it, which leaves the port driving that logic directly.
+# it, which leaves the port driving that logic directly, or put a new buffer
+# in its place near the loads, which leaves the wire back to the pin as load on
+# the port. Either shows in a timing model, whose pin has one capacitance and
+# no wire.
+source [file join $::env(DESIGN_DIR) port_buffers.tcl]
 set bare_ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -34,7 +38,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]
+        || [pin_distance_um $bterm $iterm] > $::env(PORT_BUFFER_REACH_UM)} {
       lappend bare_ports $net
       break
     }
@@ -63,7 +68,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(DESIGN_DIR)/pre_global_route.tcl
 remove_fillers
 global_route -start_incremental
-source [file join $::env(DESIGN_DIR) port_buffers.tcl]
 foreach net $bare_ports {
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
     -buffer_name port_buffer -net_name port_net]

@@ -41,3 +41,17 @@ proc place_beside_pin {buffer bterm} {
   $buffer setLocation $x $y
   return 1
 }
+
+# distance in um from a port's pin to one of the cell pins on its net
+proc pin_distance_um {bterm iterm} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$iterm getAvgXY] found load_x load_y
+  if {!$found} {
+    set location [[$iterm getInst] getLocation]
+    lassign $location load_x load_y
+  }
+  return [expr {double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+}
