@@ -4,7 +4,8 @@ RATIO_PERIOD_PS := 833
 RATIO_PERIOD_NS := $(shell $(PYTHON) -c 'print($(RATIO_PERIOD_PS) / 1000)')
 RATIO_DIR = $(CHECKS_DIR)/ratio-1.3
 RATIO_BENCH_DIR = $(RATIO_DIR)/benches
-RATIO_BENCH_SOURCES := eco/tb/bench_common.svh tb/status_powerup_tb.sv tb/reset_x_tb.sv
+RATIO_BENCH_SOURCES := eco/tb/bench_common.svh tb/status_powerup_tb.sv tb/reset_x_tb.sv \
+  tests/macro_clock/macro_clock_test_mode_tb.sv
 RATIO_READY = $(RATIO_BENCH_DIR)/ready
 
 # poppy searches the include paths in the order given and before the including file's own
@@ -36,7 +37,8 @@ RATIO_STATUS_CASES ?= $(ECO_STATUS_CASES) c0,001,850,3,-4250
 RATIO_OVERLAP_CASES ?= $(ECO_OVERLAP_CASES) 0,2570,2070,10000,0,20,0,300 7100,9760,0,7600,1,20,0,1600 \
   0,9000,1000,9000,3,1,0,300
 RATIO_STATUS_POWERUP_CASES ?= $(STATUS_POWERUP_CASES)
-RATIO_BENCH_TESTS := commits fabric_reset core_reset
+RATIO_BENCH_TESTS := backpressure commits core_reset early_stream fabric_reset framing gaps one_row random \
+  saturate wide workload
 RATIO_BENCH_NETLIST ?= $(FINAL_NETLIST)
 
 RATIO_SETTINGS = RATIO_BENCH_DIR=$(RATIO_BENCH_DIR) SIM_RUN='$(RATIO_SIM_RUN)' RATIO_SIM_RUN='$(RATIO_SIM_RUN)' \
@@ -44,9 +46,11 @@ RATIO_SETTINGS = RATIO_BENCH_DIR=$(RATIO_BENCH_DIR) SIM_RUN='$(RATIO_SIM_RUN)' R
   ECO_OVERLAP_CASES='$(RATIO_OVERLAP_CASES)' RATIO_STATUS_POWERUP_CASES='$(RATIO_STATUS_POWERUP_CASES)'
 
 RATIO_RTL_CHECKS := eco-check-start-powerup eco-check-status-powerup eco-check-reset-overlap \
-  eco-check-verdict-core-reset eco-check-queued-end ratio-status-powerup ratio-bench-crossings ratio-reset-x-rtl
+  eco-check-verdict-core-reset eco-check-queued-end ratio-status-powerup ratio-bench-crossings ratio-reset-x-rtl \
+  ratio-macro-clock ratio-macro-clock-test-mode
 RATIO_NETLIST_CHECKS := eco-check-start-powerup-netlist eco-check-status-powerup-netlist \
-  eco-check-reset-overlap-netlist ratio-bench-crossings-netlist ratio-reset-x-netlist
+  eco-check-reset-overlap-netlist ratio-bench-crossings-netlist ratio-reset-x-netlist ratio-macro-clock-netlist \
+  ratio-macro-clock-test-mode-netlist
 
 # every check runs as make checks runs them, and then each log must show the monitor's
 # period
@@ -64,7 +68,8 @@ define ratio-checks
 endef
 
 .PHONY: check-ratio-1.3 check-ratio-1.3-netlist check-ratio-1.3-mutants ratio-status-powerup ratio-bench-crossings \
-  ratio-bench-crossings-netlist ratio-reset-x-rtl ratio-reset-x-netlist
+  ratio-bench-crossings-netlist ratio-reset-x-rtl ratio-reset-x-netlist ratio-macro-clock ratio-macro-clock-netlist \
+  ratio-macro-clock-test-mode ratio-macro-clock-test-mode-netlist
 
 check-ratio-1.3: $(ECO_RTL_READY) $(PLATFORM_READY) $(RATIO_READY)
 	$(call ratio-checks,$(RATIO_RTL_CHECKS),$(RATIO_DIR)/rtl,,RATIO-1.3)
@@ -74,7 +79,7 @@ check-ratio-1.3-netlist: $(PLATFORM_READY) $(RATIO_READY)
 	@test -f "$(FINAL_NETLIST)" || { echo "RATIO-1.3-NETLIST: FAIL, $(FINAL_NETLIST) is missing"; exit 1; }
 	$(call ratio-checks,$(RATIO_NETLIST_CHECKS),$(RATIO_DIR)/netlist,ECO_START_NETLIST=$(FINAL_NETLIST) \
 	  ECO_STATUS_NETLIST=$(FINAL_NETLIST) ECO_OVERLAP_NETLIST=$(FINAL_NETLIST) RATIO_BENCH_NETLIST=$(FINAL_NETLIST) \
-	  RESET_X_NETLIST=$(FINAL_NETLIST),\
+	  RESET_X_NETLIST=$(FINAL_NETLIST) MACRO_CLOCK_NETLIST=$(FINAL_NETLIST),\
 	  RATIO-1.3-NETLIST)
 
 # the patch's mutants against the five benches at the new period, two simulations at a
@@ -103,11 +108,11 @@ ratio-status-powerup: $(PLATFORM_READY) $(RATIO_READY)
 	$(call eco-summary,STATUS-POWERUP)
 
 # the main bench's crossing runs, which take the period as a plusarg
-# $(1) the design's files and options, $(2) log folder
+# $(1) the design's files and options, $(2) log folder, $(3) tests
 define ratio-bench-runs
 	@mkdir -p $(2)
 	@failed=0; count=0; \
-	for test in $(RATIO_BENCH_TESTS); do \
+	for test in $(3); do \
 	  count=$$((count + 1)); \
 	  log=$(2)/bench_$$test.log; \
 	  $(RATIO_SIM_RUN) --top dpm_scorer_tb $(1) tb/dpm_scorer_tb.sv +test=$$test +period_ns=$(RATIO_PERIOD_NS) \
@@ -119,7 +124,8 @@ endef
 
 ratio-bench-crossings: $(PLATFORM_READY) $(RATIO_READY)
 	@test -n "$(KIT_SEQ_MODEL)" || { echo "BENCH: FAIL, no clock gate model in $(KIT_MODEL_DIR)"; exit 1; }
-	$(call ratio-bench-runs,$(RTL_FILES) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL),$(CHECKS_DIR)/bench)
+	$(call ratio-bench-runs,$(RTL_FILES) tb/fakeram_256x128.sv $(KIT_SEQ_MODEL),$(CHECKS_DIR)/bench,\
+	  $(RATIO_BENCH_TESTS))
 
 # the netlist runs from random register contents, as the macro clock runs do
 ratio-bench-crossings-netlist: $(PLATFORM_READY) $(RATIO_READY)
@@ -128,7 +134,29 @@ ratio-bench-crossings-netlist: $(PLATFORM_READY) $(RATIO_READY)
 	@mkdir -p $(CHECKS_DIR)/bench_netlist
 	$(TO_KIT_NAMES) $(RATIO_BENCH_NETLIST) > $(CHECKS_DIR)/bench_netlist/netlist.v
 	$(call ratio-bench-runs,$(MACRO_CLOCK_NETLIST_START) $(CHECKS_DIR)/bench_netlist/netlist.v tb/fakeram_256x128.sv \
-	  $(KIT_MODELS),$(CHECKS_DIR)/bench_netlist)
+	  $(KIT_MODELS),$(CHECKS_DIR)/bench_netlist,$(RATIO_BENCH_TESTS))
+
+# the macro clock checks themselves, the workload run with the period as a plusarg and
+# the test-mode bench from its copy
+RATIO_MACRO_CLOCK_RUN = $(MAKE) --no-print-directory -o $(PLATFORM_READY)
+RATIO_WORKLOAD_SETTINGS = SIM_RUN='$(RATIO_SIM_RUN) +period_ns=$(RATIO_PERIOD_NS)'
+RATIO_TEST_MODE_TB = $(RATIO_BENCH_DIR)/macro_clock_test_mode_tb.sv
+RATIO_TEST_MODE_SETTINGS = SIM_RUN='$(RATIO_SIM_RUN)' MACRO_CLOCK_TEST_TB=$(RATIO_TEST_MODE_TB)
+
+ratio-macro-clock: $(PLATFORM_READY) $(RATIO_READY)
+	$(RATIO_MACRO_CLOCK_RUN) check-macro-clock $(RATIO_WORKLOAD_SETTINGS)
+
+ratio-macro-clock-test-mode: $(PLATFORM_READY) $(RATIO_READY)
+	$(RATIO_MACRO_CLOCK_RUN) check-macro-clock-test-mode $(RATIO_TEST_MODE_SETTINGS)
+
+# -o keeps the named netlist from being built again
+ratio-macro-clock-netlist: $(PLATFORM_READY) $(RATIO_READY)
+	@test -f "$(MACRO_CLOCK_NETLIST)" || { echo "MACRO-CLOCK: FAIL, $(MACRO_CLOCK_NETLIST) is missing"; exit 1; }
+	$(RATIO_MACRO_CLOCK_RUN) -o $(MACRO_CLOCK_NETLIST) check-macro-clock-netlist $(RATIO_WORKLOAD_SETTINGS)
+
+ratio-macro-clock-test-mode-netlist: $(PLATFORM_READY) $(RATIO_READY)
+	@test -f "$(MACRO_CLOCK_NETLIST)" || { echo "MACRO-CLOCK-TEST: FAIL, $(MACRO_CLOCK_NETLIST) is missing"; exit 1; }
+	$(RATIO_MACRO_CLOCK_RUN) -o $(MACRO_CLOCK_NETLIST) check-macro-clock-test-mode-netlist $(RATIO_TEST_MODE_SETTINGS)
 
 ratio-reset-x-rtl: $(PLATFORM_READY) $(RATIO_READY)
 	@mkdir -p $(CHECKS_DIR)
