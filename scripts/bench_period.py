@@ -4,9 +4,9 @@ import re
 import sys
 from pathlib import Path
 
-DECLARATION = re.compile(r"^([ \t]*)localparam real CORE_HALF_NS = ([0-9]+\.[0-9]+);[ \t]*$", re.MULTILINE)
-ASSIGNED = re.compile(r"\bCORE_HALF_NS\s*=")
 TOGGLE = "#(CORE_HALF_NS) core_clk = !core_clk;"
+# a bench with two phases must set each from its own statement, which tells which is low
+PHASES = {"CORE_LOW_NS": "#(CORE_LOW_NS) core_clk = 1'b1;", "CORE_HIGH_NS": "#(CORE_HIGH_NS) core_clk = 1'b0;"}
 MONITOR_NAME = "core_period_monitor.sv"
 
 MONITOR = """module core_period_monitor (input logic core_clk);
@@ -56,15 +56,24 @@ def nanoseconds(picoseconds):
     return text + "0" if text.endswith(".") else text
 
 
-def retime(text, period_ps):
-    found = DECLARATION.findall(text)
-    assigned = len(ASSIGNED.findall(text))
+def declaration(name):
+    return re.compile(rf"^([ \t]*)localparam real {name} = ([0-9]+\.[0-9]+);[ \t]*$", re.MULTILINE)
+
+
+def find_declaration(text, name):
+    found = declaration(name).findall(text)
+    assigned = len(re.findall(rf"\b{name}\s*=", text))
     if len(found) != 1 or assigned != 1:
-        raise BenchError(f"the declaration 'localparam real CORE_HALF_NS = N;' is found {len(found)} times "
-                         f"and CORE_HALF_NS is assigned {assigned} times, expected once each")
-    indent, old_half = found[0]
+        raise BenchError(f"the declaration 'localparam real {name} = N;' is found {len(found)} times "
+                         f"and {name} is assigned {assigned} times, expected once each")
+    return found[0]
+
+
+def retime_half(text, period_ps):
+    indent, old_half = find_declaration(text, "CORE_HALF_NS")
     old_period_ps = round(float(old_half) * 2000)
-    text = DECLARATION.sub(f"{indent}localparam real CORE_HALF_NS = {nanoseconds(period_ps / 2)};", text)
+    text = declaration("CORE_HALF_NS").sub(f"{indent}localparam real CORE_HALF_NS = {nanoseconds(period_ps / 2)};",
+                                           text)
 
     # an odd period has no whole-ps half, which a bench of 1 ps precision rounds to a
     # period 1 ps off, so the clock is low for the longer half and high for the shorter,
@@ -79,9 +88,35 @@ def retime(text, period_ps):
     return text, old_period_ps
 
 
+def retime_phases(text, period_ps):
+    new_phases = {"CORE_LOW_NS": (period_ps + 1) // 2, "CORE_HIGH_NS": period_ps // 2}
+    old_period_ps = 0
+    for name, statement in PHASES.items():
+        indent, old_phase = find_declaration(text, name)
+        statements = text.count(statement)
+        if statements != 1:
+            raise BenchError(f"the clock statement '{statement}' is found {statements} times, expected once")
+        old_period_ps += round(float(old_phase) * 1000)
+        text = declaration(name).sub(f"{indent}localparam real {name} = {nanoseconds(new_phases[name])};", text)
+    return text, old_period_ps
+
+
+def retime(text, period_ps):
+    half = "CORE_HALF_NS" in text
+    phases = any(name in text for name in PHASES)
+    if half and phases:
+        raise BenchError("both CORE_HALF_NS and a phase CORE_LOW_NS or CORE_HIGH_NS are named, expected one form")
+    if half:
+        return retime_half(text, period_ps)
+    if phases:
+        return retime_phases(text, period_ps)
+    raise BenchError("neither CORE_HALF_NS nor CORE_LOW_NS and CORE_HIGH_NS is named")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write copies of testbench sources with another core clock period")
-    parser.add_argument("sources", nargs="+", type=Path, help="bench sources or includes that declare CORE_HALF_NS")
+    parser.add_argument("sources", nargs="+", type=Path,
+                        help="bench sources or includes that declare CORE_HALF_NS, or CORE_LOW_NS and CORE_HIGH_NS")
     parser.add_argument("--period-ps", type=int, required=True, help="core clock period in ps")
     parser.add_argument("--output", type=Path, required=True, help="folder for the copies and the period monitor")
     args = parser.parse_args()

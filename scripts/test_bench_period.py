@@ -24,6 +24,23 @@ endmodule
 """
 
 
+PHASE_BENCH = """module phase_tb;
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  localparam real CORE_HIGH_NS = 0.454;
+  localparam real CORE_LOW_NS = 0.455;
+
+  logic core_clk = 1'b0;
+
+  initial forever begin
+    #(CORE_LOW_NS) core_clk = 1'b1;
+    #(CORE_HIGH_NS) core_clk = 1'b0;
+  end
+endmodule
+"""
+
+
 def run(tmp_path, *sources, period="833"):
     output = tmp_path / "out"
     result = subprocess.run([sys.executable, str(SCRIPT), "--period-ps", period, "--output", str(output),
@@ -61,6 +78,25 @@ def test_even_period_keeps_the_clock(tmp_path):
     assert "forever #(CORE_HALF_NS) core_clk = !core_clk;" in text
 
 
+def test_phases_take_the_new_period(tmp_path):
+    source = write(tmp_path, "phase_tb.sv", PHASE_BENCH)
+    result, output = run(tmp_path, source)
+    assert result.returncode == 0, result.stderr
+    lines = (output / "phase_tb.sv").read_text().splitlines()
+    assert "phase_tb.sv, core clock period 833 ps in place of 909 ps" in lines[0]
+    assert lines[1:] == PHASE_BENCH.replace("CORE_HIGH_NS = 0.454;", "CORE_HIGH_NS = 0.416;").replace(
+        "CORE_LOW_NS = 0.455;", "CORE_LOW_NS = 0.417;").splitlines()
+
+
+def test_even_period_splits_the_phases_evenly(tmp_path):
+    source = write(tmp_path, "phase_tb.sv", PHASE_BENCH)
+    result, output = run(tmp_path, source, period="1000")
+    assert result.returncode == 0, result.stderr
+    text = (output / "phase_tb.sv").read_text()
+    assert "localparam real CORE_HIGH_NS = 0.5;" in text
+    assert "localparam real CORE_LOW_NS = 0.5;" in text
+
+
 # each bad bench: the text replaced, its replacement and the message
 BAD_BENCHES = [
     ("localparam real CORE_HALF_NS = 0.4545;\n", "", "found 0 times"),
@@ -82,6 +118,38 @@ def test_bad_bench_fails(tmp_path, old, new, message):
     assert not output.exists()
 
 
+BAD_PHASE_BENCHES = [
+    ("  localparam real CORE_LOW_NS = 0.455;\n", "", "CORE_LOW_NS = N;' is found 0 times"),
+    ("localparam real CORE_HIGH_NS = 0.454", "localparam real CORE_HIGH_NS = 454e-3",
+     "CORE_HIGH_NS = N;' is found 0 times"),
+    ("  logic core_clk", "  localparam real CORE_HIGH_NS = 0.454;\n  logic core_clk", "found 2 times"),
+    ("endmodule", "  defparam CORE_LOW_NS = 0.5;\nendmodule", "assigned 2 times"),
+    ("#(CORE_LOW_NS) core_clk = 1'b1;", "#(CORE_LOW_NS) core_clk = 1'b0;", "clock statement"),
+    ("#(CORE_HIGH_NS) core_clk = 1'b0;", "#(0.454) core_clk = 1'b0;", "clock statement"),
+    ("  logic core_clk", "  localparam real CORE_HALF_NS = 0.4545;\n  logic core_clk", "expected one form"),
+    ("CORE_HIGH_NS", "CORE_HIGH", "CORE_HIGH_NS = N;' is found 0 times"),
+]
+
+
+@pytest.mark.parametrize("old, new, message", BAD_PHASE_BENCHES)
+def test_bad_phase_bench_fails(tmp_path, old, new, message):
+    assert old in PHASE_BENCH
+    source = write(tmp_path, "phase_tb.sv", PHASE_BENCH.replace(old, new))
+    result, output = run(tmp_path, source)
+    assert result.returncode == 1
+    assert message in result.stderr
+    assert not output.exists()
+
+
+def test_bench_without_a_period_fails(tmp_path):
+    source = write(tmp_path, "other_tb.sv",
+                   "module other_tb;\n  initial forever #(0.4545) core_clk = !core_clk;\nendmodule\n")
+    result, output = run(tmp_path, source)
+    assert result.returncode == 1
+    assert "neither CORE_HALF_NS nor CORE_LOW_NS and CORE_HIGH_NS" in result.stderr
+    assert not output.exists()
+
+
 def test_bad_second_source_writes_nothing(tmp_path):
     good = write(tmp_path, "small_tb.sv", BENCH)
     bad = write(tmp_path, "other_tb.sv", "module other_tb;\nendmodule\n")
@@ -100,3 +168,13 @@ def test_locked_benches_take_the_new_period(tmp_path):
         assert "in place of 909 ps" in text.splitlines()[0]
         assert "CORE_HALF_NS = 0.4165;" in text
         assert "#(0.417) core_clk = !core_clk; #(0.416) core_clk = !core_clk;" in text
+
+
+def test_locked_test_mode_bench_takes_the_new_period(tmp_path):
+    source = REPOSITORY / "tests/macro_clock/macro_clock_test_mode_tb.sv"
+    result, output = run(tmp_path, source)
+    assert result.returncode == 0, result.stderr
+    text = (output / source.name).read_text()
+    assert "in place of 909 ps" in text.splitlines()[0]
+    assert "localparam real CORE_HIGH_NS = 0.416;" in text
+    assert "localparam real CORE_LOW_NS = 0.417;" in text
