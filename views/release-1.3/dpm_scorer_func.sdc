@@ -1,5 +1,5 @@
 # dpm_scorer constraints, functional mode, scan_en and test_mode low
-# Written by make views (tools/views.mk, flow/views.tcl) from the layout of 8b472ba.
+# Written by make views (tools/views.mk, flow/views.tcl) from the layout of 21e0a73.
 current_design dpm_scorer
 create_clock -name core_clk -period 833.0000 [get_ports {core_clk}]
 set_clock_uncertainty -setup 25.0000 core_clk
