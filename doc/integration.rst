@@ -81,6 +81,7 @@ part stream     68    notch, vertical    M4 and M6  124.044 to 229.648          
 The bottom edge's pins keep to the four stretches between the macro pairs
 (5.0 to 67.6, 118.2 to 140.3, 190.9 to 212.9 and 263.5 to 285.5 um), where
 rows reach the edge, so that each input's buffer stands beside its pin.
+Each input's first cell stands within 20 um of its pin.
 
 Along the bottom edge the order from left to right is ``detect_tdata``, the
 other detection pins, ``core_clk``, ``core_rst_n``, ``fabric_clk``,
@@ -527,10 +528,11 @@ size), and the scan chain table keeps 19,449 flip-flops in 16 chains of
 cell list holds 574 cells in 41 groups at new places.
 
 The models of release 1.3 agree with flat timing of the routed block within
-5 ps at every port but ``root_tlast``, whose setup differs by up to 6.6 ps
-and hold by up to 5.8 ps at SS (``make check-timing-model``, signoff-24). A top
-level should keep that much margin on ``root_tlast`` until the model is
-mended.
+1.1 ps at every port (``make check-timing-model`` on the layout of 21e0a73).
+In the layout of 8b472ba, timing repair had moved the buffer of ``root_tlast``
+99 um from its pin, and the 15 fF of wire on the port put its model 6.6 ps
+off flat timing. The ECO now gives a port a buffer beside its pin wherever
+the first load stands more than 20 um away, which added six port buffers.
 
 What does not change: the outline and notch, every pin's layer, shape and
 place, the supply straps and feed points, the ports' cycles and protocols,
