@@ -97,44 +97,32 @@ def test_even_period_splits_the_phases_evenly(tmp_path):
     assert "localparam real CORE_LOW_NS = 0.5;" in text
 
 
-# each bad bench: the text replaced, its replacement and the message
+# each bad bench: its form, the text replaced, its replacement and the message
 BAD_BENCHES = [
-    ("localparam real CORE_HALF_NS = 0.4545;\n", "", "found 0 times"),
-    ("localparam real CORE_HALF_NS", "parameter real CORE_HALF_NS", "found 0 times"),
-    ("  localparam real FABRIC_HALF_NS",
+    ("half", "localparam real CORE_HALF_NS = 0.4545;\n", "", "found 0 times"),
+    ("half", "localparam real CORE_HALF_NS", "parameter real CORE_HALF_NS", "found 0 times"),
+    ("half", "  localparam real FABRIC_HALF_NS",
      "  localparam real CORE_HALF_NS = 0.4545;\n  localparam real FABRIC_HALF_NS", "found 2 times"),
-    ("endmodule", "  defparam CORE_HALF_NS = 0.5;\nendmodule", "assigned 2 times"),
-    ("forever #(CORE_HALF_NS)", "forever #(0.4545)", "clock statement"),
-]
-
-
-@pytest.mark.parametrize("old, new, message", BAD_BENCHES)
-def test_bad_bench_fails(tmp_path, old, new, message):
-    assert old in BENCH
-    source = write(tmp_path, "small_tb.sv", BENCH.replace(old, new))
-    result, output = run(tmp_path, source)
-    assert result.returncode == 1
-    assert message in result.stderr
-    assert not output.exists()
-
-
-BAD_PHASE_BENCHES = [
-    ("  localparam real CORE_LOW_NS = 0.455;\n", "", "CORE_LOW_NS = N;' is found 0 times"),
-    ("localparam real CORE_HIGH_NS = 0.454", "localparam real CORE_HIGH_NS = 454e-3",
+    ("half", "endmodule", "  defparam CORE_HALF_NS = 0.5;\nendmodule", "assigned 2 times"),
+    ("half", "forever #(CORE_HALF_NS)", "forever #(0.4545)", "clock statement"),
+    ("phases", "  localparam real CORE_LOW_NS = 0.455;\n", "", "CORE_LOW_NS = N;' is found 0 times"),
+    ("phases", "localparam real CORE_HIGH_NS = 0.454", "localparam real CORE_HIGH_NS = 454e-3",
      "CORE_HIGH_NS = N;' is found 0 times"),
-    ("  logic core_clk", "  localparam real CORE_HIGH_NS = 0.454;\n  logic core_clk", "found 2 times"),
-    ("endmodule", "  defparam CORE_LOW_NS = 0.5;\nendmodule", "assigned 2 times"),
-    ("#(CORE_LOW_NS) core_clk = 1'b1;", "#(CORE_LOW_NS) core_clk = 1'b0;", "clock statement"),
-    ("#(CORE_HIGH_NS) core_clk = 1'b0;", "#(0.454) core_clk = 1'b0;", "clock statement"),
-    ("  logic core_clk", "  localparam real CORE_HALF_NS = 0.4545;\n  logic core_clk", "expected one form"),
-    ("CORE_HIGH_NS", "CORE_HIGH", "CORE_HIGH_NS = N;' is found 0 times"),
+    ("phases", "  logic core_clk", "  localparam real CORE_HIGH_NS = 0.454;\n  logic core_clk", "found 2 times"),
+    ("phases", "endmodule", "  defparam CORE_LOW_NS = 0.5;\nendmodule", "assigned 2 times"),
+    ("phases", "#(CORE_LOW_NS) core_clk = 1'b1;", "#(CORE_LOW_NS) core_clk = 1'b0;", "clock statement"),
+    ("phases", "#(CORE_HIGH_NS) core_clk = 1'b0;", "#(0.454) core_clk = 1'b0;", "clock statement"),
+    ("phases", "  logic core_clk", "  localparam real CORE_HALF_NS = 0.4545;\n  logic core_clk",
+     "expected one form"),
+    ("phases", "CORE_HIGH_NS", "CORE_HIGH", "CORE_HIGH_NS = N;' is found 0 times"),
 ]
 
 
-@pytest.mark.parametrize("old, new, message", BAD_PHASE_BENCHES)
-def test_bad_phase_bench_fails(tmp_path, old, new, message):
-    assert old in PHASE_BENCH
-    source = write(tmp_path, "phase_tb.sv", PHASE_BENCH.replace(old, new))
+@pytest.mark.parametrize("form, old, new, message", BAD_BENCHES)
+def test_bad_bench_fails(tmp_path, form, old, new, message):
+    name, bench = {"half": ("small_tb.sv", BENCH), "phases": ("phase_tb.sv", PHASE_BENCH)}[form]
+    assert old in bench
+    source = write(tmp_path, name, bench.replace(old, new))
     result, output = run(tmp_path, source)
     assert result.returncode == 1
     assert message in result.stderr
