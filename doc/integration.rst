@@ -479,8 +479,8 @@ Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
 function, port cycles, outline, notch, pins, pin order, layers, grid and
 macro places, laid out anew with the core clock at 0.833 ns. Either part
 takes the same place in the SoC. Its views are in ``views/release-1.3/``.
-The two grades side by side, from signoff-21 (release 1.3) and signoff-19
-(release 1.2):
+The two grades side by side, from signoff-25 (release 1.3, the layout of
+21e0a73) and signoff-19 (release 1.2):
 
 ==============================  ==========================  ==========================
 item                            release 1.2                 release 1.3
@@ -491,7 +491,7 @@ uncertainty, core clock         25 ps setup, 8 ps hold      25 ps setup, 8 ps ho
 port budgets                    320 ps, 500 ps, 1.25 ns     320 ps, 500 ps, 1.25 ns
 bounds of the crossings,        909 ps                      833 ps
 resets and scan ports
-worst setup slack at SS         +30.8 ps                    +15.0 ps (``detect_tready``)
+worst setup slack at SS         +30.8 ps                    +13.7 ps (``detect_tready``)
 hold asked at the inputs at     up to 171 ps                up to 184 ps
 FF, from the models
 power on the sign-off workload  72.8 mW                     75.0 mW
@@ -499,11 +499,17 @@ static drop VDD, VSS            1.40%, 1.46%                1.09%, 1.48%
 ==============================  ==========================  ==========================
 
 Release 1.3's core clock reaches its registers at 339 ps on average at SS and
-221 ps at FF (signoff-21). The hold asked at the ports is the largest first entry (smallest
+221 ps at FF (signoff-25). The hold asked at the ports is the largest first entry (smallest
 transitions) of the hold tables of the functional models at FF, counted from
 the block's clock pin. Against release 1.2's models (``make compare-views`` of
-signoff-21's views), the first entries move by interface as follows; a
-positive change is a larger requirement or a later output.
+signoff-21's views, the layout of 8b472ba), the first entries move by
+interface as follows; a positive change is a larger requirement or a later
+output. Against the views of 8b472ba, those of 21e0a73 move most at the six
+inputs with a new port buffer, whose setup entries at SS rise by up to 59 ps
+and whose hold entries at FF fall by up to 23 ps. The setup entries of two
+``scan_in`` bits fall by up to 14 ps at SS, and every other first entry moves
+by 0.6 ps or less. The table gives the views of 8b472ba, so its ranges for
+the stream inputs may be set by those six ports.
 
 ====================  ======================  ======================  ======================
 ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
@@ -532,7 +538,9 @@ The models of release 1.3 agree with flat timing of the routed block within
 In the layout of 8b472ba, timing repair had moved the buffer of ``root_tlast``
 99 um from its pin, and the 15 fF of wire on the port put its model 6.6 ps
 off flat timing. The ECO now gives a port a buffer beside its pin wherever
-the first load stands more than 20 um away, which added six port buffers.
+the first load stands more than 20 um away, which added six port buffers
+(``part_tdata[2]``, ``part_tdata[11]``, ``part_tlast``, ``part_tuser``,
+``root_tlast`` and ``scan_en``).
 
 What does not change: the outline and notch, every pin's layer, shape and
 place, the supply straps and feed points, the ports' cycles and protocols,

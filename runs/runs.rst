@@ -55,6 +55,8 @@ signoff-21     5b72377  whole sign-off  +15.0               +4.0                
 signoff-22     b7f1c0b  whole, release  +51.4               +3.6                 0    61,730  11,660
 signoff-23     b7f1c0b  whole, release  +30.8               +5.6                 0    64,005  11,799
 signoff-24     878d421  whole, release  +15.0               +4.0                 0    64,763  11,899
+signoff-25     f977022  whole sign-off  +13.7               +4.0                 0    64,768  11,899
+signoff-26     e1105e9  whole, release  +13.7               +4.0                 0    64,768  11,899
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -78,6 +80,8 @@ signoff-19     72.81    49.00  7.58   2.39   6.47   3.94        3.42        1.94
 signoff-20     107.57   49.00  41.43  2.90   6.59   3.86        3.79        1.94   1.0
 signoff-21     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
 signoff-24     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
+signoff-25     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
+signoff-26     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
 =============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
 
 Notes:
@@ -245,6 +249,18 @@ Notes:
 - CI (``.ci/run`` with no HOME) failed in a clean clone of 878d421 after
   17 min 51 s at the floorplan check's chain end rule, and passed in a clean
   clone of c572df8, which mends that rule, in 35 min 20 s.
+- signoff-25 is ``make signoff SIGNOFF_FLAGS=--record`` in the work tree,
+  started at f977022, on the layout of 21e0a73, whose ECO adds a buffer
+  beside the pin of each input whose first load stands over 20 um away:
+  SIGNOFF PASS with 30 checks, every project check passing (the timing models
+  132 of 132 within 5 ps), in 75 min. It wrote the figures of
+  ``runs/signoff.csv`` that e1105e9 holds.
+- signoff-26 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+  clean clone of e1105e9 beside the locked files, release 1.3: SIGNOFF PASS
+  with 31 checks, record 16 of 16, every project check passing, exit status 0
+  after 1 h 41 min 21 s, with signoff-25's netlist and parasitics.
+- CI (``.ci/run`` with no HOME) passed in a clean clone of e1105e9 in 29 min
+  45 s, beside signoff-26's first half hour.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
@@ -252,4 +268,4 @@ signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
 release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
 (release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
 -17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3.rst (release 1.3,
-signoff-21 and signoff-24, with signoff-20, -22 and -23).
+signoff-21, -24, -25 and -26, with signoff-20, -22 and -23).

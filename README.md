@@ -12,7 +12,7 @@ release 1.3 clocks the core at 1.2 GHz (0.833 ns), release 1.2 at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.3 (signoff-21): the L with the
+The picture is the routed block of release 1.3 (the layout of 21e0a73, signoff-26): the L with the
 HOG block's notch at the upper right, the seven macro pairs outlined and
 named, the standard cells coloured by the unit they belong to, grey for cells
 that the flow inserted, the 41 spare cell groups in magenta and the pins in
@@ -34,7 +34,7 @@ and their records are in [runs/](runs/runs.rst), the hand-off views of release
 
 ## Releases
 
-**Release 1.3** is commit 878d421, the 1.2 GHz speed grade of release 1.2:
+**Release 1.3** is commit e1105e9, the 1.2 GHz speed grade of release 1.2:
 the core clock runs at 0.833 ns at SS 0.63 V 100 C with 5% OCV, with release
 1.2's function, cycle timing, outline, notch, pins, layers, grid and macro
 places, so that chip integration can use either part. What changed since
@@ -49,7 +49,10 @@ release 1.2:
   so that the gated branches come out balanced (design review R12-01;
   [runs/trial-1.3-b.rst](runs/trial-1.3-b.rst)). Functional ends short of hold
   before repair fell from 687 to 333, and the flow's own setup after global
-  routing rose from +7.4 to +14.9 ps.
+  routing rose from +7.4 to +14.9 ps. The ECO gives an input a buffer beside
+  its pin wherever repair left its first load more than 20 um away (six
+  ports), so that the timing models agree with flat timing
+  ([runs/release-1.3.rst](runs/release-1.3.rst), "Port buffers").
 - Release 1.2's sources are frozen in `releases/1.2/` (`make signoff-1.2`),
   with its faults on the frozen copy; its views are stamped with the commit of
   the frozen sources and are otherwise unchanged.
@@ -57,38 +60,48 @@ release 1.2:
   and SS and the ten worst setup paths with their launch and capture clock
   arrivals (`make clock-record`); the worst path is the path of the worst
   slack (R12-02). `make path-classes` counts the speed plan's path classes.
-- Tests: release 1.1's power-up benches and release 1.2's benches of the
-  patch also run at 0.833 ns against 2.5 ns, on the RTL and the routed
-  netlist, from copies of the locked benches (`make check-ratio-1.3`,
-  `make check-ratio-1.3-netlist`; verification plan, "Release 1.3"). The
-  status bench's stand-in follows the new netlist. The sign-off target runs
-  every project check and fails at the end if one failed.
+- Tests: release 1.1's power-up benches, release 1.2's benches of the patch,
+  the macro clock test-mode bench, the macro clock workload run and all
+  twelve tests of the main bench also run at 0.833 ns against 2.5 ns, on the
+  RTL and the routed netlist, from copies of the locked benches where these
+  fix the period (`make check-ratio-1.3`, `make check-ratio-1.3-netlist`;
+  verification plan, "Release 1.3"). The status bench's stand-in follows the
+  new netlist. The sign-off target runs every project check and fails at the
+  end if one failed.
 - Views in [views/release-1.3/](views/release-1.3/): the abstract equals
   release 1.2's; the timing models, constraints, scan chain table and spare
   cell list are new ([doc/integration.rst](doc/integration.rst), "Release
   1.3", sets the two grades side by side).
 
-signoff-24, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of 878d421 with an empty `build/`, built release 1.3 from RTL to
-GDS, its equivalence, feed points and views, and ran the whole sign-off of
-release 1.3 and the project's checks, the benches at the new clock ratio
-included, in 1 h 59 min 37 s beside the repeated sign-off runs of releases 1.1
-and 1.2. The sign-off command ended with
+signoff-26, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of e1105e9 with an empty `build/`, beside the locked files, built
+release 1.3 from RTL to GDS, its equivalence, feed points and views, and ran
+the whole sign-off of release 1.3 and the project's checks in 1 h 41 min 21 s. It
+ended with exit status 0, and the sign-off command with
 
     SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
 
 The worst setup path at 0.833 ns is `detect_tready` to the detection FIFO's
-full flag, +15.0 ps at SS, captured at 311.9 ps. The layout holds 2,454 hold
-cells against release 1.2's 2,966 by the same count, five of its fourteen
-macros are clocked within the aim of 30 to 60 ps ahead of their launching
-registers at FF (root feature pair 11.5 and 5.5 ps, none behind), and the
-power on release 1.2's workload is 75.0 mW (macros 59.6, sequential 6.9,
-combinational 4.4, clock tree 4.1). Every project check passed but the timing
-model check (below), so the command ended with exit status 2. Its record is
-[runs/release-1.3.rst](runs/release-1.3.rst): report excerpts, the power split,
-the clock record, each class against release 1.2, the faults and mutants,
-the view comparisons and the sums of the GDS, netlist and parasitics.
+full flag, +13.7 ps at SS, captured at 311.9 ps (an input port, so it has no
+launch clock); the worst path between registers is `weight_operand[49]` to
+lane 6's `product[15]`, +26.8 ps, launched at 374.6 ps and captured at
+306.9 ps. Release 1.2's worst path, `weight_operand[121]` to lane 15's
+`product[15]`, had +30.8 ps at 0.909 ns, launched at 358.0 and captured at
+304.0 ps. The layout holds 2,453 hold cells against release 1.2's 2,966 by
+the same count. Five of its fourteen macros are clocked within the aim of 30
+to 60 ps ahead of their launching registers at FF (root feature pair 11.5 and
+5.5 ps, none behind), against four of fourteen in release 1.2 (root feature
+pair 10.5 and 16.5 ps behind). The power on release 1.2's workload is
+75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage
+2.5), sequential 6.9, combinational 4.4 and clock tree 4.1, leakage 2.0 of
+it. Its record is [runs/release-1.3.rst](runs/release-1.3.rst): report
+excerpts, the power split, the clock record, each class against release 1.2,
+the port buffers, the faults and mutants, the view comparisons and the sums
+of the GDS, netlist and parasitics. CI (`.ci/run`, with no HOME) passed in a clean clone of e1105e9 in 29 min 45 s, beside the first half hour of signoff-26.
 
+The first release run, signoff-24 of 878d421, passed the sign-off command
+but ended with exit status 2 on the timing model check at `root_tlast`; the
+port buffer rule (21e0a73) mended it.
 
 **Release 1.2** is commit 2d90192, built now from `releases/1.2/` by `make
 signoff-1.2`. signoff-23, `make signoff-1.2 SIGNOFF_FLAGS=--release` in a
@@ -180,66 +193,51 @@ otherwise unchanged.
 
 ## Status
 
-Release 1.3 passes sign-off at 0.833 ns: signoff-24 above gave **SIGNOFF
-PASS**, record 16 of 16, and every project check passed but the timing model
-check, which fails at `root_tlast` (open items). The table gives the
-run and commit of each figure; signoff-24's figures equal those that signoff-21
-(`make signoff SIGNOFF_FLAGS=--record` in the work tree at 5b72377, the same
-layout) recorded.
+Release 1.3 passes sign-off at 0.833 ns: signoff-26 above gave **SIGNOFF PASS**,
+record 16 of 16, and every project check passed. The table gives the run and
+commit of each figure; signoff-26's figures equal those that signoff-25
+(`make signoff SIGNOFF_FLAGS=--record` in the work tree from f977022, the same
+layout) recorded. The figures of this README come from e1105e9's runs; later
+commits change documents and records only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 |---|---|---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-24, 878d421 | signoff-19, 2d90192 |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +15.0 ps, `detect_tready` to the detection FIFO's full flag, captured at 311.9 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-24, 878d421; capture arrival by `make clock-record` on signoff-21 (5b72377, the layout of 8b472ba that signoff-24 rebuilt) | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps | signoff-24, 878d421 | signoff-19, 2d90192 |
-| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,454 | 2,966 by the same count | `make clock-record` on signoff-21 (5b72377, the layout of 8b472ba that signoff-24 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | **missed**: 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps, none behind | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind, transform pairs 106 to 118 ps ahead | `make clock-record` on signoff-21 (5b72377, the layout of 8b472ba that signoff-24 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-24, 878d421 | signoff-19, 2d90192 |
-| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-24, 878d421 | signoff-19, 2d90192 |
-| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,763 placed (574 of them spares) | 53,185, 64,005 | signoff-24, 878d421 | signoff-19, 2d90192 |
-| SLVT share | at most 28% of cells | 9.2% | passes | signoff-24, 878d421, `make checks-final` | signoff-19, 2d90192 |
-| IR drop | at most 3% of VDD per rail | 1.09% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-24, 878d421 | signoff-19, 2d90192 |
-| power | at most 80 mW on release 1.2's workload | 75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.1; leakage 2.0 of it | 72.8 mW | signoff-24, 878d421, `make power-split` | signoff-19, 2d90192 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-24, 878d421 | signoff-19, 2d90192 |
-| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 60,403 compare points on 20,000 random cycles | 590 points | signoff-24, 878d421 | signoff-19, 2d90192 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-24, 878d421 | signoff-19, 2d90192 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-24, 878d421 | signoff-19, 2d90192 |
-| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-24, 878d421 | signoff-19, 2d90192 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-24, 878d421 | signoff-19, 2d90192 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-24, 878d421, `make checks-final` | signoff-19, 2d90192 |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles | the same | signoff-24, 878d421, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | the same | signoff-24, 878d421, `make check-macro-clock-mutants` | signoff-19, 2d90192 |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued | the same | signoff-24, 878d421, `make eco-mutants` | signoff-19, 2d90192 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-24, 878d421, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
-| power-up and crossing benches at 0.833 ns | pass on the RTL and the routed netlist | 8 checks, 71 runs on the RTL; 5 checks, 225 runs on the routed netlist | not run | signoff-24, 878d421, `make check-ratio-1.3`, `-netlist` | - |
-| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-24, 878d421, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
-| timing models | within 5 ps of flat timing | **fails**: 124 of 132 entries within; `root_tlast` 6.6 ps off in setup and 5.8 ps in hold at SS, in both modes | 132 of 132, worst 4.0 ps | signoff-24, 878d421, `make check-timing-model` | signoff-19, 2d90192 |
-| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-24, 878d421, `make checks-final` | signoff-19, 2d90192 |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +13.7 ps, `detect_tready` to the detection FIFO's full flag, captured at 311.9 ps; between registers +26.8 ps, `weight_operand[49]` to lane 6's product, launch 374.6 and capture 306.9 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-26, e1105e9; capture arrival by `make clock-record` on signoff-25 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,453 | 2,966 by the same count | `make clock-record` on signoff-25 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | **missed**: 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps, none behind | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind, transform pairs 106 to 118 ps ahead | `make clock-record` on signoff-25 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,768 placed (574 of them spares) | 53,185, 64,005 | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| SLVT share | at most 28% of cells | 9.2% | passes | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
+| IR drop | at most 3% of VDD per rail | 1.09% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| power | at most 80 mW on release 1.2's workload | 75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.1; leakage 2.0 of it | 72.8 mW | signoff-26, e1105e9, `make power-split` | signoff-19, 2d90192 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 60,403 compare points on 20,000 random cycles | 590 points | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-26, e1105e9 | signoff-19, 2d90192 |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles | the same | signoff-26, e1105e9, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | the same | signoff-26, e1105e9, `make check-macro-clock-mutants` | signoff-19, 2d90192 |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued | the same | signoff-26, e1105e9, `make eco-mutants` | signoff-19, 2d90192 |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-26, e1105e9, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
+| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist, the macro clock test-mode bench and workload run and all twelve main-bench tests among them | not run | signoff-26, e1105e9, `make check-ratio-1.3`, `-netlist` | - |
+| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-26, e1105e9, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
+| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.1 ps | 132 of 132, worst 4.0 ps | signoff-26, e1105e9, `make check-timing-model` | signoff-19, 2d90192 |
+| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
-the timing models at `root_tlast`, the hold cell count, the macro clock
-leads, CI at the release commit and the runs not made at 0.833 ns. Their keys
-(`release_1_3:...`) are the project's own, since none of them is a check of
-the sign-off command; signoff-24 ran before the rows were written, with an
-empty list. The main figures of the last recorded run are in
-[runs/signoff.csv](runs/signoff.csv).
+the hold cell count and the macro clock leads. Their keys (`release_1_3:...`)
+are the project's own, since neither is a check of the sign-off command. The
+main figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
-- `make check-timing-model` fails on release 1.3: the models of `root_tlast`
-  differ from flat timing by up to 6.6 ps in setup and 5.8 ps in hold at SS,
-  over the 5 ps that the check allows, so `make signoff` ends with status 2
-  after a sign-off PASS. The cause was not looked into; the integration notes
-  ask for that margin at the port.
-- CI failed in a clean clone of the release commit 878d421: the floorplan
-  check took every register of a `*_sync` unit for a synchronizer and failed
-  two chains that end on `u_config_sync.cfg_cost` bits, which the stitching
-  step allows. The check follows the stitching step's rule since c572df8.
-  CI (`.ci/run` with no HOME) then passed in a clean clone of c572df8 in
-  35 min 20 s, beside signoff-23. No `--release` run was made of c572df8 or
-  a later commit.
 - Hold repair is not near release 1.0's 479 cells: release 1.3's layout holds
-  2,454 hold cells (release 1.2: 2,966 by the same count). The balanced tree
+  2,453 hold cells (release 1.2: 2,966 by the same count). The balanced tree
   halved the functional ends short of hold before repair (trial-1.3-b), but
   5% OCV on the gated branches' own parts still leaves paths between
   registers behind different gates short at FF, and the shift-mode ECO round
@@ -258,15 +256,19 @@ What remains open, with the reason:
   corner but not at SS. The copies of `product_first` and the input stage's
   gates at the pins, which the speed plan named, were not made, since their
   classes met without them.
-- The tests at 0.833 ns leave out the macro clock test-mode bench (its core
-  clock is fixed at 909 ps in a locked file, and no copy was written), the
-  macro clock workload run and nine of the main bench's twelve runs.
+- The port buffers that the ECO adds at six inputs cost those ports 27 to
+  34 ps of setup slack at SS, since a BUFx2 drives the wire to the old first
+  load; a stronger buffer was not tried.
+- The mutants of release 1.1's patch and of the macro clock gating were not
+  run again against the benches at 0.833 ns added in ac7cf0c.
+- The layout's inputs stamp covers every flow file, so a change to the ECO
+  alone builds the layout again from synthesis.
 - The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
   one or two at a time beside release 1.3's runs, not two at a time before
   them; signoff-20 (release 1.0) ran in a clone without the locked files
   beside it, so its lock check was not applicable.
 - The sign-off command's equivalence of the routed netlist with the RTL (rtl)
-  rests on 20,000 random cycles for 590 of its 60,403 compare points (the
+  rests on 20,000 random cycles for 591 of its 60,403 compare points (the
   combiner's `apply_word` registers among them); equiv is a full proof.
 - Mutant T9 of the gating (the gate's enable and test enable pins swapped)
   changes no edge in any mode and survives; only a structural check of the
