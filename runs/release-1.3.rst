@@ -280,5 +280,6 @@ What failed or went unchecked
   run again against the benches at 0.833 ns that were added in ac7cf0c.
 - Releases 1.0, 1.1 and 1.2 were signed off again beside release 1.3's first
   runs (signoff-20, -22, -23), not ahead of them, and signoff-20's clone of
-  release 1.0 stood apart from the locked files.
+  release 1.0 stood apart from the locked files. signoff-27 signed release 1.0
+  off again with the lock check after signoff-26 (runs.rst).
 - No SoC top level read the views, and no test patterns were made.

@@ -57,6 +57,7 @@ signoff-23     b7f1c0b  whole, release  +30.8               +5.6                
 signoff-24     878d421  whole, release  +15.0               +4.0                 0    64,763  11,899
 signoff-25     f977022  whole sign-off  +13.7               +4.0                 0    64,768  11,899
 signoff-26     e1105e9  whole, release  +13.7               +4.0                 0    64,768  11,899
+signoff-27     a31a09f  whole, release  +51.5               +3.6       36        0    61,154  11,597
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -261,6 +262,11 @@ Notes:
   after 1 h 41 min 21 s, with signoff-25's netlist and parasitics.
 - CI (``.ci/run`` with no HOME) passed in a clean clone of e1105e9 in 29 min
   45 s, beside signoff-26's first half hour.
+- signoff-27 is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` in a clean clone
+  of a31a09f beside the locked files, release 1.0 from its frozen sources:
+  SIGNOFF PASS with 31 checks, the lock check among them, record 16 of 16,
+  its project checks passing, exit status 0 after 50 min 9 s, with the
+  netlist of its record (80a893bc...).
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
@@ -268,4 +274,4 @@ signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
 release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
 (release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
 -17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3.rst (release 1.3,
-signoff-21, -24, -25 and -26, with signoff-20, -22 and -23).
+signoff-21, -24, -25 and -26, with signoff-20, -22, -23 and -27).

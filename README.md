@@ -187,7 +187,11 @@ clone of 634a833 (24 min 15 s), with the same verdict and sums. signoff-20 repea
 dpm_scorer: 30 passed; not applicable: lock, frozen, antenna, levels`, with
 the netlist of its record (80a893bc...) and its project checks passing; the
 clone stood apart from the locked files, so the lock check had nothing to
-compare. The views of both earlier releases
+compare. signoff-27 repeated it from a clean clone of a31a09f beside the
+locked files, after release 1.3's release run, in 50 min 9 s: `SIGNOFF PASS
+dpm_scorer: 31 passed; not applicable: frozen, antenna, levels`, the lock
+check passing, record 16 of 16, with the same netlist and its project checks
+passing. The views of both earlier releases
 were stamped again with the commit of their frozen sources (2a81539) and are
 otherwise unchanged.
 
@@ -264,9 +268,9 @@ What remains open, with the reason:
 - The layout's inputs stamp covers every flow file, so a change to the ECO
   alone builds the layout again from synthesis.
 - The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
-  one or two at a time beside release 1.3's runs, not two at a time before
-  them; signoff-20 (release 1.0) ran in a clone without the locked files
-  beside it, so its lock check was not applicable.
+  one or two at a time beside release 1.3's first runs, not two at a time
+  before them. Release 1.0's run with the lock check (signoff-27) came after
+  release 1.3's release run.
 - The sign-off command's equivalence of the routed netlist with the RTL (rtl)
   rests on 20,000 random cycles for 591 of its 60,403 compare points (the
   combiner's `apply_word` registers among them); equiv is a full proof.
