@@ -769,3 +769,8 @@ timing repair closes the stream inputs after the clock tree. ``product_first``
 is not copied, because its class met after the clock tree and its repair in
 the trial.
 
+The ECO adds a buffer beside the pin of every input whose first cell stands
+more than 20 um from the pin, because timing repair can replace an input's
+port buffer by one near its loads, and a timing model has no place for the
+wire back to the pin (six ports in the layout of 21e0a73).
+

@@ -250,6 +250,12 @@ Notes:
 - CI (``.ci/run`` with no HOME) failed in a clean clone of 878d421 after
   17 min 51 s at the floorplan check's chain end rule, and passed in a clean
   clone of c572df8, which mends that rule, in 35 min 20 s.
+- eco-port-1 ran the ECO stage alone, with the port buffer rule before it
+  was committed, on the routed database of 8b472ba: it added six port
+  buffers to the 69 it added before, and its own timing after the rounds
+  read +15.4 ps setup and +10.1 ps hold. The layout it wrote was replaced by
+  the full build of 21e0a73, whose ECO logs read the same; ``make
+  check-timing-model`` on that build gave 132 of 132 entries within 5 ps.
 - signoff-25 is ``make signoff SIGNOFF_FLAGS=--record`` in the work tree,
   started at f977022, on the layout of 21e0a73, whose ECO adds a buffer
   beside the pin of each input whose first load stands over 20 um away:

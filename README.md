@@ -76,8 +76,8 @@ release 1.2:
 signoff-26, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
 clean clone of e1105e9 with an empty `build/`, beside the locked files, built
 release 1.3 from RTL to GDS, its equivalence, feed points and views, and ran
-the whole sign-off of release 1.3 and the project's checks in 1 h 41 min 21 s. It
-ended with exit status 0, and the sign-off command with
+the whole sign-off of release 1.3 and the project's checks in 1 h 41 min
+21 s. It ended with exit status 0, and the sign-off command with
 
     SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
 
@@ -97,7 +97,9 @@ pair 10.5 and 16.5 ps behind). The power on release 1.2's workload is
 it. Its record is [runs/release-1.3.rst](runs/release-1.3.rst): report
 excerpts, the power split, the clock record, each class against release 1.2,
 the port buffers, the faults and mutants, the view comparisons and the sums
-of the GDS, netlist and parasitics. CI (`.ci/run`, with no HOME) passed in a clean clone of e1105e9 in 29 min 45 s, beside the first half hour of signoff-26.
+of the GDS, netlist and parasitics. CI (`.ci/run`, with no HOME) passed in a
+clean clone of e1105e9 in 29 min 45 s, beside the first half hour of
+signoff-26.
 
 The first release run, signoff-24 of 878d421, passed the sign-off command
 but ended with exit status 2 on the timing model check at `root_tlast`; the
@@ -201,16 +203,17 @@ Release 1.3 passes sign-off at 0.833 ns: signoff-26 above gave **SIGNOFF PASS**,
 record 16 of 16, and every project check passed. The table gives the run and
 commit of each figure; signoff-26's figures equal those that signoff-25
 (`make signoff SIGNOFF_FLAGS=--record` in the work tree from f977022, the same
-layout) recorded. The figures of this README come from e1105e9's runs; later
-commits change documents and records only.
+layout) recorded. Every figure of release 1.3 comes from signoff-25
+(f977022) or signoff-26 (e1105e9), both on the layout of 21e0a73; commits
+after e1105e9 change documents and records only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 |---|---|---|---|---|---|
 | workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +13.7 ps, `detect_tready` to the detection FIFO's full flag, captured at 311.9 ps; between registers +26.8 ps, `weight_operand[49]` to lane 6's product, launch 374.6 and capture 306.9 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-26, e1105e9; capture arrival by `make clock-record` on signoff-25 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +13.7 ps, `detect_tready` to the detection FIFO's full flag, captured at 311.9 ps; between registers +26.8 ps, `weight_operand[49]` to lane 6's product, launch 374.6 and capture 306.9 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-26, e1105e9; capture arrival by `make clock-record` on signoff-25, f977022 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
 | hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,453 | 2,966 by the same count | `make clock-record` on signoff-25 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | **missed**: 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps, none behind | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind, transform pairs 106 to 118 ps ahead | `make clock-record` on signoff-25 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,453 | 2,966 by the same count | `make clock-record` on signoff-25, f977022 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | **missed**: 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps, none behind | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind, transform pairs 106 to 118 ps ahead | `make clock-record` on signoff-25, f977022 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
 | clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-26, e1105e9 | signoff-19, 2d90192 |
 | outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-26, e1105e9 | signoff-19, 2d90192 |
 | cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,768 placed (574 of them spares) | 53,185, 64,005 | signoff-26, e1105e9 | signoff-19, 2d90192 |
@@ -234,9 +237,12 @@ commits change documents and records only.
 | no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
-the hold cell count and the macro clock leads. Their keys (`release_1_3:...`)
-are the project's own, since neither is a check of the sign-off command. The
-main figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
+the hold cell count, the macro clock leads, the gated branches' balance at
+SS and the gating mutants not run at 833 ps. The sign-off command reads one
+pending list, and the locked one is `tb/pending`, so there is no
+`signoff/pending`. The keys (`release_1_3:...`) are the project's own, since
+none is a check of the sign-off command. The main figures of the last
+recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
@@ -267,6 +273,11 @@ What remains open, with the reason:
   run again against the benches at 0.833 ns added in ac7cf0c.
 - The layout's inputs stamp covers every flow file, so a change to the ECO
   alone builds the layout again from synthesis.
+- The port buffer rule mends, in the ECO, what timing repair did earlier in
+  the flow: repair may still remove or move an input's buffer before the
+  routed design, and the ECO puts one back beside the pin. Keeping the port
+  buffers from repair (dont_touch after placement) would act at the cause,
+  but changes the whole layout and was not tried.
 - The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
   one or two at a time beside release 1.3's first runs, not two at a time
   before them. Release 1.0's run with the lock check (signoff-27) came after
