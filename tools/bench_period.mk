@@ -67,7 +67,8 @@ define ratio-checks
 	echo "$(strip $(4)): PASS, $(words $(1)) checks, $$logs runs at $(RATIO_PERIOD_PS) ps against 2500 ps"
 endef
 
-.PHONY: check-ratio-1.3 check-ratio-1.3-netlist check-ratio-1.3-mutants ratio-status-powerup ratio-bench-crossings \
+.PHONY: check-ratio-1.3 check-ratio-1.3-netlist check-ratio-1.3-mutants check-ratio-1.3-macro-clock-mutants \
+  ratio-status-powerup ratio-bench-crossings \
   ratio-bench-crossings-netlist ratio-reset-x-rtl ratio-reset-x-netlist ratio-macro-clock ratio-macro-clock-netlist \
   ratio-macro-clock-test-mode ratio-macro-clock-test-mode-netlist
 
@@ -89,6 +90,25 @@ check-ratio-1.3-mutants: $(ECO_RTL_READY) $(PLATFORM_READY) $(RATIO_READY)
 	  ECO_MUTANT_DIR=$(RATIO_DIR)/mutants ECO_MUTANT_SIM_RUN='$(ECO_MUTANT_SIM_RUN) $(RATIO_SIM_EXTRA)' \
 	  ECO_START_CASES='$(RATIO_START_CASES)' ECO_STATUS_CASES='$(RATIO_STATUS_CASES)' \
 	  ECO_OVERLAP_CASES='$(RATIO_OVERLAP_CASES)'
+
+# the gating mutants against the macro clock workload run and test-mode bench at the new
+# period, from the copies. Every log that reached its summary must show the monitor's period
+RATIO_MACRO_CLOCK_MUTANT_DIR = $(RATIO_DIR)/macro_clock_mutants
+
+check-ratio-1.3-macro-clock-mutants: $(PLATFORM_READY) $(RATIO_READY)
+	$(MAKE) --no-print-directory -o $(PLATFORM_READY) check-macro-clock-mutants \
+	  MACRO_CLOCK_MUTANT_DIR=$(RATIO_MACRO_CLOCK_MUTANT_DIR) MACRO_CLOCK_TEST_TB=$(RATIO_TEST_MODE_TB) \
+	  MACRO_CLOCK_MUTANT_SIM_RUN='$(MACRO_CLOCK_MUTANT_SIM_RUN) $(RATIO_SIM_EXTRA) +period_ns=$(RATIO_PERIOD_NS)'
+	@logs=0; unmonitored=0; \
+	for log in $$(find $(RATIO_MACRO_CLOCK_MUTANT_DIR) -name '*.log' | sort); do \
+	  grep -qE '^MACRO-CLOCK(-TEST)? (PASS|FAIL)$$' $$log || continue; \
+	  logs=$$((logs + 1)); \
+	  grep -q '^CORE-PERIOD: $(RATIO_PERIOD_PS).0 ps over' $$log || { unmonitored=$$((unmonitored + 1)); \
+	    echo "no core period of $(RATIO_PERIOD_PS) ps in $$log"; }; \
+	done; \
+	echo "core period $(RATIO_PERIOD_PS).0 ps in $$((logs - unmonitored)) of $$logs logs with a summary"; \
+	if [ $$logs -eq 0 ] || [ $$unmonitored -ne 0 ]; then echo "RATIO-1.3-MACRO-CLOCK-MUTANTS: FAIL: core-period"; exit 1; fi; \
+	echo "RATIO-1.3-MACRO-CLOCK-MUTANTS: PASS, $$logs runs with a summary at $(RATIO_PERIOD_PS) ps"
 
 # the release 1.0 power-up check of the status registers, from its copy
 ratio-status-powerup: $(PLATFORM_READY) $(RATIO_READY)
