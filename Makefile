@@ -171,7 +171,8 @@ test-checks:
 	  scripts/test_check_abstract.py scripts/test_integration_figures.py scripts/test_spare_cells.py \
 	  scripts/test_gds_fixed_date.py scripts/test_compare_views.py scripts/test_eco_patch.py \
 	  scripts/test_apply_mutant.py scripts/test_power_split.py \
-	  scripts/test_path_classes.py scripts/test_bench_period.py scripts/test_clock_record.py
+	  scripts/test_path_classes.py scripts/test_bench_period.py scripts/test_clock_record.py \
+	  scripts/test_macro_clock_lib.py
 
 check-slvt: $(SLVT_FILES)
 	$(PYTHON) scripts/check_slvt.py $(SLVT_FILES)
@@ -346,7 +347,21 @@ include tools/crossing_faults.mk
 endif
 include tools/path_classes.mk
 
-# release 1.3's clock ratio on the power-up and crossing benches
+# release 1.3's clock ratio on the power-up and crossing benches, and its clock tree
 ifeq ($(RELEASE),1.3)
 include tools/bench_period.mk
+include tools/clock_tree.mk
+endif
+
+# the layout's run-time copy of the macro's Liberty view, with the macros' clock
+# insertion delay for the clock tree step (flow/config.mk); a release whose flow has
+# no such copy names none
+SRAM_FLOW_LIB := $(if $(wildcard $(FLOW_DIR)/macro_clock_lib.py),$(FLOW_WORK)/macro_lib/fakeram_256x128.lib)
+ifneq ($(SRAM_FLOW_LIB),)
+$(SRAM_FLOW_LIB): $(FLOW_DIR)/macro_clock_lib.py $(FLOW_CONFIG) $(STAMPS)/layout.sha $(PLATFORM_READY)
+	mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_DIR)/macro_clock_lib.py $(LIB_DIR)/fakeram_256x128.lib $@ \
+	  --insertion-ps $$(sed -n 's/^export SRAM_CLOCK_INSERTION_PS = //p' $(FLOW_CONFIG))
+
+$(FLOW_RESULTS)/inputs.ready: $(SRAM_FLOW_LIB)
 endif

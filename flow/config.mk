@@ -12,13 +12,21 @@ export FUNC_SDC_FILE := $(SDC_FILE)
 # in DONT_USE_CELLS, which only make's command line can set
 export ASAP7_USE_VT ?= LVT SLVT RVT
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The clock tree step reads a run-time copy of the macro's Liberty view with the
+# macros' clock insertion delay (SRAM_CLOCK_INSERTION_PS below), which the
+# project's Makefile writes with macro_clock_lib.py; timing reads the copy as it
+# reads the kit's view. The other steps read the kit's view, since with the
+# insertion delay repair takes the macros for hardened blocks and buffered 5,586
+# nets into or over them at global routing.
+export SRAM_FLOW_LIB = $(WORK_HOME)/macro_lib/fakeram_256x128.lib
+SRAM_STAGE_LIB = $(if $(filter do-4_1_cts,$(MAKECMDGOALS)),$(SRAM_FLOW_LIB),$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib)
+export ADDITIONAL_LIBS += $(SRAM_STAGE_LIB)
 
 # corners
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_STAGE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_STAGE_LIB)
 
 # floorplan
 # hand-off outline, in um
@@ -66,37 +74,29 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
-# The skew bound keeps the port registers within sign-off's window and stops the
-# tree builder from spending skew on timing. At 30 ps the gated branches were
-# left up to 30 ps apart at the fast corner, and 687 ends missed hold before
-# repair; at 15 the tree is balanced and 333 did. The slew aim at the slow
-# corner leaves the clock pins well under the typical corner's limit of 60 ps.
+# The tree builder's own settings (the skew bound and the slew aim) are in
+# tools/clock_tree.mk. The hooks keep the macro clock gates on the tree.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
 # macro clocks and the fabric tree, in ps
-# The lead is taken at the fast corner, where an input's shortest path is a
-# register's 28 ps clock-to-output against the macros' 50 ps hold and 8 ps of
-# uncertainty.
+# The Budgets' lead is taken at the fast corner, where an input's shortest path
+# is a register's 28 ps clock-to-output against the macros' 50 ps hold and 8 ps
+# of uncertainty: each pair is clocked at least SRAM_CLOCK_LEAD, and at most
+# about SRAM_CLOCK_LEAD_SPAN more, ahead of the earliest register that launches
+# into it. The tree builder builds each macro's branch early by the insertion
+# delay that the run-time copy of the macro's view gives its clock pin, at the
+# slow corner, where the tree is built. In a trial from the placement of
+# 21e0a73's layout, 70 ps led the pairs by 23.6 to 42.7 ps at the fast corner
+# (8 of 14 at 30 ps or more), so the delay is 90 ps.
 export SRAM_CLOCK_LEAD = 30
-# more lead than this much past SRAM_CLOCK_LEAD costs hold on the read data
 export SRAM_CLOCK_LEAD_SPAN = 30
-# the pair's clock gate drives both macros; its delay to the far macro's pin is
-# an estimate at the fast corner from extracted parasitics (47 to 52 ps with the
-# RVT gate, 11 ps more to the far pin)
+export SRAM_CLOCK_INSERTION_PS = 90
+# The pair's clock gate drives both macros and stands beside the pair; it takes
+# its LVT twin, which the cell models of the simulations lack, to shorten the
+# macros' clock.
 export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
-export SRAM_CLOCK_GATE_DELAY = 50
-export SRAM_CLOCK_FEED_REACH_UM = 60
-# a pair more than this short of its lead takes an earlier tree net through a
-# buffer of its own; its delay and that of its wire are estimates at the fast
-# corner
-export SRAM_CLOCK_TAP_SHORT = 5
-export SRAM_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
-export SRAM_CLOCK_TAP_DELAY = 15
-export SRAM_CLOCK_TAP_PS_PER_UM = 0.15
-export SRAM_CLOCK_TAP_REACH_UM = 150
 # the slot blockage reaches this far past each pair
 export SRAM_SLOT_HALO_UM := $(MACRO_ROWS_HALO_X)
 # the flow passes the macro row halo to the floorplan step alone, and the spare
