@@ -194,5 +194,5 @@ ratio-reset-x-netlist: $(PLATFORM_READY) $(RATIO_READY)
 	  $(RATIO_BENCH_DIR)/reset_x_tb.sv > $(CHECKS_DIR)/reset_x_netlist.log 2>&1; \
 	$(call sim-verdict,$(CHECKS_DIR)/reset_x_netlist.log,RESET-X)
 
-# the release run takes both
-RELEASE_CHECKS += check-ratio-1.3 check-ratio-1.3-netlist
+# the release run takes both, and the mutants of the patch and of the gating at the new period
+RELEASE_CHECKS += check-ratio-1.3 check-ratio-1.3-netlist check-ratio-1.3-mutants check-ratio-1.3-macro-clock-mutants
