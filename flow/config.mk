@@ -16,8 +16,10 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # macros' clock insertion delay (SRAM_CLOCK_INSERTION_PS below), which the
 # project's Makefile writes with macro_clock_lib.py; timing reads the copy as it
 # reads the kit's view. The other steps read the kit's view, since with the
-# insertion delay repair takes the macros for hardened blocks and buffered 5,586
-# nets into or over them at global routing.
+# insertion delay repair takes the macros for hardened blocks: read by every
+# step, it buffered 5,586 nets into or over them at global routing; read by the
+# clock tree step, its repair after the tree added 11,467 buffers. So timing
+# repair after the tree runs at the start of global routing (pre_global_route.tcl).
 export SRAM_FLOW_LIB = $(WORK_HOME)/macro_lib/fakeram_256x128.lib
 SRAM_STAGE_LIB = $(if $(filter do-4_1_cts,$(MAKECMDGOALS)),$(SRAM_FLOW_LIB),$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib)
 export ADDITIONAL_LIBS += $(SRAM_STAGE_LIB)

@@ -101,22 +101,4 @@ while {[gets $handle line] >= 0} {
 close $handle
 utl::info FLW 967 "hold ends before repair: [join [lmap {kind number} $kinds {format "%d %s" $number $kind}] {, }]"
 
-repair_timing_helper -setup
-
-# The hold cells are barred with the platform's other small cells, but one of
-# them does the work of several buffers on the scan hops and SRAM inputs.
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(HOLD_CELLS)
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# timing after repair
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 write_def $::env(RESULTS_DIR)/4_cts.def
