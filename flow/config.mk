@@ -19,7 +19,7 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # insertion delay repair takes the macros for hardened blocks: read by every
 # step, it buffered 5,586 nets into or over them at global routing; read by the
 # clock tree step, its repair after the tree added 11,467 buffers. So timing
-# repair after the tree runs at the start of global routing (pre_global_route.tcl).
+# repair after the tree runs at the start of global routing (tree_repair.tcl).
 export SRAM_FLOW_LIB = $(WORK_HOME)/macro_lib/fakeram_256x128.lib
 SRAM_STAGE_LIB = $(if $(filter do-4_1_cts,$(MAKECMDGOALS)),$(SRAM_FLOW_LIB),$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib)
 export ADDITIONAL_LIBS += $(SRAM_STAGE_LIB)
@@ -120,7 +120,7 @@ export SETUP_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/tree_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
 
