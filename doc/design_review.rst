@@ -251,12 +251,12 @@ id      failing case                                severity  fix               
 ======  ==========================================  ========  ===========================================  ==========================
 R12-01  release 1.2's worst setup path at SS        serious   the tree builder's skew limit is 15 ps in    the release 1.3 record:
         (+30.8 ps, weight_operand[121] to lane                place of 30, so that it balances the gated   launch and capture
-        15's product) loses 54 ps between two                 branches and spends no skew on timing; the   arrivals on the ten worst
-        gated branches clocked at 358 and 304 ps;             macro clock gates are still fed from the     setup paths, macro clock
-        the macro clocks miss their aim (transform            built tree to the lead of the Budgets,       leads at FF and SS, hold
-        pairs 92 to 113 ps early at FF, the root              since the tree builder takes no lead for     cell count
-        feature pair up to 35 ps late), and hold              them
-        repair places 2,255 cells against release
+        15's product) loses 54 ps between two                 branches and spends no skew on timing; from  arrivals on the ten worst
+        gated branches clocked at 358 and 304 ps;             68b7b59 the macro clock gates stay on the    setup paths, macro clock
+        the macro clocks miss their aim (transform            tree and the builder builds each pair's      leads at FF and SS, hold
+        pairs 92 to 113 ps early at FF, the root              branch to the lead of the Budgets from an    cell count; trial-1.3-c
+        feature pair up to 35 ps late), and hold              insertion delay in the clock tree step's
+        repair places 2,255 cells against release             copy of the macro view
         1.0's 479
 R12-02  the release record names the bounded        minor     a record takes its worst path from the path  the release 1.3 record
         crossing reg_width[3] to size_valid (+533             of the worst slack, with the ten worst

@@ -75,13 +75,17 @@ Timing
 
 - The gate's enable is checked against the gate's own clock pin (the
   clock-gating check of the timer). The gate stands next to its pair, where
-  the macro clock buffers stood in release 1.1, and takes the register tree
-  at the point that clocks its macros SRAM_CLOCK_LEAD (30 ps) ahead of the
-  earlier of their launching registers at the fast corner, with its own delay
-  (about 25 ps there) in place of the buffer's. Where no tree net within reach
-  is early enough, the pair runs short of the lead as in release 1.1 (part
-  feature pair 1 was 3 to 13 ps behind its launching registers in
-  signoff-6), and hold repair pads its inputs. The enable register launches
+  the macro clock buffers stood in release 1.1. In release 1.2 it takes the
+  register tree at the point that clocks its macros SRAM_CLOCK_LEAD (30 ps)
+  ahead of the earlier of their launching registers at the fast corner, with
+  its own delay (about 25 ps there) in place of the buffer's. Where no tree
+  net within reach is early enough, the pair runs short of the lead as in
+  release 1.1 (part feature pair 1 was 3 to 13 ps behind its launching
+  registers in signoff-6), and hold repair pads its inputs. From release 1.3
+  (68b7b59) the gate stays on the tree while it is built, and the tree
+  builder builds the pair's branch early by the insertion delay that the
+  clock tree step's copy of the macro view gives the macro's clock pin
+  (specification, "Release 1.3"). The enable register launches
   later than the gate closes, by the lead and the gate's delay, which costs
   setup on that one path and eases hold. At the far pairs, whose enable registers stand beside the pair
   (one copy of the address stage at each pair), the path is one register

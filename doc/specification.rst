@@ -740,7 +740,9 @@ in the layout:
   Clocking the gates later would delay every register behind them.
 * Each macro pair's clock gate is built by the clock tree step to the aim of
   the Budgets section (30 ps ahead of the earliest launching register at FF,
-  at most about 30 ps more), not fed from a finished register tree.
+  at most about 30 ps more), not fed from a finished register tree. Done
+  from 68b7b59 by an insertion delay in the clock tree step's copy of the
+  macro view (Release 1.3, below).
 * The distance transform, the sequencer and ``detect_tready`` are left to
   timing repair, which closed them in the trial.
 * Hold repair is judged against release 1.0's 479 cells once the branches are
@@ -760,11 +762,18 @@ RTL, constraints, flow, spare cell script and design file are frozen in
 
 The clock tree is built with a skew bound of 15 ps in place of 30, so that
 the tree builder balances the gated branches and spends no skew on timing
-(design review R12-01). The macro clock gates are still fed from the built
-register tree at the lead of the Budgets, as in release 1.2, because the
-tree builder takes no lead for them; the pairs that no tree net within reach
-clocks early enough stay short of the lead, and hold repair pads their
-inputs. The input stage's clock gates stay where placement puts them, since
+(design review R12-01). The macro clock gates stay on the tree while it is
+built, each beside its pair, and the tree builder builds each pair's branch
+to the lead of the Budgets: the clock tree step reads a copy of the macro's
+Liberty view whose clock pin carries an insertion delay of 90 ps (a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` group), which the
+builder balances against the registers at the slow corner and which timing
+does not read. 90 ps at the slow corner gave every macro a lead of 35 to
+59 ps at the fast corner in the layout of f7b456c (trial-1.3-c.rst and the
+release record). The taps on the finished register tree of release 1.2 are
+gone. Every other step reads the kit's view, since with the insertion delay
+repair takes the macros for hardened blocks, and the timing repair after the
+tree runs at the start of global routing for the same reason. The input stage's clock gates stay where placement puts them, since
 timing repair closes the stream inputs after the clock tree. ``product_first``
 is not copied, because its class met after the clock tree and its repair in
 the trial.
@@ -772,5 +781,6 @@ the trial.
 The ECO adds a buffer beside the pin of every input whose first cell stands
 more than 20 um from the pin, because timing repair can replace an input's
 port buffer by one near its loads, and a timing model has no place for the
-wire back to the pin (six ports in the layout of 21e0a73).
+wire back to the pin (six ports in the layout of 21e0a73, 25 in that of
+f7b456c).
 
