@@ -478,6 +478,82 @@ Release 1.3
 Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
 function, port cycles, outline, notch, pins, pin order, layers, grid and
 macro places, laid out anew with the core clock at 0.833 ns. Either part
+takes the same place in the SoC. Its views are in ``views/release-1.3/``,
+from the layout of f7b456c. The two grades side by side, from signoff-29
+(release 1.3, the layout of f7b456c) and signoff-19 (release 1.2):
+
+==============================  ==========================  ==========================
+item                            release 1.2                 release 1.3
+==============================  ==========================  ==========================
+core clock, function            0.909 ns (1.1 GHz)          0.833 ns (1.2 GHz)
+fabric clock, scan shift        2.5 ns, 10 ns               2.5 ns, 10 ns
+uncertainty, core clock         25 ps setup, 8 ps hold      25 ps setup, 8 ps hold
+port budgets                    320 ps, 500 ps, 1.25 ns     320 ps, 500 ps, 1.25 ns
+bounds of the crossings,        909 ps                      833 ps
+resets and scan ports
+worst setup slack at SS         +30.8 ps                    +20.3 ps (MAC array)
+hold asked at the ports at FF,  up to 171 ps                up to 198 ps (reset pins;
+from the models                                             stream inputs 184 ps)
+power on the sign-off workload  72.8 mW                     75.1 mW
+static drop VDD, VSS            1.40%, 1.46%                1.11%, 1.48% (signoff-30)
+==============================  ==========================  ==========================
+
+Release 1.3's core clock reaches its registers at 345 ps on average at SS and
+220 ps at FF (signoff-29). The hold asked at a port is the largest first entry
+(smallest transitions) of the hold tables of the functional models at FF,
+counted from the block's clock pin. Against release 1.2's models, the first
+entries move by interface as follows (``scripts/model_first_entries.py`` on
+the functional models of ``views/release-1.2/`` and ``views/release-1.3/``,
+at FF for hold and at SS for setup and clock to output); a positive change is
+a larger requirement or a later output. This replaces the table of the views
+of 8b472ba that these notes gave before; its method was not written down,
+and the script gives release 1.2's largest hold as that table did (171 ps).
+
+====================  ======================  ======================  ======================
+ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
+====================  ======================  ======================  ======================
+``part_t*`` inputs    -15.9 to +36.7          -114.1 to +111.1        -
+``root_t*`` inputs    -35.5 to +44.9          -106.6 to +72.4         -
+``part_tready``,      -                       -                       -99.0 to -53.1
+``root_tready``
+``detect_tready``     +17.2                   -54.7                   -
+``detect_t*``         -                       -                       -78.4 to +4.5
+outputs
+``ahb_h*`` ports      +3.8 to +72.8           -116.7 to +180.5        +63.9 to +242.0
+reset pins            +24.7 to +28.5          -31.8 to +94.5          -
+====================  ======================  ======================  ======================
+
+A top level that holds the notch interface with release 1.2's models must
+time it again with release 1.3's, at the new period: the stream inputs ask
+for up to 45 ps more hold at the fast corner, the AHB ports up to 73 ps. The
+abstract is equal to release 1.2's (340 pins, their shapes and order, the
+obstructions and the size), and the scan chain table keeps 19,449
+flip-flops in 16 chains of 1,215 or 1,216 in a new order, so test patterns
+must be made again. The spare cell list holds 574 cells in 41 groups at new
+places.
+
+The models of release 1.3 agree with flat timing of the routed block within
+1.4 ps at every port (``make check-timing-model`` on the layout of f7b456c).
+In the layout of 8b472ba, timing repair had moved the buffer of ``root_tlast``
+99 um from its pin, and the 15 fF of wire on the port put its model 6.6 ps
+off flat timing. The ECO gives a port a buffer beside its pin wherever the
+first load stands more than 20 um away: in the layout of f7b456c, 25 buffers
+at 24 inputs (``part_tdata[54]``, ``part_tlast``, ``part_tuser``,
+``root_tlast``, ``root_tuser``, ``root_tvalid``, ``scan_en``, ``test_mode``
+and the 16 ``scan_in`` bits; ``scan_in[1]`` took a second one in the last
+functional round).
+
+What does not change: the outline and notch, every pin's layer, shape and
+place, the supply straps and feed points, the ports' cycles and protocols,
+the reset rules of the interface specification, and the clocks' periods and
+uncertainties.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
+function, port cycles, outline, notch, pins, pin order, layers, grid and
+macro places, laid out anew with the core clock at 0.833 ns. Either part
 takes the same place in the SoC. Its views are in ``views/release-1.3/``.
 The two grades side by side, from signoff-25 (release 1.3, the layout of
 21e0a73) and signoff-19 (release 1.2):

@@ -58,6 +58,13 @@ signoff-24     878d421  whole, release  +15.0               +4.0                
 signoff-25     f977022  whole sign-off  +13.7               +4.0                 0    64,768  11,899
 signoff-26     e1105e9  whole, release  +13.7               +4.0                 0    64,768  11,899
 signoff-27     a31a09f  whole, release  +51.5               +3.6       36        0    61,154  11,597
+trial-1.3-c    pre      clock tree, GR  +12.5               +4.1
+only-1         68b7b59  sign-off, part  +16.3               +7.4
+signoff-28     ed40504  whole sign-off  +16.3               +7.4                 0    74,560  12,843
+only-2         1446385  sign-off, part  +16.1
+only-3         f7b456c  sign-off, part  +20.3
+signoff-29     e1ea611  sign-off, part  +20.3               +6.7                      64,313  11,870
+signoff-30     aab7815  whole, release  +20.3               +6.7                 0    64,313  11,870
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -232,7 +239,7 @@ Notes:
 - signoff-21 is ``make signoff SIGNOFF_FLAGS=--record`` in the work tree at
   5b72377 on release 1.3's layout: SIGNOFF PASS with 30 checks, power
   75.01 mW. The status bench on the routed netlist could not run, and the
-  checks after it were not reached (release-1.3.rst).
+  checks after it were not reached (release-1.3-e1105e9.rst).
 - signoff-22 is ``make signoff-1.1 SIGNOFF_FLAGS=--release`` in a clean clone
   of b7f1c0b: SIGNOFF PASS with 32 checks, record 16 of 16, its project checks
   passing, in 98 min beside release 1.3's runs, with its record's netlist.
@@ -274,10 +281,43 @@ Notes:
   its project checks passing, exit status 0 after 50 min 9 s, with the
   netlist of its record (80a893bc...).
 
+- trial-1.3-c is seven settings of the clock tree step from the placement
+  of 21e0a73, at the clock tree step and global route, the flow's own
+  figures (trial-1.3-c.rst; the row gives trial g, the insertion delay in the
+  macro view, at the clock tree step).
+- only-1 is ``signoff run --only slack,electrical,clocks`` on the layout of
+  68b7b59, the first with the macro clock gates built by the tree builder:
+  the three checks passed. signoff-28 is ``make signoff
+  SIGNOFF_FLAGS=--record`` in the work tree at ed40504 on that layout: SIGNOFF
+  PASS with 30 checks and every project check passing in 74 min, power
+  75.94 mW, 2,262 hold cells, every macro within the lead's aim; its placed
+  cells (74,560, of them about 11,000 buffers of the repair after the tree)
+  sent the repair out of the clock tree step. Its figures were not committed
+  to ``runs/signoff.csv``.
+- only-2 is the same partial run on the layout of 1446385, stopped after
+  slack and electrical passed: its repair before global routing had run
+  without the bar on DONT_USE_CELLS (17,492 RVT flops), and its ECO rounds
+  ran it too (trial-1.3-c.rst). only-3 is the partial run on the layout of
+  f7b456c, which mends both, stopped after slack and electrical passed; its
+  figures come from ``make clock-record`` on its parasitics.
+- signoff-29 is ``signoff run --record --only bench,size,placement,routing,
+  power,slack,constrained,exceptions,clocks,electrical`` in the work tree at
+  e1ea611 on the layout of f7b456c: the ten checks passed, and it wrote the
+  figures of ``runs/signoff.csv`` that release 1.3 holds (1931 s).
+
+- signoff-30 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+  clean clone of aab7815 beside the locked files, release 1.3 from the layout
+  of f7b456c: SIGNOFF PASS with 31 checks, record 16 of 16, every project
+  check passing, exit status 0 after 1 h 24 min 41 s, with the routed netlist
+  that signoff-29 timed. CI (``.ci/run`` with no HOME) passed in a clean
+  clone of aab7815 in 27 min 15 s beside it.
+
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
 release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
 (release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
--17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3.rst (release 1.3,
-signoff-21, -24, -25 and -26, with signoff-20, -22, -23 and -27).
+-17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3-e1105e9.rst
+(release 1.3 as first released, signoff-21, -24, -25 and -26, with
+signoff-20, -22, -23 and -27), trial-1.3-c.rst, release-1.3.rst (release 1.3
+from the layout of f7b456c, signoff-29 and signoff-30).

@@ -12,7 +12,7 @@ release 1.3 clocks the core at 1.2 GHz (0.833 ns), release 1.2 at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.3 (the layout of 21e0a73, signoff-26): the L with the
+The picture is the routed block of release 1.3 (the layout of f7b456c, signoff-30): the L with the
 HOG block's notch at the upper right, the seven macro pairs outlined and
 named, the standard cells coloured by the unit they belong to, grey for cells
 that the flow inserted, the 41 spare cell groups in magenta and the pins in
@@ -34,7 +34,7 @@ and their records are in [runs/](runs/runs.rst), the hand-off views of release
 
 ## Releases
 
-**Release 1.3** is commit e1105e9, the 1.2 GHz speed grade of release 1.2:
+**Release 1.3** is commit aab7815, the 1.2 GHz speed grade of release 1.2:
 the core clock runs at 0.833 ns at SS 0.63 V 100 C with 5% OCV, with release
 1.2's function, cycle timing, outline, notch, pins, layers, grid and macro
 places, so that chip integration can use either part. What changed since
@@ -45,14 +45,23 @@ release 1.2:
   figure is release 1.2's. The RTL is release 1.2's; the speed plan
   (specification, "Speed plan for release 1.3", reviewed as S-01 to S-07 in
   the design review) found no path class that needed an RTL change.
-- Layout: the clock tree is built with a skew bound of 15 ps in place of 30,
-  so that the gated branches come out balanced (design review R12-01;
-  [runs/trial-1.3-b.rst](runs/trial-1.3-b.rst)). Functional ends short of hold
-  before repair fell from 687 to 333, and the flow's own setup after global
-  routing rose from +7.4 to +14.9 ps. The ECO gives an input a buffer beside
-  its pin wherever repair left its first load more than 20 um away (six
-  ports), so that the timing models agree with flat timing
-  ([runs/release-1.3.rst](runs/release-1.3.rst), "Port buffers").
+- Clock tree: built with a skew bound of 15 ps in place of 30, so that the
+  gated branches come out balanced (design review R12-01;
+  [runs/trial-1.3-b.rst](runs/trial-1.3-b.rst)). The macro clock gates stay
+  on the tree while it is built, each beside its pair, and the tree builder
+  builds each pair's branch to the Budgets' lead of 30 to 60 ps at FF from an
+  insertion delay of 90 ps on the macro's clock pin, in a copy of the macro's
+  Liberty view that only the clock tree step reads (`flow/macro_clock_lib.py`;
+  timing does not read the delay). Release 1.2's taps on the finished
+  register tree are gone. The timing repair after the tree runs at the start
+  of global routing (`flow/tree_repair.tcl`), on the kit's view, since with
+  the copy repair took the macros for hardened blocks
+  ([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)).
+- ECO: an input gets a buffer beside its pin wherever repair left its first
+  load more than 20 um away (25 buffers at 24 inputs, 16 of them `scan_in`),
+  so that the timing models agree with flat timing
+  ([runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst), "Port
+  buffers").
 - Release 1.2's sources are frozen in `releases/1.2/` (`make signoff-1.2`),
   with its faults on the frozen copy; its views are stamped with the commit of
   the frozen sources and are otherwise unchanged.
@@ -64,46 +73,49 @@ release 1.2:
   the macro clock test-mode bench, the macro clock workload run and all
   twelve tests of the main bench also run at 0.833 ns against 2.5 ns, on the
   RTL and the routed netlist, from copies of the locked benches where these
-  fix the period (`make check-ratio-1.3`, `make check-ratio-1.3-netlist`;
-  verification plan, "Release 1.3"). The status bench's stand-in follows the
-  new netlist. The sign-off target runs every project check and fails at the
-  end if one failed.
-- Views in [views/release-1.3/](views/release-1.3/): the abstract equals
-  release 1.2's; the timing models, constraints, scan chain table and spare
-  cell list are new ([doc/integration.rst](doc/integration.rst), "Release
-  1.3", sets the two grades side by side).
+  fix the period (`make check-ratio-1.3`, `make check-ratio-1.3-netlist`), and
+  the mutants of the patch and of the macro clock gating run against them at
+  0.833 ns (`make check-ratio-1.3-mutants`, `make
+  check-ratio-1.3-macro-clock-mutants`; verification plan, "Release 1.3").
+  The sign-off target runs every project check and fails at the end if one
+  failed.
+- Views in [views/release-1.3/](views/release-1.3/), from the layout of
+  f7b456c: the abstract equals release 1.2's; the timing models, constraints,
+  scan chain table and spare cell list are new
+  ([doc/integration.rst](doc/integration.rst), "Release 1.3", sets the two
+  grades side by side).
 
-signoff-26, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of e1105e9 with an empty `build/`, beside the locked files, built
+signoff-30, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of aab7815 with an empty `build/`, beside the locked files, built
 release 1.3 from RTL to GDS, its equivalence, feed points and views, and ran
-the whole sign-off of release 1.3 and the project's checks in 1 h 41 min
-21 s. It ended with exit status 0, and the sign-off command with
+the whole sign-off of release 1.3 and the project's checks in 1 h 24 min
+41 s. It ended with exit status 0, and the sign-off command with
 
     SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
 
-The worst setup path at 0.833 ns is `detect_tready` to the detection FIFO's
-full flag, +13.7 ps at SS, captured at 311.9 ps (an input port, so it has no
-launch clock); the worst path between registers is `weight_operand[49]` to
-lane 6's `product[15]`, +26.8 ps, launched at 374.6 ps and captured at
-306.9 ps. Release 1.2's worst path, `weight_operand[121]` to lane 15's
-`product[15]`, had +30.8 ps at 0.909 ns, launched at 358.0 and captured at
-304.0 ps. The layout holds 2,453 hold cells against release 1.2's 2,966 by
-the same count. Five of its fourteen macros are clocked within the aim of 30
-to 60 ps ahead of their launching registers at FF (root feature pair 11.5 and
-5.5 ps, none behind), against four of fourteen in release 1.2 (root feature
-pair 10.5 and 16.5 ps behind). The power on release 1.2's workload is
-75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage
-2.5), sequential 6.9, combinational 4.4 and clock tree 4.1, leakage 2.0 of
-it. Its record is [runs/release-1.3.rst](runs/release-1.3.rst): report
-excerpts, the power split, the clock record, each class against release 1.2,
-the port buffers, the faults and mutants, the view comparisons and the sums
-of the GDS, netlist and parasitics. CI (`.ci/run`, with no HOME) passed in a
-clean clone of e1105e9 in 29 min 45 s, beside the first half hour of
-signoff-26.
+record 16 of 16. The worst setup path at 0.833 ns is `weight_operand[169]`
+to lane 21's `product[15]`, +20.3 ps at SS, launched at 367.6 ps and
+captured at 316.6 ps (release 1.2: `weight_operand[121]` to lane 15's
+`product[15]`, +30.8 ps at 0.909 ns, launched at 358.0 and captured at
+304.0 ps). The layout holds 2,037 hold cells against release 1.2's 2,966 by
+the same count, and every one of its fourteen macros is clocked within the
+aim of 30 to 60 ps ahead of its launching registers at FF (35.0 to 59.0 ps),
+against four of fourteen in release 1.2. The power on release 1.2's
+workload is 75.1 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and
+leakage 2.5), sequential 6.9, combinational 4.4 and clock tree 4.2, leakage
+2.0 of it. Its record is [runs/release-1.3.rst](runs/release-1.3.rst).
+CI (`.ci/run`, with no HOME) passed in a clean clone of aab7815 in 27 min
+15 s, beside the first half hour of signoff-30.
 
-The first release run, signoff-24 of 878d421, passed the sign-off command
-but ended with exit status 2 on the timing model check at `root_tlast`; the
-port buffer rule (21e0a73) mended it.
+Release 1.3 was first released as e1105e9 (signoff-26, SIGNOFF PASS), whose
+clock tree step fed the macro clock gates from the finished register tree:
+five of its fourteen macros were within the lead's aim and it held 2,453
+hold cells. Its record is
+[runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst). A layout
+between the two (68b7b59, signoff-28 with `--record`) passed the whole
+sign-off command with every macro within the aim, but held 74,560 placed
+cells, since the clock tree step's repair read the copy of the macro view
+([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)).
 
 **Release 1.2** is commit 2d90192, built now from `releases/1.2/` by `make
 signoff-1.2`. signoff-23, `make signoff-1.2 SIGNOFF_FLAGS=--release` in a
@@ -199,85 +211,77 @@ otherwise unchanged.
 
 ## Status
 
-Release 1.3 passes sign-off at 0.833 ns: signoff-26 above gave **SIGNOFF PASS**,
-record 16 of 16, and every project check passed. The table gives the run and
-commit of each figure; signoff-26's figures equal those that signoff-25
-(`make signoff SIGNOFF_FLAGS=--record` in the work tree from f977022, the same
-layout) recorded. Every figure of release 1.3 comes from signoff-25
-(f977022) or signoff-26 (e1105e9), both on the layout of 21e0a73; commits
-after e1105e9 change documents and records only.
+Release 1.3 passes sign-off at 0.833 ns: signoff-30 above gave **SIGNOFF PASS**,
+record 16 of 16, and every project check passed. The table gives the run and commit of each figure: the
+layout of f7b456c was recorded by signoff-29 (``signoff run --record`` of
+the ten checks that give the recorded figures, in the work tree at e1ea611)
+and signed off whole by signoff-30 at aab7815; the clock record is of only-3's
+parasitics of the same layout. Commits after aab7815 change documents and
+records only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 |---|---|---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +13.7 ps, `detect_tready` to the detection FIFO's full flag, captured at 311.9 ps; between registers +26.8 ps, `weight_operand[49]` to lane 6's product, launch 374.6 and capture 306.9 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-26, e1105e9; capture arrival by `make clock-record` on signoff-25, f977022 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| hold | met at SS, TT and FF in both modes | +4.0 ps worst (shift, FF); +6.6 ps in function at FF | +5.6 ps | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,453 | 2,966 by the same count | `make clock-record` on signoff-25, f977022 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | **missed**: 5 of 14 macros within; root feature pair 11.5 and 5.5 ps, part feature pairs 17.8 to 25.4 ps, none behind | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind, transform pairs 106 to 118 ps ahead | `make clock-record` on signoff-25, f977022 (the layout of 21e0a73, whose netlist and parasitics signoff-26 rebuilt) | `make clock-record` on signoff-23 (b7f1c0b, release 1.2's layout) |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 12.4 ps port skew, 50.9 ps slew, 34.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,768 placed (574 of them spares) | 53,185, 64,005 | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| SLVT share | at most 28% of cells | 9.2% | passes | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
-| IR drop | at most 3% of VDD per rail | 1.09% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| power | at most 80 mW on release 1.2's workload | 75.0 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.1; leakage 2.0 of it | 72.8 mW | signoff-26, e1105e9, `make power-split` | signoff-19, 2d90192 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 60,403 compare points on 20,000 random cycles | 590 points | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-26, e1105e9 | signoff-19, 2d90192 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist; pairs clocked in 0.6% to 38.2% of the cycles | the same | signoff-26, e1105e9, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9) | the same | signoff-26, e1105e9, `make check-macro-clock-mutants` | signoff-19, 2d90192 |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued | the same | signoff-26, e1105e9, `make eco-mutants` | signoff-19, 2d90192 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-26, e1105e9, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
-| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist, the macro clock test-mode bench and workload run and all twelve main-bench tests among them | not run | signoff-26, e1105e9, `make check-ratio-1.3`, `-netlist` | - |
-| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-26, e1105e9, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.1 ps | 132 of 132, worst 4.0 ps | signoff-26, e1105e9, `make check-timing-model` | signoff-19, 2d90192 |
-| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-26, e1105e9, `make checks-final` | signoff-19, 2d90192 |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-29, e1ea611 | signoff-19, 2d90192 |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +20.3 ps, `weight_operand[169]` to lane 21's product, launch 367.6 and capture 316.6 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-29, e1ea611; arrivals by `make clock-record` on only-3, f7b456c | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
+| hold | met at SS, TT and FF in both modes | +6.7 ps worst (shift, FF) | +5.6 ps | signoff-29, e1ea611 | signoff-19, 2d90192 |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,037 (e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on only-3, f7b456c | `make clock-record` on signoff-23 (b7f1c0b) |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 35.0 to 59.0 ps (e1105e9: 5 of 14) | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind | `make clock-record` on only-3, f7b456c | `make clock-record` on signoff-23 (b7f1c0b) |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 17.3 ps port skew, 53.0 ps slew, 37.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-29, e1ea611 | signoff-19, 2d90192 |
+| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-29, e1ea611 | signoff-19, 2d90192 |
+| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,313 placed (574 of them spares) | 53,185, 64,005 | signoff-29, e1ea611 | signoff-19, 2d90192 |
+| SLVT share | at most 28% of cells | 9.4% | passes | `make checks-final` in the work tree on f7b456c's layout | signoff-19, 2d90192 |
+| IR drop | at most 3% of VDD per rail | 1.11% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-30, aab7815 | signoff-19, 2d90192 |
+| power | at most 80 mW on release 1.2's workload | 75.1 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.2; leakage 2.0 of it | 72.8 mW | signoff-29, e1ea611, `make power-split` | signoff-19, 2d90192 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-30, aab7815; routing signoff-29 | signoff-19, 2d90192 |
+| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 19,457 registers' next states, on 64 random runs of 20,000 cycles | 590 points | signoff-30, aab7815 | signoff-19, 2d90192 |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-29, e1ea611 | signoff-19, 2d90192 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-30, aab7815 | signoff-19, 2d90192 |
+| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-30, aab7815 | signoff-19, 2d90192 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-30, aab7815 | signoff-19, 2d90192 |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist | the same | signoff-30, aab7815, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9), at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-30, aab7815, `make check-macro-clock-mutants`, `make check-ratio-1.3-macro-clock-mutants` | signoff-19, 2d90192 |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued, at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-30, aab7815, `make eco-mutants`, `make check-ratio-1.3-mutants` | signoff-19, 2d90192 |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-30, aab7815, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
+| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist; the mutants at 0.833 ns in 74 runs, each with the monitor's period | not run | signoff-30, aab7815, `make check-ratio-1.3`, `-netlist` | - |
+| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-30, aab7815, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
+| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.4 ps | 132 of 132, worst 4.0 ps | `make check-timing-model` in the work tree on f7b456c's layout; signoff-30, aab7815 | signoff-19, 2d90192 |
+| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
-the hold cell count, the macro clock leads, the gated branches' balance at
-SS and the gating mutants not run at 833 ps. The sign-off command reads one
-pending list, and the locked one is `tb/pending`, so there is no
-`signoff/pending`. The keys (`release_1_3:...`) are the project's own, since
-none is a check of the sign-off command. The main figures of the last
+the hold cell count and the gated branches' balance at SS. The sign-off
+command reads one pending list, and the locked one is `tb/pending`, so there
+is no `signoff/pending`. The keys (`release_1_3:...`) are the project's own,
+since none is a check of the sign-off command. The main figures of the last
 recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
-- Hold repair is not near release 1.0's 479 cells: release 1.3's layout holds
-  2,453 hold cells (release 1.2: 2,966 by the same count). The balanced tree
-  halved the functional ends short of hold before repair (trial-1.3-b), but
-  5% OCV on the gated branches' own parts still leaves paths between
-  registers behind different gates short at FF, and the shift-mode ECO round
-  adds about 500 buffers.
-- The macro clock gates are not built to their aim by the tree builder: they
-  are still fed from the built register tree by the clock tree step, which
-  finds no net early enough for five pairs. At FF the root feature pair leads
-  its launching registers by 11.5 and 5.5 ps, the part feature pairs by 17.8
-  to 25.4 ps and filter pair 0 by 20.8 and 27.1 ps, against the aim of 30 ps;
-  a longer tap reach did not change the search's choice under the new skew
-  bound (trial-1.3-b). Hold repair pads those inputs.
-- The ten worst setup paths of the MAC array still lose 36 to 68 ps between
-  launch (late arrival) and capture (early arrival) at SS, OCV included: the
-  operand registers' gate has a deep branch of 514 registers and each lane's
-  product gate a shallow one of 16, which the tree balances at the fast
-  corner but not at SS. The copies of `product_first` and the input stage's
-  gates at the pins, which the speed plan named, were not made, since their
-  classes met without them.
-- The port buffers that the ECO adds at six inputs cost those ports 27 to
-  34 ps of setup slack at SS, since a BUFx2 drives the wire to the old first
-  load; a stronger buffer was not tried.
-- The mutants of release 1.1's patch and of the macro clock gating were not
-  run again against the benches at 0.833 ns added in ac7cf0c.
+- Hold repair is not near release 1.0's 479 cells: the layout holds 2,037
+  hold cells (e1105e9: 2,453; release 1.2: 2,966 by the same count). With
+  the macros' branches built to their lead, no SRAM input is short of hold
+  before repair; the cells now sit mostly on paths between registers behind
+  different clock gates (in the routed database of f7b456c: the distance
+  transform's `row_word` 357, the read stages' `transport_data` 398, the
+  scan hops 199), where 5% OCV on the branches' own parts leaves them short
+  at FF. Feeding such gates from a common buffer was not tried.
+- The gated branches are not balanced at SS: the register paths among the
+  ten worst setup paths lose 49 to 51 ps between late launch and early
+  capture, OCV included (release 1.2's worst path lost 54). The copies of
+  `product_first` and the input stage's gates at the pins, which the speed
+  plan named, were not made, since their classes met without them.
+- The macros' lead is built at the slow corner from an insertion delay of
+  90 ps in a copy of the macro view that only the clock tree step reads; at
+  FF the leads spread from 35.0 to 59.0 ps, transform pair 1's lower macro
+  1 ps inside the aim's upper end. One delay serves all 14 macros, since they
+  are one cell.
+- The ECO puts 25 port buffers at 24 inputs (16 of them `scan_in`, and
+  `scan_in[1]` twice, since the last functional round found its first buffer
+  too far again). The rule mends in the ECO what timing repair did earlier,
+  and a BUFx2 there costs an input 27 to 34 ps of setup slack (measured at
+  e1105e9); keeping the port buffers from repair was not tried.
 - The layout's inputs stamp covers every flow file, so a change to the ECO
   alone builds the layout again from synthesis.
-- The port buffer rule mends, in the ECO, what timing repair did earlier in
-  the flow: repair may still remove or move an input's buffer before the
-  routed design, and the ECO puts one back beside the pin. Keeping the port
-  buffers from repair (dont_touch after placement) would act at the cause,
-  but changes the whole layout and was not tried.
 - The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
   one or two at a time beside release 1.3's first runs, not two at a time
   before them. Release 1.0's run with the lock check (signoff-27) came after
@@ -297,7 +301,7 @@ What remains open, with the reason:
   the bench cannot set ([doc/verification.rst](doc/verification.rst)).
 - Of the further recovery that release 1.1's power report pointed to, none
   was attempted: flop enables that are high without need (sequential cells
-  6.9 mW in release 1.3), the clock tree (4.1 mW) and the hold cells (design
+  6.9 mW in release 1.3), the clock tree (4.2 mW) and the hold cells (design
   review R12-03). The power goal is met by the macro clock gates alone. The macro places are those of release
   1.1, since neither report gave a reason to move them.
 - The power-up clears rely on the clock periods of the interface
@@ -323,8 +327,9 @@ What remains open, with the reason:
 - `duplicates` lists release 1.0's frozen sources in `releases/1.0/` against
   `rtl/` and `flow/`, which they must repeat; the new benches' port maps and
   headers against the locked benches; the netlist targets of the power-up
-  benches against their RTL targets; and the early-tap loop of the clock tree
-  step against its feed loop.
+  benches against their RTL targets; and release 1.3's clock tree hooks
+  (`flow/tree_repair.tcl`, `flow/pre_cts.tcl`) against the frozen clock tree
+  hooks of releases 1.0 and 1.2, whose repair and gate placement they keep.
 
 ## Building and testing
 
@@ -378,6 +383,7 @@ add `--record` or `--release`) and the project's checks of that release.
 | `make check-macro-clock`, `-netlist`, `-test-mode`, `-test-mode-netlist`, `-mutants` | each macro's clock edges against its accesses on the workload, every edge in test mode and shift, on the RTL and the routed netlist, and 36 mutants of the gating |
 | `make powerup-checks`, `make powerup-checks-final` | release 1.1's power-up and overlap benches and the benches of release 1.2 for its patch, on the RTL and the routed netlist |
 | `make eco-mutants` | the 30 mutants of release 1.1's patch against those benches |
+| `make check-ratio-1.3`, `-netlist`, `-mutants`, `-macro-clock-mutants` | the power-up, crossing and macro clock benches at 0.833 ns against 2.5 ns on the RTL and the routed netlist, from copies of the locked benches, and the patch's and the gating's mutants against them |
 | `make power-split` | the power split of a sign-off run (`POWER_RUN`, by default the release's own) |
 | `make clock-record RECORD_RUN=...` | the macro clock leads at SS and FF, the ten worst setup paths with launch and capture arrivals, and the hold cells, from the release's sign-off run |
 | `make path-classes PATHS_STAGE=place` or `cts` | setup endpoints by the speed plan's path classes on the placed or clock tree database |
