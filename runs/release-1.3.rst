@@ -102,7 +102,7 @@ Worst paths and clocks
 The worst setup path at 0.833 ns, the path of the worst slack, is in the MAC
 array: ``weight_operand[169]`` to lane 21's ``product[15]``, +20.3 ps at SS,
 launched at 367.6 ps and captured at 316.6 ps. ``make clock-record`` on
-only-3's parasitics (the layout of f7b456c; launch is the late arrival at the
+signoff-30's parasitics (equal to only-3's record of the same layout; launch is the late arrival at the
 launching register, capture the early one at the capturing register, both
 with 5% OCV, before the common-path pessimism that the timer removes, in the
 last column):
@@ -127,7 +127,7 @@ capture at SS on the register paths of this list, OCV included (release 1.3
 at e1105e9: 62.9 to 67.8 ps on its MAC paths; release 1.2's worst path 54 ps).
 
 Macro clock leads against the aim of 30 to 60 ps at FF (``make clock-record``
-on only-3's parasitics):
+on signoff-30's parasitics):
 
 ======================  ===============  ===============  ===========================
 pair                    lead FF (ps)     lead SS (ps)     release 1.3 at e1105e9, FF
@@ -235,9 +235,8 @@ What failed or went unchecked
 - signoff-29 ran ten checks with ``--record``, not the whole command; the
   whole command ran on this layout in signoff-30 alone. signoff-28 ran whole
   on the layout of 68b7b59.
-- The clock record and the hold cell groups are of only-3's parasitics and
-  the work tree's routed database, whose netlist equals signoff-30's; they
-  were not made again from signoff-30's own parasitics.
+- The hold cell groups by endpoint are of the work tree's routed database,
+  whose netlist equals signoff-30's, by a probe that is not committed.
 - 25 port buffers at 24 inputs, ``scan_in[1]`` twice; their setup cost was
   measured at e1105e9 only.
 - The RTL check leaves 591 registers' next states to random cycles, and the

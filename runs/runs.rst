@@ -281,6 +281,13 @@ Notes:
   its project checks passing, exit status 0 after 50 min 9 s, with the
   netlist of its record (80a893bc...).
 
+- ratio-mutants-1 is ``make check-ratio-1.3-macro-clock-mutants`` in the
+  work tree at 7b40067 on release 1.2's RTL: 35 of 36 caught, T9 argued, the
+  monitor's 833 ps in 74 of 74 logs, 104 s; run again with the monitor left
+  out it failed as it should (0 of 74 logs). ``make check-ratio-1.3-mutants``
+  passed at 09933e5 (30: 21 caught, 1 by an assertion, 8 argued, 566 s)
+  before both targets went into the release run. They closed the pending row
+  of the gating mutants at 833 ps.
 - trial-1.3-c is seven settings of the clock tree step from the placement
   of 21e0a73, at the clock tree step and global route, the flow's own
   figures (trial-1.3-c.rst; the row gives trial g, the insertion delay in the
@@ -310,7 +317,9 @@ Notes:
   of f7b456c: SIGNOFF PASS with 31 checks, record 16 of 16, every project
   check passing, exit status 0 after 1 h 24 min 41 s, with the routed netlist
   that signoff-29 timed. CI (``.ci/run`` with no HOME) passed in a clean
-  clone of aab7815 in 27 min 15 s beside it.
+  clone of aab7815 in 27 min 15 s beside it. ``make clock-record
+  RECORD_RUN=signoff-30`` in that clone gave the clock record of only-3 to
+  the figure (leads, ten worst paths, 2,037 hold cells).
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,

@@ -215,21 +215,22 @@ Release 1.3 passes sign-off at 0.833 ns: signoff-30 above gave **SIGNOFF PASS**,
 record 16 of 16, and every project check passed. The table gives the run and commit of each figure: the
 layout of f7b456c was recorded by signoff-29 (``signoff run --record`` of
 the ten checks that give the recorded figures, in the work tree at e1ea611)
-and signed off whole by signoff-30 at aab7815; the clock record is of only-3's
-parasitics of the same layout. Commits after aab7815 change documents and
+and signed off whole by signoff-30 at aab7815; the clock record is `make
+clock-record` on signoff-30's parasitics (equal to that of only-3, the
+work tree's partial run on the same layout). Commits after aab7815 change documents and
 records only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 |---|---|---|---|---|---|
 | workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +20.3 ps, `weight_operand[169]` to lane 21's product, launch 367.6 and capture 316.6 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-29, e1ea611; arrivals by `make clock-record` on only-3, f7b456c | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +20.3 ps, `weight_operand[169]` to lane 21's product, launch 367.6 and capture 316.6 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-29, e1ea611; arrivals by `make clock-record` on signoff-30, aab7815 | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
 | hold | met at SS, TT and FF in both modes | +6.7 ps worst (shift, FF) | +5.6 ps | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,037 (e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on only-3, f7b456c | `make clock-record` on signoff-23 (b7f1c0b) |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 35.0 to 59.0 ps (e1105e9: 5 of 14) | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind | `make clock-record` on only-3, f7b456c | `make clock-record` on signoff-23 (b7f1c0b) |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,037 (e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on signoff-30, aab7815 | `make clock-record` on signoff-23 (b7f1c0b) |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 35.0 to 59.0 ps (e1105e9: 5 of 14) | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind | `make clock-record` on signoff-30, aab7815 | `make clock-record` on signoff-23 (b7f1c0b) |
 | clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 17.3 ps port skew, 53.0 ps slew, 37.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-29, e1ea611 | signoff-19, 2d90192 |
 | outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-29, e1ea611 | signoff-19, 2d90192 |
 | cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,313 placed (574 of them spares) | 53,185, 64,005 | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| SLVT share | at most 28% of cells | 9.4% | passes | `make checks-final` in the work tree on f7b456c's layout | signoff-19, 2d90192 |
+| SLVT share | at most 28% of cells | 9.4% | passes | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
 | IR drop | at most 3% of VDD per rail | 1.11% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-30, aab7815 | signoff-19, 2d90192 |
 | power | at most 80 mW on release 1.2's workload | 75.1 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.2; leakage 2.0 of it | 72.8 mW | signoff-29, e1ea611, `make power-split` | signoff-19, 2d90192 |
 | DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-30, aab7815; routing signoff-29 | signoff-19, 2d90192 |
@@ -245,7 +246,7 @@ records only.
 | power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-30, aab7815, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
 | power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist; the mutants at 0.833 ns in 74 runs, each with the monitor's period | not run | signoff-30, aab7815, `make check-ratio-1.3`, `-netlist` | - |
 | abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-30, aab7815, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.4 ps | 132 of 132, worst 4.0 ps | `make check-timing-model` in the work tree on f7b456c's layout; signoff-30, aab7815 | signoff-19, 2d90192 |
+| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.4 ps | 132 of 132, worst 4.0 ps | signoff-30, aab7815, `make check-timing-model` | signoff-19, 2d90192 |
 | no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
