@@ -151,8 +151,8 @@ hold repair, spare cells aside): 2,037, against 2,453 at e1105e9 and 2,966 in
 release 1.2's netlist; release 1.0's layout held 479. Before repair, 13 scan
 hops, no SRAM input and 92 functional ends missed hold after the tree (the
 flow's FLW-0967), against 10, 218 and 333 at e1105e9. The largest groups in
-the routed database: the distance transform's ``row_word`` (495 at
-68b7b59), the read stages' ``transport_data`` and the stream inputs'
+the routed database of f7b456c: the distance transform's ``row_word`` (357),
+the read stages' ``transport_data`` (398), the scan hops (199) and the stream inputs'
 ``write_data``, all paths between registers behind different clock gates.
 
 Power

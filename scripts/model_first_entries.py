@@ -12,6 +12,8 @@ the integration notes' tables; times in the models' unit (ps).
 """
 import re
 import sys
+
+
 def block_end(text, start):
     """Index just past the brace that closes the group opened before start."""
     depth=1
@@ -43,7 +45,7 @@ def parse(path):
     return pins
 if len(sys.argv) != 3:
     sys.exit(__doc__.strip().splitlines()[-1].strip())
-old=parse(sys.argv[1]); new=parse(sys.argv[2]); scale=1.0
+old=parse(sys.argv[1]); new=parse(sys.argv[2])
 for path, pins in ((sys.argv[1], old), (sys.argv[2], new)):
     if not any(pins.values()):
         sys.exit(f"model_first_entries: no timing table found in {path}")
@@ -57,15 +59,14 @@ print(f"{'ports':28s} {'hold':>20s} {'setup':>20s} {'clock to output':>20s}")
 for g,pat in groups:
     out={'hold':[], 'setup':[], 'c2q':[]}
     for p in new:
-        bp=re.sub(r'\[\d+\]$','',p)
         if not re.search(pat,p): continue
         if p not in old: continue
         for key,val in new[p].items():
             if key not in old[p]: continue
             tt,rp,kind=key
             if rp not in ('core_clk','fabric_clk'): continue
-            diff=(val-old[p][key])*scale
-            if tt.startswith('hold'): out['hold'].append((diff,val*scale))
-            elif tt.startswith('setup'): out['setup'].append((diff,val*scale))
-            elif tt.startswith('rising_edge'): out['c2q'].append((diff,val*scale))
+            diff=val-old[p][key]
+            if tt.startswith('hold'): out['hold'].append((diff,val))
+            elif tt.startswith('setup'): out['setup'].append((diff,val))
+            elif tt.startswith('rising_edge'): out['c2q'].append((diff,val))
     print(f"{g:28s} {rng([d for d,_ in out['hold']]):>20s} {rng([d for d,_ in out['setup']]):>20s} {rng([d for d,_ in out['c2q']]):>20s}  maxhold {max([v for _,v in out['hold']],default=0):.1f}")
