@@ -106,6 +106,13 @@ export SRAM_SLOT_HALO_UM := $(MACRO_ROWS_HALO_X)
 export SPARE_HALO_X_UM := $(MACRO_ROWS_HALO_X)
 export SPARE_HALO_Y_UM := $(MACRO_ROWS_HALO_Y)
 export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+# related clock gates on one feed (pre_cts.tcl): gates linked by at least 16
+# registers (half a 32-bit word), within 40 um, which keeps the feed's wires
+# short and leaves gates far apart, such as the feature transport gates and
+# the MAC operand gate (49 to 110 um), on the tree as they were
+export CLOCK_GROUP_LINKS = 16
+export CLOCK_GROUP_REACH_UM = 40
+export CLOCK_GROUP_BUFFER = $(CLOCK_DELAY_BUFFER)
 export CLOCK_BALANCE_TOLERANCE = 10
 
 # repair margins, in ps
