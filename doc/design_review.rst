@@ -306,9 +306,10 @@ S-03    the stream inputs within their 320 ps       serious   timing repair clos
         later, would delay every register behind
         them
 S-04    hold at FF with the new tree: hold cells    serious   each record gives the hold cell count by     hold at FF in both modes
-        sit on the macros' inputs and on paths                kind and the macro leads against their aim   in the release 1.3 run,
-        between gated branches, so balancing the                                                           its record
-        branches alone need not lower the count
+        sit on the macros' inputs and on paths                kind and the macro leads against their aim;  in the release 1.3 run,
+        between gated branches, so balancing the              from 4dd7e65 clock gates whose registers     its record; trial-1.3-d
+        branches alone need not lower the count               pass data through at most two cells share
+                                                              a feed buffer (2,037 hold cells to 1,222)
 S-05    scan shift at 100 MHz: the trial had        none      none                                         shift mode at sign-off in
         +4,819 ps of setup at SS and +6.3 ps of                                                            the release 1.3 run
         hold at FF in shift mode

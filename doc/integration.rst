@@ -548,15 +548,13 @@ place, the supply straps and feed points, the ports' cycles and protocols,
 the reset rules of the interface specification, and the clocks' periods and
 uncertainties.
 
-Release 1.3
------------
+Release 1.3 as first released (e1105e9)
+---------------------------------------
 
-Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
-function, port cycles, outline, notch, pins, pin order, layers, grid and
-macro places, laid out anew with the core clock at 0.833 ns. Either part
-takes the same place in the SoC. Its views are in ``views/release-1.3/``.
-The two grades side by side, from signoff-25 (release 1.3, the layout of
-21e0a73) and signoff-19 (release 1.2):
+These are the notes of release 1.3 as first released, at e1105e9 from the
+layout of 21e0a73, kept for a top level that took its views; the section
+above replaces them. The two grades side by side, from signoff-25 (release
+1.3, the layout of 21e0a73) and signoff-19 (release 1.2):
 
 ==============================  ==========================  ==========================
 item                            release 1.2                 release 1.3

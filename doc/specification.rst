@@ -773,14 +773,27 @@ does not read. 90 ps at the slow corner gave every macro a lead of 35 to
 release record). The taps on the finished register tree of release 1.2 are
 gone. Every other step reads the kit's view, since with the insertion delay
 repair takes the macros for hardened blocks, and the timing repair after the
-tree runs at the start of global routing for the same reason. The input stage's clock gates stay where placement puts them, since
-timing repair closes the stream inputs after the clock tree. ``product_first``
-is not copied, because its class met after the clock tree and its repair in
-the trial.
+tree runs at the start of global routing for the same reason. The input
+stage's clock gates stay where placement puts them, since timing repair
+closes the stream inputs after the clock tree. ``product_first`` is not
+copied, because its class met after the clock tree and its repair in the
+trial.
+
+Clock gates whose registers pass data to each other through at most two
+cells (``best`` to ``row_word``, ``read_data`` to ``transport_data``, the
+beat registers to ``write_data``) are fed by a clock buffer of their own,
+placed at their centre before the tree is built, so that their branches share
+the tree down to it and hold on those paths no longer pays for the OCV of two
+branches that part near the root. Gates are joined when at least 16 registers
+link them, they stand within 40 um of each other and they hang from the same
+clock net; the macro clock gates stay out. On release 1.3's placement this
+gives 15 groups of 64 gates, and the layout of 4dd7e65 holds 1,222 hold cells
+where that of f7b456c held 2,037 (trial-1.3-d.rst). The leads at the fast
+corner are 35.8 to 49.8 ps in the layout of 4dd7e65.
 
 The ECO adds a buffer beside the pin of every input whose first cell stands
 more than 20 um from the pin, because timing repair can replace an input's
 port buffer by one near its loads, and a timing model has no place for the
-wire back to the pin (six ports in the layout of 21e0a73, 25 in that of
-f7b456c).
+wire back to the pin (six ports in the layout of 21e0a73, 25 in those of
+f7b456c and 4dd7e65).
 
