@@ -42,16 +42,16 @@ dpm_scorer_1_2,synth_cells,53185
 dpm_scorer_1_2,timed_endpoints,81794
 dpm_scorer_1_2,wire_length_um,802375
 dpm_scorer_1_3,bench_stripe_cycles,85997
-dpm_scorer_1_3,cell_area_um2,11869.7
+dpm_scorer_1_3,cell_area_um2,11822
 dpm_scorer_1_3,core_area_um2,77096.9
 dpm_scorer_1_3,die_area_um2,78318.4
 dpm_scorer_1_3,excepted_endpoints,1618
 dpm_scorer_1_3,exceptions,15
-dpm_scorer_1_3,hold_slack_ns,0.00666
+dpm_scorer_1_3,hold_slack_ns,0.002986
 dpm_scorer_1_3,max_delays_ns,0.833
 dpm_scorer_1_3,period_ns,0.833
-dpm_scorer_1_3,power_mw,75.0984
-dpm_scorer_1_3,setup_slack_ns,0.020328
+dpm_scorer_1_3,power_mw,75.4982
+dpm_scorer_1_3,setup_slack_ns,0.022373
 dpm_scorer_1_3,synth_cells,54052
 dpm_scorer_1_3,timed_endpoints,81794
-dpm_scorer_1_3,wire_length_um,772192
+dpm_scorer_1_3,wire_length_um,775121
