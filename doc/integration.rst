@@ -479,8 +479,8 @@ Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
 function, port cycles, outline, notch, pins, pin order, layers, grid and
 macro places, laid out anew with the core clock at 0.833 ns. Either part
 takes the same place in the SoC. Its views are in ``views/release-1.3/``,
-from the layout of f7b456c. The two grades side by side, from signoff-29
-(release 1.3, the layout of f7b456c) and signoff-19 (release 1.2):
+from the layout of 4dd7e65. The two grades side by side, from signoff-31
+(release 1.3, the layout of 4dd7e65) and signoff-19 (release 1.2):
 
 ==============================  ==========================  ==========================
 item                            release 1.2                 release 1.3
@@ -491,15 +491,17 @@ uncertainty, core clock         25 ps setup, 8 ps hold      25 ps setup, 8 ps ho
 port budgets                    320 ps, 500 ps, 1.25 ns     320 ps, 500 ps, 1.25 ns
 bounds of the crossings,        909 ps                      833 ps
 resets and scan ports
-worst setup slack at SS         +30.8 ps                    +20.3 ps (MAC array)
-hold asked at the ports at FF,  up to 171 ps                up to 198 ps (reset pins;
-from the models                                             stream inputs 184 ps)
-power on the sign-off workload  72.8 mW                     75.1 mW
-static drop VDD, VSS            1.40%, 1.46%                1.11%, 1.48% (signoff-30)
+worst setup slack at SS         +30.8 ps                    +22.4 ps (``part_tlast``)
+hold asked at the ports at FF,  up to 171 ps                up to 221 ps (AHB ports;
+from the models                                             stream inputs 210 ps)
+power on the sign-off workload  72.8 mW                     75.5 mW
+static drop VDD, VSS            1.40%, 1.46%                1.12%, 1.48% (signoff-32)
 ==============================  ==========================  ==========================
 
-Release 1.3's core clock reaches its registers at 345 ps on average at SS and
-220 ps at FF (signoff-29). The hold asked at a port is the largest first entry
+Release 1.3's core clock reaches its registers at 385 ps on average at SS and
+237 ps at FF (the timing models' notes), 40 and 17 ps later than in the layout
+of f7b456c (release 1.3 at aab7815), since the feed buffers of related clock
+gates made the tree longer. The hold asked at a port is the largest first entry
 (smallest transitions) of the hold tables of the functional models at FF,
 counted from the block's clock pin. Against release 1.2's models, the first
 entries move by interface as follows (``scripts/model_first_entries.py`` on
@@ -512,20 +514,22 @@ and the script gives release 1.2's largest hold as that table did (171 ps).
 ====================  ======================  ======================  ======================
 ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
 ====================  ======================  ======================  ======================
-``part_t*`` inputs    -15.9 to +36.7          -114.1 to +111.1        -
-``root_t*`` inputs    -35.5 to +44.9          -106.6 to +72.4         -
-``part_tready``,      -                       -                       -99.0 to -53.1
+``part_t*`` inputs    -9.1 to +54.9           -153.1 to +55.1         -
+``root_t*`` inputs    -3.6 to +71.0           -159.5 to +13.3         -
+``part_tready``,      -                       -                       -41.6 to +27.0
 ``root_tready``
-``detect_tready``     +17.2                   -54.7                   -
-``detect_t*``         -                       -                       -78.4 to +4.5
+``detect_tready``     +44.7                   -135.5                  -
+``detect_t*``         -                       -                       -19.7 to +56.6
 outputs
-``ahb_h*`` ports      +3.8 to +72.8           -116.7 to +180.5        +63.9 to +242.0
-reset pins            +24.7 to +28.5          -31.8 to +94.5          -
+``ahb_h*`` ports      +30.4 to +102.5         -147.2 to +164.5        +114.0 to +275.5
+reset pins            +30.9 to +45.6          -61.9 to +91.2          -
 ====================  ======================  ======================  ======================
 
 A top level that holds the notch interface with release 1.2's models must
 time it again with release 1.3's, at the new period: the stream inputs ask
-for up to 45 ps more hold at the fast corner, the AHB ports up to 73 ps. The
+for up to 71 ps more hold at the fast corner, the AHB ports up to 103 ps. A
+top level that took the views of release 1.3 at aab7815 must time them again
+too: the largest hold asked rises from 198 to 221 ps. The
 abstract is equal to release 1.2's (340 pins, their shapes and order, the
 obstructions and the size), and the scan chain table keeps 19,449
 flip-flops in 16 chains of 1,215 or 1,216 in a new order, so test patterns
@@ -533,15 +537,15 @@ must be made again. The spare cell list holds 574 cells in 41 groups at new
 places.
 
 The models of release 1.3 agree with flat timing of the routed block within
-1.4 ps at every port (``make check-timing-model`` on the layout of f7b456c).
+1.0 ps at every port (``make check-timing-model`` on the layout of 4dd7e65).
 In the layout of 8b472ba, timing repair had moved the buffer of ``root_tlast``
 99 um from its pin, and the 15 fF of wire on the port put its model 6.6 ps
 off flat timing. The ECO gives a port a buffer beside its pin wherever the
-first load stands more than 20 um away: in the layout of f7b456c, 25 buffers
-at 24 inputs (``part_tdata[54]``, ``part_tlast``, ``part_tuser``,
-``root_tlast``, ``root_tuser``, ``root_tvalid``, ``scan_en``, ``test_mode``
-and the 16 ``scan_in`` bits; ``scan_in[1]`` took a second one in the last
-functional round).
+first load stands more than 20 um away: in the layout of 4dd7e65, 25 buffers
+at 24 inputs (``part_tlast``, ``part_tuser``, ``root_tlast``, ``root_tuser``,
+``root_tvalid``, ``scan_en``, ``test_mode``, ``ahb_hwdata[19]`` and the 16
+``scan_in`` bits; ``scan_in[1]`` took a second one in the last functional
+round).
 
 What does not change: the outline and notch, every pin's layer, shape and
 place, the supply straps and feed points, the ports' cycles and protocols,

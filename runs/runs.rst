@@ -65,6 +65,11 @@ only-2         1446385  sign-off, part  +16.1
 only-3         f7b456c  sign-off, part  +20.3
 signoff-29     e1ea611  sign-off, part  +20.3               +6.7                      64,313  11,870
 signoff-30     aab7815  whole, release  +20.3               +6.7                 0    64,313  11,870
+trial-1.3-d    pre      GDS, 2 trials   +17.5               +10.0                     63,542
+only-4         4dd7e65  sign-off, part  +22.4               +3.0                      63,542
+only-5         4dd7e65  sign-off, part
+signoff-31     b15a1f7  sign-off, part  +22.4               +3.0                      63,542  11,822
+signoff-32     5a57dd4  whole, release  +22.4               +3.0                 0    63,542  11,822
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -90,6 +95,10 @@ signoff-21     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98
 signoff-24     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
 signoff-25     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
 signoff-26     75.01    49.00  8.10   2.46   6.94   4.40        4.10        1.98   1.3
+signoff-29     75.10    49.00  8.10   2.46   6.94   4.44        4.15        1.98   1.3
+signoff-30     75.10    49.00  8.10   2.46   6.94   4.44        4.15        1.98   1.3
+signoff-31     75.50    49.00  8.10   2.46   6.96   4.34        4.64        1.98   1.3
+signoff-32     75.50    49.00  8.10   2.46   6.96   4.34        4.64        1.98   1.3
 =============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
 
 Notes:
@@ -320,6 +329,26 @@ Notes:
   clone of aab7815 in 27 min 15 s beside it. ``make clock-record
   RECORD_RUN=signoff-30`` in that clone gave the clock record of only-3 to
   the figure (leads, ten worst paths, 2,037 hold cells).
+- trial-1.3-d is two whole layouts at 8 threads in work trees of their own,
+  with related clock gates fed by buffers of their own (a) and with the tree
+  builder's copies of those buffers turned off as well (b); the row gives
+  trial a by the flow's own figures after the ECO (trial-1.3-d.rst). only-4
+  is ``signoff run --only slack,electrical`` and only-5 ``--only clocks`` on
+  trial a's layout, which equals that of 4dd7e65 byte for byte: both passed;
+  ``make clock-record`` on only-4's parasitics gave 1,222 hold cells.
+- signoff-31 is ``signoff run --record --only bench,size,placement,routing,
+  power,slack,constrained,exceptions,clocks,electrical`` in the work tree at
+  b15a1f7 on the layout of 4dd7e65: the ten checks passed, and it wrote the
+  figures of ``runs/signoff.csv`` that 5a57dd4 holds (2062 s). Its clock
+  record equals only-4's.
+- signoff-32 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+  clean clone of 5a57dd4 beside the locked files, release 1.3 from the layout
+  of 4dd7e65: SIGNOFF PASS with 31 checks, record 16 of 16, every project
+  check passing, exit status 0 after 1 h 40 min 24 s, with the routed netlist
+  that signoff-31 timed. CI (``.ci/run`` with no HOME) passed in a clean
+  clone of 5a57dd4 in 26 min 23 s beside it. ``make clock-record
+  RECORD_RUN=signoff-32`` in that clone gave the clock record of signoff-31
+  to the figure (leads, ten worst paths, 1,222 hold cells).
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
@@ -328,5 +357,7 @@ release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
 (release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
 -17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3-e1105e9.rst
 (release 1.3 as first released, signoff-21, -24, -25 and -26, with
-signoff-20, -22, -23 and -27), trial-1.3-c.rst, release-1.3.rst (release 1.3
-from the layout of f7b456c, signoff-29 and signoff-30).
+signoff-20, -22, -23 and -27), trial-1.3-c.rst, release-1.3-aab7815.rst
+(release 1.3 from the layout of f7b456c, signoff-29 and signoff-30),
+trial-1.3-d.rst, release-1.3.rst (release 1.3 from the layout of 4dd7e65,
+signoff-31 and signoff-32).

@@ -12,7 +12,7 @@ release 1.3 clocks the core at 1.2 GHz (0.833 ns), release 1.2 at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.3 (the layout of f7b456c, signoff-30): the L with the
+The picture is the routed block of release 1.3 (the layout of 4dd7e65, signoff-32): the L with the
 HOG block's notch at the upper right, the seven macro pairs outlined and
 named, the standard cells coloured by the unit they belong to, grey for cells
 that the flow inserted, the 41 spare cell groups in magenta and the pins in
@@ -34,7 +34,7 @@ and their records are in [runs/](runs/runs.rst), the hand-off views of release
 
 ## Releases
 
-**Release 1.3** is commit aab7815, the 1.2 GHz speed grade of release 1.2:
+**Release 1.3** is commit 5a57dd4, the 1.2 GHz speed grade of release 1.2:
 the core clock runs at 0.833 ns at SS 0.63 V 100 C with 5% OCV, with release
 1.2's function, cycle timing, outline, notch, pins, layers, grid and macro
 places, so that chip integration can use either part. What changed since
@@ -56,9 +56,15 @@ release 1.2:
   register tree are gone. The timing repair after the tree runs at the start
   of global routing (`flow/tree_repair.tcl`), on the kit's view, since with
   the copy repair took the macros for hardened blocks
-  ([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)).
+  ([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)). From 4dd7e65 clock gates
+  whose registers pass data to each other through at most two cells (the
+  distance transform's stages, each read stage's read and transport gates,
+  each input stage's beat and staging gates, 64 gates in 15 groups) are fed
+  by a clock buffer of their own before the tree is built, so that their
+  branches share the tree down to it: the hold cells fell from 2,037 to
+  1,222 ([runs/trial-1.3-d.rst](runs/trial-1.3-d.rst)).
 - ECO: an input gets a buffer beside its pin wherever repair left its first
-  load more than 20 um away (25 buffers at 24 inputs, 16 of them `scan_in`),
+  load more than 20 um away (25 buffers at 24 inputs, 17 of them `scan_in`),
   so that the timing models agree with flat timing
   ([runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst), "Port
   buffers").
@@ -80,38 +86,46 @@ release 1.2:
   The sign-off target runs every project check and fails at the end if one
   failed.
 - Views in [views/release-1.3/](views/release-1.3/), from the layout of
-  f7b456c: the abstract equals release 1.2's; the timing models, constraints,
+  4dd7e65: the abstract equals release 1.2's; the timing models, constraints,
   scan chain table and spare cell list are new
   ([doc/integration.rst](doc/integration.rst), "Release 1.3", sets the two
   grades side by side).
 
-signoff-30, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of aab7815 with an empty `build/`, beside the locked files, built
+signoff-32, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of 5a57dd4 with an empty `build/`, beside the locked files, built
 release 1.3 from RTL to GDS, its equivalence, feed points and views, and ran
-the whole sign-off of release 1.3 and the project's checks in 1 h 24 min
-41 s. It ended with exit status 0, and the sign-off command with
+the whole sign-off of release 1.3 and the project's checks in 1 h 40 min
+24 s. It ended with exit status 0, and the sign-off command with
 
     SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
 
-record 16 of 16. The worst setup path at 0.833 ns is `weight_operand[169]`
-to lane 21's `product[15]`, +20.3 ps at SS, launched at 367.6 ps and
-captured at 316.6 ps (release 1.2: `weight_operand[121]` to lane 15's
-`product[15]`, +30.8 ps at 0.909 ns, launched at 358.0 and captured at
-304.0 ps). The layout holds 2,037 hold cells against release 1.2's 2,966 by
-the same count, and every one of its fourteen macros is clocked within the
-aim of 30 to 60 ps ahead of its launching registers at FF (35.0 to 59.0 ps),
-against four of fourteen in release 1.2. The power on release 1.2's
-workload is 75.1 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and
-leakage 2.5), sequential 6.9, combinational 4.4 and clock tree 4.2, leakage
-2.0 of it. Its record is [runs/release-1.3.rst](runs/release-1.3.rst).
-CI (`.ci/run`, with no HOME) passed in a clean clone of aab7815 in 27 min
-15 s, beside the first half hour of signoff-30.
+record 16 of 16. The worst setup path at 0.833 ns is the stream input
+`part_tlast` to the part input stage's `mode[1]`, +22.4 ps at SS within its
+320 ps budget, captured at 358.4 ps; the worst path between registers is
+lane 26's `sum[0]` to the adder tree's `tree1[6][24]`, +30.1 ps, launched at
+420.7 ps and captured at 364.8 ps (release 1.2: `weight_operand[121]` to
+lane 15's `product[15]`, +30.8 ps at 0.909 ns, launched at 358.0 and
+captured at 304.0 ps). The layout holds 1,222 hold cells against release
+1.2's 2,966 by the same count (aab7815: 2,037), and every one of its fourteen
+macros is clocked within the aim of 30 to 60 ps ahead of its launching
+registers at FF (35.8 to 49.8 ps), against four of fourteen in release 1.2.
+The power on release 1.2's workload is 75.5 mW: macros 59.6 (fixed 49.0,
+clock pins 8.1, other pins and leakage 2.5), sequential 7.0, combinational
+4.3 and clock tree 4.6, leakage 2.0 of it. Its record is
+[runs/release-1.3.rst](runs/release-1.3.rst). CI (`.ci/run`, with no HOME)
+passed in a clean clone of 5a57dd4 in 26 min 23 s, beside the first half
+hour of signoff-32.
 
 Release 1.3 was first released as e1105e9 (signoff-26, SIGNOFF PASS), whose
 clock tree step fed the macro clock gates from the finished register tree:
 five of its fourteen macros were within the lead's aim and it held 2,453
 hold cells. Its record is
-[runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst). A layout
+[runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst). It was
+released again as aab7815 (signoff-30, SIGNOFF PASS, record 16 of 16), from
+the layout of f7b456c, whose tree builder builds the macro clock gates'
+branches to the lead: every macro within the aim, 2,037 hold cells, worst
+setup +20.3 ps. Its record is
+[runs/release-1.3-aab7815.rst](runs/release-1.3-aab7815.rst). A layout
 between the two (68b7b59, signoff-28 with `--record`) passed the whole
 sign-off command with every macro within the aim, but held 74,560 placed
 cells, since the clock tree step's repair read the copy of the macro view
@@ -211,43 +225,43 @@ otherwise unchanged.
 
 ## Status
 
-Release 1.3 passes sign-off at 0.833 ns: signoff-30 above gave **SIGNOFF PASS**,
-record 16 of 16, and every project check passed. The table gives the run and commit of each figure: the
-layout of f7b456c was recorded by signoff-29 (``signoff run --record`` of
-the ten checks that give the recorded figures, in the work tree at e1ea611)
-and signed off whole by signoff-30 at aab7815; the clock record is `make
-clock-record` on signoff-30's parasitics (equal to that of only-3, the
-work tree's partial run on the same layout). Commits after aab7815 change documents and
-records only.
+Release 1.3 passes sign-off at 0.833 ns: signoff-32 above gave **SIGNOFF PASS**,
+record 16 of 16, and every project check passed.
+The table gives the run and commit of each figure: the layout of 4dd7e65 was
+recorded by signoff-31 (``signoff run --record`` of the ten checks that give
+the recorded figures, in the work tree at b15a1f7) and signed off whole by
+signoff-32 at 5a57dd4; the clock record is `make clock-record` on
+signoff-31's parasitics. Commits after 5a57dd4 change documents and records
+only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 |---|---|---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +20.3 ps, `weight_operand[169]` to lane 21's product, launch 367.6 and capture 316.6 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-29, e1ea611; arrivals by `make clock-record` on signoff-30, aab7815 | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
-| hold | met at SS, TT and FF in both modes | +6.7 ps worst (shift, FF) | +5.6 ps | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| hold cells | near release 1.0's 479 (speed plan) | **missed**: 2,037 (e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on signoff-30, aab7815 | `make clock-record` on signoff-23 (b7f1c0b) |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 35.0 to 59.0 ps (e1105e9: 5 of 14) | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind | `make clock-record` on signoff-30, aab7815 | `make clock-record` on signoff-23 (b7f1c0b) |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 17.3 ps port skew, 53.0 ps slew, 37.4 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| cells | about 50,000, at most 100,000 | 54,052 synthesized, 64,313 placed (574 of them spares) | 53,185, 64,005 | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| SLVT share | at most 28% of cells | 9.4% | passes | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
-| IR drop | at most 3% of VDD per rail | 1.11% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-30, aab7815 | signoff-19, 2d90192 |
-| power | at most 80 mW on release 1.2's workload | 75.1 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 6.9, combinational 4.4, clock tree 4.2; leakage 2.0 of it | 72.8 mW | signoff-29, e1ea611, `make power-split` | signoff-19, 2d90192 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-30, aab7815; routing signoff-29 | signoff-19, 2d90192 |
-| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 591 of 19,457 registers' next states, on 64 random runs of 20,000 cycles | 590 points | signoff-30, aab7815 | signoff-19, 2d90192 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-29, e1ea611 | signoff-19, 2d90192 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-30, aab7815 | signoff-19, 2d90192 |
-| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-30, aab7815 | signoff-19, 2d90192 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-30, aab7815 | signoff-19, 2d90192 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist | the same | signoff-30, aab7815, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9), at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-30, aab7815, `make check-macro-clock-mutants`, `make check-ratio-1.3-macro-clock-mutants` | signoff-19, 2d90192 |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued, at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-30, aab7815, `make eco-mutants`, `make check-ratio-1.3-mutants` | signoff-19, 2d90192 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-30, aab7815, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
-| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist; the mutants at 0.833 ns in 74 runs, each with the monitor's period | not run | signoff-30, aab7815, `make check-ratio-1.3`, `-netlist` | - |
-| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-30, aab7815, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.4 ps | 132 of 132, worst 4.0 ps | signoff-30, aab7815, `make check-timing-model` | signoff-19, 2d90192 |
-| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-30, aab7815, `make checks-final` | signoff-19, 2d90192 |
+| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +22.4 ps, `part_tlast` to the part input stage's `mode[1]`, captured at 358.4 ps; worst register path +30.1 ps, lane 26's sum to the adder tree, launch 420.7 and capture 364.8 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-31, b15a1f7; arrivals by `make clock-record` on signoff-31 | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
+| hold | met at SS, TT and FF in both modes | +3.0 ps worst (FF, `root_tdata[55]`, both modes) | +5.6 ps | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 1,222 (aab7815: 2,037; e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on signoff-31, b15a1f7 | `make clock-record` on signoff-23 (b7f1c0b) |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 35.8 to 49.8 ps (aab7815: 35.0 to 59.0; e1105e9: 5 of 14) | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind | `make clock-record` on signoff-31, b15a1f7 | `make clock-record` on signoff-23 (b7f1c0b) |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 14.2 ps port skew, 50.9 ps slew, 46.1 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| cells | about 50,000, at most 100,000 | 54,052 synthesized, 63,542 placed (574 of them spares) | 53,185, 64,005 | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| SLVT share | at most 28% of cells | 9.2% | passes | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
+| IR drop | at most 3% of VDD per rail | 1.12% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
+| power | at most 80 mW on release 1.2's workload | 75.5 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 7.0, combinational 4.3, clock tree 4.6; leakage 2.0 of it | 72.8 mW | signoff-31, b15a1f7, `make power-split` | signoff-19, 2d90192 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-32, 5a57dd4; routing signoff-31 | signoff-19, 2d90192 |
+| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 592 of 19,457 registers' next states, on 64 random runs of 20,000 cycles | 590 points | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
+| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist | the same | signoff-32, 5a57dd4, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9), at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-32, 5a57dd4, `make check-macro-clock-mutants`, `make check-ratio-1.3-macro-clock-mutants` | signoff-19, 2d90192 |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued, at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-32, 5a57dd4, `make eco-mutants`, `make check-ratio-1.3-mutants` | signoff-19, 2d90192 |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-32, 5a57dd4, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
+| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist; the mutants at 0.833 ns in 74 runs, each with the monitor's period | not run | signoff-32, 5a57dd4, `make check-ratio-1.3`, `-netlist` | - |
+| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-32, 5a57dd4, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
+| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.0 ps | 132 of 132, worst 4.0 ps | signoff-32, 5a57dd4, `make check-timing-model` | signoff-19, 2d90192 |
+| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
 the hold cell count and the gated branches' balance at SS. The sign-off
@@ -258,25 +272,33 @@ recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
-- Hold repair is not near release 1.0's 479 cells: the layout holds 2,037
-  hold cells (e1105e9: 2,453; release 1.2: 2,966 by the same count). With
-  the macros' branches built to their lead, no SRAM input is short of hold
-  before repair; the cells now sit mostly on paths between registers behind
-  different clock gates (in the routed database of f7b456c: the distance
-  transform's `row_word` 357, the read stages' `transport_data` 398, the
-  scan hops 199), where 5% OCV on the branches' own parts leaves them short
-  at FF. Feeding such gates from a common buffer was not tried.
+- Hold repair is not near release 1.0's 479 cells: the layout holds 1,222
+  hold cells (aab7815: 2,037; e1105e9: 2,453; release 1.2: 2,966 by the same
+  count). Feeding related clock gates from a buffer of their own removed
+  those of the distance transform's `row_word` (357 to none) and most of the
+  read stages' `transport_data` (398 to 82); the largest groups now are the
+  input stages' `write_data` (part 206, root 164; the tree builder hung the
+  staging gate from a copy of the group's buffer), the scan hops (161) and
+  the MAC array's `weight_operand` (93). The ECO pads every end under its
+  margin of 10 ps. Turning the builder's copies off (trial b) made the tree
+  earlier but the ECO's shift round then added 392 hold cells.
+- The feed buffers made the tree later: the core registers are clocked at
+  385 ps on average at SS, against 345 at aab7815, so the timing models ask up to
+  221 ps of hold at the ports at FF, against 198 at aab7815
+  ([doc/integration.rst](doc/integration.rst), "Release 1.3").
 - The gated branches are not balanced at SS: the register paths among the
-  ten worst setup paths lose 49 to 51 ps between late launch and early
-  capture, OCV included (release 1.2's worst path lost 54). The copies of
+  ten worst setup paths lose 40 to 58 ps between late launch and early
+  capture, OCV included, 23 to 35 ps of it given back as common path
+  (aab7815: 49 to 51; release 1.2's worst path lost 54). The MAC array's
+  operand gate and the lanes' gates are linked through the multipliers, not
+  through two cells, so they are not grouped. The copies of
   `product_first` and the input stage's gates at the pins, which the speed
   plan named, were not made, since their classes met without them.
 - The macros' lead is built at the slow corner from an insertion delay of
   90 ps in a copy of the macro view that only the clock tree step reads; at
-  FF the leads spread from 35.0 to 59.0 ps, transform pair 1's lower macro
-  1 ps inside the aim's upper end. One delay serves all 14 macros, since they
-  are one cell.
-- The ECO puts 25 port buffers at 24 inputs (16 of them `scan_in`, and
+  FF the leads spread from 35.8 to 49.8 ps. One delay serves all 14 macros,
+  since they are one cell.
+- The ECO puts 25 port buffers at 24 inputs (17 of them `scan_in`, and
   `scan_in[1]` twice, since the last functional round found its first buffer
   too far again). The rule mends in the ECO what timing repair did earlier,
   and a BUFx2 there costs an input 27 to 34 ps of setup slack (measured at
@@ -286,9 +308,11 @@ What remains open, with the reason:
 - The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
   one or two at a time beside release 1.3's first runs, not two at a time
   before them. Release 1.0's run with the lock check (signoff-27) came after
-  release 1.3's release run.
+  release 1.3's first release run. None was run again after the layouts of
+  f7b456c and 4dd7e65, whose flow changes stand outside their frozen
+  sources.
 - The sign-off command's equivalence of the routed netlist with the RTL (rtl)
-  rests on 20,000 random cycles for 591 of its 60,403 compare points (the
+  rests on 20,000 random cycles for 592 of its 60,403 compare points (the
   combiner's `apply_word` registers among them); equiv is a full proof.
 - Mutant T9 of the gating (the gate's enable and test enable pins swapped)
   changes no edge in any mode and survives; only a structural check of the
@@ -302,7 +326,7 @@ What remains open, with the reason:
   the bench cannot set ([doc/verification.rst](doc/verification.rst)).
 - Of the further recovery that release 1.1's power report pointed to, none
   was attempted: flop enables that are high without need (sequential cells
-  6.9 mW in release 1.3), the clock tree (4.2 mW) and the hold cells (design
+  7.0 mW in release 1.3), the clock tree (4.6 mW) and the hold cells (design
   review R12-03). The power goal is met by the macro clock gates alone. The macro places are those of release
   1.1, since neither report gave a reason to move them.
 - The power-up clears rely on the clock periods of the interface
