@@ -784,9 +784,10 @@ cells (``best`` to ``row_word``, ``read_data`` to ``transport_data``, the
 beat registers to ``write_data``) are fed by a clock buffer of their own,
 placed at their centre before the tree is built, so that their branches share
 the tree down to it and hold on those paths no longer pays for the OCV of two
-branches that part near the root. Gates are joined when at least 16 registers
+branches that part near the root. Two gates are linked when at least 16 registers
 link them, they stand within 40 um of each other and they hang from the same
-clock net; the macro clock gates stay out. On release 1.3's placement this
+clock net, and linked gates form groups, so that a group can reach further
+than 40 um through a chain of links; the macro clock gates stay out. On release 1.3's placement this
 gives 15 groups of 64 gates, and the layout of 4dd7e65 holds 1,222 hold cells
 where that of f7b456c held 2,037 (trial-1.3-d.rst). The leads at the fast
 corner are 35.8 to 49.8 ps in the layout of 4dd7e65.

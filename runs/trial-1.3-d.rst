@@ -23,7 +23,8 @@ The trials feed the gates of each such group from a clock buffer of their own,
 placed at their centre before the tree is built (``flow/pre_cts.tcl``,
 "related clock gates on one feed"): gates linked by at least 16 registers
 whose input is driven by the other gate's registers through at most two
-cells, on the same clock net and within 40 um of each other. On the
+cells, on the same clock net and within 40 um of each other, and chains of
+such links make one group, which can so reach further than 40 um. On the
 placement of release 1.3 this makes 15 groups of 64 gates: the distance
 transform's seven stage gates, its window's 16 gates, the combiner FIFO's nine,
 each input stage's beat and staging gates, each read stage's read and
