@@ -139,9 +139,9 @@ lane 26 ``sum[0]``                    ``u_mac_array.tree1[6][24]``              
 The register paths of this list lose 40.1 to 57.9 ps between late launch and
 early capture at SS, OCV included, of which the timer gives back 22.7 to
 35.3 ps as common path (aab7815: 49.0 to 51.0 ps; release 1.2's worst path
-54 ps). The gated branches of the MAC array are no better balanced than at
-aab7815: the operand gate and the lanes' gates are not joined into a group
-(trial-1.3-d.rst). The tree's latency at SS is higher (core registers at
+54 ps). The gated branches of the MAC array are not better balanced than at
+aab7815, and the largest loss grew from 51.0 to 57.9 ps: the operand gate and
+the lanes' gates are not joined into a group (trial-1.3-d.rst). The tree's latency at SS is higher (core registers at
 384.5 ps on average, against 345 at aab7815), so the OCV on the branches' own
 parts is larger.
 
@@ -260,7 +260,7 @@ What failed or went unchecked
 
 - Hold repair stays far above release 1.0's 479 cells (1,222), and the gated
   branches lose 40 to 58 ps at SS on the ten worst register paths (above;
-  tb/pending).
+  tb/pending). ``product_first`` is not copied (tb/pending).
 - The later tree asks more hold at the ports: the largest hold asked in the
   functional models at FF is 220.8 ps (AHB ports) and 209.5 ps (stream
   inputs), against 198 and 184 at aab7815 (integration notes, "Release

@@ -349,6 +349,8 @@ Notes:
   clone of 5a57dd4 in 26 min 23 s beside it. ``make clock-record
   RECORD_RUN=signoff-32`` in that clone gave the clock record of signoff-31
   to the figure (leads, ten worst paths, 1,222 hold cells).
+- CI (``.ci/run`` with no HOME) passed again in a clean clone of c3f3a93,
+  which changes documents and records only after 5a57dd4, in 23 min 36 s.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,

@@ -247,7 +247,7 @@ only.
 | SLVT share | at most 28% of cells | 9.2% | passes | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
 | IR drop | at most 3% of VDD per rail | 1.12% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
 | power | at most 80 mW on release 1.2's workload | 75.5 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 7.0, combinational 4.3, clock tree 4.6; leakage 2.0 of it | 72.8 mW | signoff-31, b15a1f7, `make power-split` | signoff-19, 2d90192 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-32, 5a57dd4; routing signoff-31 | signoff-19, 2d90192 |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-32, 5a57dd4; routing signoff-31, b15a1f7 | signoff-19, 2d90192 |
 | equivalence | final netlist equals the RTL | equiv proof; rtl proof except 592 of 19,457 registers' next states, on 64 random runs of 20,000 cycles | 590 points | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
 | timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-31, b15a1f7 | signoff-19, 2d90192 |
 | coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
@@ -264,7 +264,9 @@ only.
 | no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
-the hold cell count and the gated branches' balance at SS. The sign-off
+the hold cell count, the gated branches' balance at SS, the copies of
+`product_first` that the speed plan names and that were not made, and the
+order in which releases 1.0 to 1.2 were signed off again. The sign-off
 command reads one pending list, and the locked one is `tb/pending`, so there
 is no `signoff/pending`. The keys (`release_1_3:...`) are the project's own,
 since none is a check of the sign-off command. The main figures of the last
