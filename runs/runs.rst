@@ -351,6 +351,8 @@ Notes:
   to the figure (leads, ten worst paths, 1,222 hold cells).
 - CI (``.ci/run`` with no HOME) passed again in a clean clone of c3f3a93,
   which changes documents and records only after 5a57dd4, in 23 min 36 s.
+  It passed once more at 85d02a7, with tb/pending's two new rows, in 26 min
+  46 s.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
