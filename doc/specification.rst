@@ -643,6 +643,15 @@ change             reason
                    core register, the bound reaches only the receiving
                    registers (720 endpoints after synthesis), and the cycles
                    at the ports are unchanged.
+``status_sync``,   Two faults in the count of stripes ended, seen in
+``combiner``       simulation at both rated clocks. Ten or more ends queued
+                   faster than the status handshake's round trip wrapped its
+                   two-bit pending count and lost four, and a core reset
+                   holding in the cycle of a stripe's end beat dropped the
+                   beat but counted the stripe. The pending count is eight
+                   bits wide, and the end and abort pushes are qualified by
+                   the core reset. Releases 1.2 and 1.3. Ports and their
+                   cycles are unchanged.
 =================  ===========================================================
 
 Release 1.1

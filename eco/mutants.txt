@@ -23,7 +23,7 @@ P1	status_sync.sv	if (core_reset && fabric_reset_core) begin	if (1'b0) begin	pen
 P2	status_sync.sv	if (core_reset && fabric_reset_core) begin	if (1'b1) begin	pending_count clear stuck at 1
 P3	status_sync.sv	if (core_reset && fabric_reset_core) begin	if (1'b1 && fabric_reset_core) begin	pending_count clear, core_reset operand stuck at 1 (fabric reset alone clears)	survives: the tests of release 1.1 pass. It loses an end that reaches the core while the core still sees a fabric reset alone or a fabric reset that outlasts the core reset. The interface counts an end by when it reaches the fabric, and those ends fall in the release window that the interface (Resets) lets go either way, so no check at the ports can fail. The window is wider than release 1.1 argued: an end queued behind one not yet copied can still be counted by the original about 6 ns before fabric_rst_n rises. Release 1.2's eco-check-queued-end checks the handshake inside and catches it (12 ends dropped over 33 fabric resets).
 P4	status_sync.sv	if (core_reset && fabric_reset_core) begin	if (core_reset && 1'b1) begin	pending_count clear, fabric_reset_core operand stuck at 1 (core reset alone clears)
-P5	status_sync.sv	pending_count <= 2'd0;	pending_count <= 2'd3;	pending_count clear value inverted
+P5	status_sync.sv	pending_count <= 8'd0;	pending_count <= 8'd255;	pending_count clear value inverted
 S1	dpm_scorer.sv	    .reset_n_pin (fabric_rst_n),\n    .test_mode   (test_mode),\n    .reset       (fabric_reset_core)	    .reset_n_pin (!fabric_rst_n),\n    .test_mode   (test_mode),\n    .reset       (fabric_reset_core)	core-side fabric reset synchronizer, input inverted
 S2	dpm_scorer.sv	    .test_mode   (test_mode),\n    .reset       (fabric_reset_core)	    .test_mode   (1'b1),\n    .reset       (fabric_reset_core)	core-side fabric reset synchronizer, first stage bypassed (one flop)	survives: one stage instead of two changes only the latency by one core edge and the metastability margin, which a simulation of the RTL cannot show. Every port response that depends on the core's view of fabric_rst_n has a window of several fabric cycles in the interface (Resets). The depth is for a check of the crossings, not for a simulation.
 S3	dpm_scorer.sv	    .reset       (fabric_reset_core)\n  );	    .reset       ()\n  );\n\n  assign fabric_reset_core = !fabric_rst_n;	core-side fabric reset synchronizer, both stages bypassed (pin taken directly)	survives: as S2, with both stages gone. The pin is taken without a synchronizer, which only a check of the crossings can find.

@@ -11,9 +11,11 @@ from eco_patch import Netlist, PatchError, Simulation, View, bitwise, parse_func
 STATUS = "u_status_sync."
 END_BITS = 43
 
-# registers that the bench writes, by their rtl names under the handshake, with widths
+# registers that the bench writes, by their rtl names under the handshake, with widths.
+# the pending count takes its width from the netlist (two bits in release 1.1, eight in
+# releases 1.2 and 1.3)
 REGISTERS = [
-    ("pending_count", 2),
+    ("pending_count", None),
     ("toggle", 1),
     ("u_toggle_sync.first_stage", 1),
     ("u_toggle_sync.sync_out", 1),
@@ -255,6 +257,13 @@ def main():
     missing = []
     deposits = []
     for name, width in REGISTERS:
+        if width is None:
+            width = 0
+            while STATUS + f"{name}[{width}]" in registers:
+                width += 1
+            if width < 2:
+                missing.append(f"{STATUS}{name} ({width} bits)")
+                continue
         bits = []
         for index in range(width):
             base = STATUS + (name if width == 1 else f"{name}[{index}]")

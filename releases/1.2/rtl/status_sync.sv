@@ -48,7 +48,7 @@ module status_sync (
   logic [END_BITS-1:0] end_value;
   logic [END_BITS-1:0] pending_value;
   logic [END_BITS-1:0] held_value;
-  logic [1:0]          pending_count;
+  logic [7:0]          pending_count;
   logic                toggle;
   logic                copied;
   logic                copied_sync;
@@ -57,8 +57,11 @@ module status_sync (
   assign end_value = {end_root_error, end_part_error, end_aborted, end_stalls, end_count};
 
   // a new value is published only after the fabric has copied the last one, because a
-  // core reset can put a second stripe end only a few cycles behind the first
-  assign publish = pending_count != 2'd0 && copied_sync == toggle;
+  // core reset can put a second stripe end only a few cycles behind the first. ends
+  // queued faster than the round trip wait in pending_count, one publish each; the
+  // count wraps only with 256 ends waiting, which leaves the fabric's count of ends
+  // right modulo 256
+  assign publish = pending_count != 8'd0 && copied_sync == toggle;
 
   // the count is cleared while both resets are seen together, as at power-up, so that
   // no stale end is published. either reset alone keeps it, because an end queued
@@ -69,11 +72,11 @@ module status_sync (
   // first edges
   always_ff @(posedge core_clk) begin
     if (core_reset && fabric_reset_core) begin
-      pending_count <= 2'd0;
-    end else if (pending_count != 2'd0) begin
-      pending_count <= pending_count + {1'b0, stripe_end} - {1'b0, publish};
+      pending_count <= 8'd0;
+    end else if (pending_count != 8'd0) begin
+      pending_count <= pending_count + {7'd0, stripe_end} - {7'd0, publish};
     end else begin
-      pending_count <= {1'b0, stripe_end};
+      pending_count <= {7'd0, stripe_end};
     end
 
     if (toggle) begin
