@@ -99,8 +99,9 @@ Clocks
 ------
 
 ``core_clk`` and ``fabric_clk`` are asynchronous in function, and each drives
-its own tree from its pin. The SoC's clock jitter must fit within the
-uncertainty that the block was closed with.
+its own tree from its pin. The interface specification limits their periods
+in function. The SoC's clock jitter must fit within the uncertainty that the
+block was closed with.
 
 ============  ===============  ============  =================  ================
 clock         function         shift         setup uncertainty  hold uncertainty
@@ -476,9 +477,11 @@ Release 1.3
 -----------
 
 Release 1.3 is the 1.2 GHz speed grade of release 1.2: the same RTL,
-function, port cycles, outline, notch, pins, pin order, layers, grid and
-macro places, laid out anew with the core clock at 0.833 ns. Either part
-takes the same place in the SoC. Its views are in ``views/release-1.3/``,
+function, outline, notch, pins, pin order, layers, grid and macro places,
+laid out anew with the core clock at 0.833 ns. The ports' cycles are release
+1.2's, except that a start or commit can end one fabric cycle sooner
+(interface specification, "Start and commit"). Either part takes the same
+place in the SoC. Its views are in ``views/release-1.3/``,
 from the layout of 4dd7e65. The two grades side by side, from signoff-31
 (release 1.3, the layout of 4dd7e65) and signoff-19 (release 1.2):
 
@@ -548,9 +551,9 @@ at 24 inputs (``part_tlast``, ``part_tuser``, ``root_tlast``, ``root_tuser``,
 round).
 
 What does not change: the outline and notch, every pin's layer, shape and
-place, the supply straps and feed points, the ports' cycles and protocols,
-the reset rules of the interface specification, and the clocks' periods and
-uncertainties.
+place, the supply straps and feed points, the ports' protocols, their cycles
+apart from the start and commit, the reset rules of the interface
+specification, the fabric clock, the scan clock and the uncertainties.
 
 Release 1.3 as first released (e1105e9)
 ---------------------------------------
@@ -621,18 +624,19 @@ the first load stands more than 20 um away, which added six port buffers
 ``root_tlast`` and ``scan_en``).
 
 What does not change: the outline and notch, every pin's layer, shape and
-place, the supply straps and feed points, the ports' cycles and protocols,
-the reset rules of the interface specification, the fabric clock and the scan
-clock, and the port budgets in ps.
+place, the supply straps and feed points, the ports' protocols, their cycles
+apart from the start and commit (interface specification, "Start and
+commit"), the reset rules of the interface specification, the fabric clock
+and the scan clock, and the port budgets in ps.
 
 Known limits
 ------------
 
 - The macros have a typical timing view only, derated by 10% at every corner,
   so every timing figure on a path through a macro is an estimate.
-- The power-up clears of release 1.1 rely on the clock periods of the
-  interface specification: with a faster fabric clock, three fabric cycles
-  may end before the core's clear reaches the fabric (design review, P-04).
+- The power-up clears of release 1.1 (design review, P-04) and the
+  withdrawal of a start or commit by a fabric reset hold only within the
+  clock periods that the interface specification gives.
 - The spare flip-flops are not scanned (release 1.1's three new flip-flops
   are, from release 1.2 on).
 - No capture mode is timed. In function the paths between the two clocks are
@@ -649,9 +653,32 @@ Known limits
   kit's deck has no density rule.
 - The abstract and the timing models were checked against the block alone
   (``make check-abstract``, ``make check-timing-model``), not read by an SoC
-  top level. The models give the reset pins in function, and the scan ports
-  in function, no timing against a clock, because the block bounds them as
-  asynchronous pins.
+  top level.
+- The functional timing models of every release carry arcs on the reset pins
+  and the scan ports, although the block bounds these pins as asynchronous:
+  setup and hold on ``core_rst_n`` against ``core_clk`` and on
+  ``fabric_rst_n`` against both clocks (``fabric_clk`` alone in release
+  1.0), setup on ``scan_in`` and clock to output on ``scan_out``. A top level
+  bounds these pins as the block does, by a maximum delay of one core period
+  and no hold check, because each reset pin feeds only the first flops of
+  reset synchronizers in function and the scan ports carry nothing there.
+  Without these exceptions it is asked for the arcs, which span, over the
+  tables of release 1.3's models (``views/release-1.3/``, the layout of
+  4dd7e65):
+
+  =================  ======================  ===============  ================
+  pin                arc                     FF (ps)          SS (ps)
+  =================  ======================  ===============  ================
+  ``core_rst_n``     setup, ``core_clk``     -137.1 to -66.2  -209.4 to -115.9
+  ``core_rst_n``     hold, ``core_clk``      153.4 to 223.4   265.4 to 359.3
+  ``fabric_rst_n``   setup, ``core_clk``     -86.6 to -6.6    -117.3 to +6.0
+  ``fabric_rst_n``   setup, ``fabric_clk``   -152.6 to -82.9  -254.4 to -159.1
+  ``fabric_rst_n``   hold, ``core_clk``      144.6 to 215.4   254.2 to 347.5
+  ``fabric_rst_n``   hold, ``fabric_clk``    165.1 to 230.2   299.9 to 390.6
+  ``scan_in[0]``     setup, ``fabric_clk``   -154.5 to -94.2  -246.5 to -162.1
+  ``scan_in[15:1]``  setup, ``core_clk``     -170.1 to +31.8  -271.1 to +77.1
+  ``scan_out``       ``core_clk`` to output  283.3 to 923.9   479.6 to 1,203.5
+  =================  ======================  ===============  ================
 
 Sources of the figures
 ----------------------

@@ -3,8 +3,13 @@ Tychy-DPM detection scorer: interface
 
 ``dpm_scorer`` has two feature stream inputs and a detection stream output on
 the core clock, an AHB-Lite slave on the fabric clock, and scan ports. The two
-clocks are asynchronous. Function and timing inside the block are given in the
-specification (doc/specification.rst).
+clocks are asynchronous. In function the core clock's period must be shorter
+than half the fabric clock's (1.25 ns at 400 MHz), because a fabric reset that
+withdraws a start or commit relies on the core's acknowledge reaching the
+fabric within a few fabric cycles. The power-up clears ("Resets") rely on a
+fabric clock of 400 MHz (2.5 ns) or slower, since with a faster one three
+fabric cycles may end before the core's clear reaches the fabric. Function and
+timing inside the block are given in the specification (doc/specification.rst).
 
 Ports
 -----
@@ -76,18 +81,18 @@ with an aborted end-of-stripe beat.
 Detection stream
 ----------------
 
-=========  ===================  ==========================================
-bits       detection            end of stripe (``tlast`` = 1)
-=========  ===================  ==========================================
-7:0        root column ``u``    detection count, bits 7:0
-15:8       root row ``v``       detection count, bits 15:8
-19:16      level                level
-20         component            0
-39:24      score, signed        0
-61:40      0                    0
-62         0                    1 if aborted
-63         0                    1
-=========  ===================  ==========================================
+============  ===================  ==========================================
+bits          detection            end of stripe (``tlast`` = 1)
+============  ===================  ==========================================
+7:0           root column ``u``    detection count, bits 7:0
+15:8          root row ``v``       detection count, bits 15:8
+19:16         level                level
+20            component            0
+39:24         score, signed        0
+23:21, 61:40  0                    0
+62            0                    1 if aborted
+63            0                    1
+============  ===================  ==========================================
 
 ``detect_tlast`` is 1 on the end-of-stripe beat only. Every stripe ends with
 one end-of-stripe beat, and the first beat after a core reset is an aborted
@@ -122,7 +127,9 @@ offset      register         access  reset       fields
 0x040+8p    ``ANCHOR_p``     RW      0           3:0 ``ax``, 10:8 ``ay``
 0x044+8p    ``COST_p``       RW      0           7:0 ``a``, 15:8 ``b``,
                                                  23:16 ``c``, 31:24 ``d``
-0x100+4k    ``STAGING_k``    RW      none        channels ``4k`` to ``4k+3``
+0x100+4k    ``STAGING_k``    RW      none        channels ``4k`` to ``4k+3``,
+                                                 channel ``4k+i`` in bits
+                                                 ``8i+7:8i``
 ==========  ===============  ======  ==========  ===============================
 
 ``p`` is 0 to 8 and ``k`` 0 to 7. ``b`` and ``d`` are signed, ``a`` and ``c``
@@ -152,17 +159,20 @@ Start and commit
 
 A write of 1 to ``CONTROL`` bit 0 or any write to ``COMMIT`` raises a request
 to the core and holds the transfer with ``ahb_hreadyout`` low until the core's
-verdict returns and its acknowledge has fallen again, ten fabric cycles
-(25 ns) in all. The
-transfer then ends with OKAY if the core accepted it, or with the two-cycle
-ERROR response and the matching ``STATUS`` bit if it refused. The core accepts
-only while it is out of reset, no stripe runs and the detection FIFO is empty;
-a start is also refused if ``W`` is 0 or over 64 or ``H`` is 0. A write of 0
-to ``CONTROL`` bit 0 has no effect. A fabric reset withdraws an outstanding
-request and ends the transfer that it held with the two-cycle ERROR response;
-a start or commit that the core accepted before it saw the request fall still
-takes effect, and ``STATUS`` shows it. A transfer that arrives while a
-withdrawn request's acknowledge is still high waits until it has fallen.
+verdict returns and its acknowledge has fallen again. The transfer then ends
+with OKAY if the core accepted it, or with the two-cycle ERROR response and
+the matching ``STATUS`` bit if it refused. Counted in fabric cycles from the
+edge that samples the address phase to the edge that ends the transfer, it
+takes 10 for OKAY and 11 for a refusal at a core period of 0.909 ns, and 9 or
+10 and 10 or 11 at 0.833 ns, where three core cycles fit in one fabric cycle.
+The core accepts only while it is out of reset, no stripe runs and the
+detection FIFO is empty; a start is also refused if ``W`` is 0 or over 64 or
+``H`` is 0. A write of 0 to ``CONTROL`` bit 0 has no effect. A fabric reset
+withdraws an outstanding request and ends the transfer that it held with the
+two-cycle ERROR response; a start or commit that the core accepted before it
+saw the request fall still takes effect, and ``STATUS`` shows it. A transfer
+that arrives while a withdrawn request's acknowledge is still high waits until
+it has fallen.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -225,11 +225,12 @@ In each cycle the sequencer issues its next slot unless one of these holds:
 
 1. The slot is the first of position ``(x, y)`` and fewer part cells have
    been written than ``min(y+5, H-1)*W + min(x+5, W-1) + 1``.
-2. The slot is the first of a root position and fewer root cells have been
-   written than ``min(y/2+5, Hr-1)*Wr + min(x/2+9, Wr-1) + 1``.
-3. The slot is the first of a root position and fewer than ``y/2 - 5`` root
-   rows have been swept, so that the partial scores of root row ``y/2 - 6``
-   still hold their slot in the store.
+2. The slot is the first of position ``(x, y)`` with ``x`` and ``y`` both
+   even and fewer root cells have been written than
+   ``min(y/2+5, Hr-1)*Wr + min(x/2+9, Wr-1) + 1``.
+3. The slot is the first of position ``(x, y)`` with ``x`` and ``y`` both
+   even and fewer than ``y/2 - 5`` root rows have been swept, so that the
+   partial scores of root row ``y/2 - 6`` still hold their slot in the store.
 4. A stream write is issued in this cycle to a pair that the slot reads. The
    write goes first.
 
@@ -278,10 +279,10 @@ Partial scores and sweep
 The root response of component ``c`` at ``(u, v)`` is written into the
 partial-score store as ``P`` while it is in the response register. No part
 adds to that entry before, because ``D`` of row ``2v`` is computed four part
-rows later. Root row ``v`` is closed by the
-completion of the job that computes ``D(W - 1, min(2v + 6, H - 1))``. Its
-sweep starts in the cycle of that completion, or in the cycle after the sweep
-of row ``v - 1`` ends, whichever is later.
+rows later. Root row ``v`` is closed in cycle ``J + 9*(k + 1) + 24`` of the
+job that computes ``D(W - 1, min(2v + 6, H - 1))``, ``J`` being its start and
+``k`` its output rows. Its sweep starts in that cycle, or in the cycle after
+the sweep of row ``v - 1`` ends, whichever is later.
 
 A sweep takes one item a cycle, in the order ``u = 0..Wr-1`` and, for each
 ``u``, component 0 then 1. It computes the item's score. An item that does
@@ -302,11 +303,12 @@ beat is pushed if the FIFO is not full, or in the first cycle after that in
 which it is not. The sequencer is idle from the cycle after the push.
 
 A framing error in cycle ``t`` aborts the stripe in cycle ``t + 1``: no slot
-is issued from cycle ``t + 1``, both inputs are idle, and the array, the
-transform and the combiner drop every result of the stripe that has not
-reached the FIFO. The end-of-stripe beat, marked as aborted, is pushed in
-cycle ``t + 1`` or in the first cycle after it in which the FIFO is not full.
-Detections already in the FIFO leave first.
+is issued from cycle ``t + 1``, no cycle from ``t + 1`` on counts in the stall
+counter, both inputs are idle, and the array, the transform and the combiner
+drop every result of the stripe that has not reached the FIFO. The
+end-of-stripe beat, marked as aborted, is pushed in cycle ``t + 1`` or in the
+first cycle after it in which the FIFO is not full. Detections already in the
+FIFO leave first.
 
 Detection FIFO and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,8 +324,8 @@ Throughput
 ~~~~~~~~~~
 
 At ``NUM_MACS = 32`` a stripe of ``H`` rows of ``W`` cells issues
-``324*W*H + 120*Wr*Hr`` slots: 84,960 for the 12 by 20 workload. On top of
-that come
+``324*W*H + 120*Wr*Hr`` slots: 84,960 for the workload (``W = 20, H = 12``).
+On top of that come
 
 - the fill: position ``(0, 0)`` needs 106 part cells, which arrive in 424
   cycles at one beat a cycle;
@@ -473,7 +475,8 @@ rises, the stripe register has been stable for at least two fabric cycles, so
 the registered check equals a check made in the accepting cycle, and the
 verdict and the start pulse depend on core registers alone. A fabric reset
 that withdraws the request clears the stripe register no earlier than two
-fabric cycles after the request rose, which is after the core has decided.
+fabric cycles after the request rose, which within the clock periods of the
+interface specification is after the core has decided.
 A concurrent assertion in the RTL checks, in every run of the testbench, that
 the registered check equals the stripe register's check at the accepting edge.
 

@@ -36,9 +36,10 @@ and their records are in [runs/](runs/runs.rst), the hand-off views of release
 
 **Release 1.3** is commit 5a57dd4, the 1.2 GHz speed grade of release 1.2:
 the core clock runs at 0.833 ns at SS 0.63 V 100 C with 5% OCV, with release
-1.2's function, cycle timing, outline, notch, pins, layers, grid and macro
-places, so that chip integration can use either part. What changed since
-release 1.2:
+1.2's function, outline, notch, pins, layers, grid and macro places, and its
+cycle timing except that a start or commit can end one fabric cycle sooner
+(interface specification, "Start and commit"), so that chip integration can
+use either part. What changed since release 1.2:
 
 - Constraints: `core_clk` at 833 ps, and the six bounds of one core period
   (crossings, lockup latches, reset pins, scan ports) at 833 ps. Every other
@@ -236,7 +237,7 @@ only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 |---|---|---|---|---|---|
-| workload stripe (12 x 20) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-31, b15a1f7 | signoff-19, 2d90192 |
+| workload stripe (W = 20, H = 12) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-31, b15a1f7 | signoff-19, 2d90192 |
 | core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +22.4 ps, `part_tlast` to the part input stage's `mode[1]`, captured at 358.4 ps; worst register path +30.1 ps, lane 26's sum to the adder tree, launch 420.7 and capture 364.8 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-31, b15a1f7; arrivals by `make clock-record` on signoff-31 | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
 | hold | met at SS, TT and FF in both modes | +3.0 ps worst (FF, `root_tdata[55]`, both modes) | +5.6 ps | signoff-31, b15a1f7 | signoff-19, 2d90192 |
 | hold cells | near release 1.0's 479 (speed plan) | **missed**: 1,222 (aab7815: 2,037; e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on signoff-31, b15a1f7 | `make clock-record` on signoff-23 (b7f1c0b) |
