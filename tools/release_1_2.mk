@@ -26,4 +26,5 @@ signoff: final equivalence-final power-sources views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(call run-checks,power-split checks-final powerup-checks powerup-checks-final eco-mutants check-macro-clock \
 	  check-macro-clock-netlist check-macro-clock-test-mode check-macro-clock-test-mode-netlist check-macro-clock-mutants \
-	  check-abstract check-timing-model compare-views $(RELEASE_CHECKS))
+	  check-abstract check-timing-model compare-views check-status-ends check-status-ends-netlist check-status-ends-faults \
+	  $(RELEASE_CHECKS))
