@@ -144,6 +144,7 @@ ci:
 	$(MAKE) checks
 	$(MAKE) powerup-checks eco-mutants check-macro-clock check-macro-clock-test-mode check-macro-clock-mutants
 	$(MAKE) check-ratio-1.3
+	$(MAKE) check-status-ends check-status-ends-faults
 	$(MAKE) RELEASE=1.0 eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-function-1.1
 
@@ -344,6 +345,7 @@ include tools/eco_tb12.mk
 include tools/release_1_2.mk
 include tools/macro_clock.mk
 include tools/crossing_faults.mk
+include tools/status_ends.mk
 endif
 include tools/path_classes.mk
 
