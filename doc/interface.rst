@@ -151,8 +151,15 @@ STATUS bit  meaning
 
 Bits 0 and 1 pass through two-flop synchronizers, so they lag the core by two
 to four fabric cycles. Bits 4 to 15 and ``LAST_COUNT`` and ``LAST_STALLS``
-change together, three to four fabric cycles after the stripe's end-of-stripe
-beat is queued, and never show a mix of two stripes.
+change together and never show a mix of two stripes. A stripe is counted when
+its end-of-stripe beat is queued, also if a core reset then empties the FIFO
+before the beat leaves. A lone end shows two to four fabric cycles after its
+beat is queued. Ends reach ``STATUS`` one at a time and in order, at most one
+per three fabric cycles at a core period of 0.833 ns and one per three or four
+at 0.909 ns, so an end queued sooner after the previous one shows that long
+after it, and each change shows the last end queued before it. The count
+stays right modulo 256 however many ends wait, but with 256 waiting the fields
+show the last end only after the next one.
 
 Start and commit
 ~~~~~~~~~~~~~~~~
@@ -208,26 +215,20 @@ synchronizer, for assertion and release alike, and must stay low for at least
 three cycles of that clock. Edge 1 is the first edge at which the pin is
 sampled at its new level.
 
-=======================  ================================================  =========
+=======================  ================================================  ===========================
 pin event                port response                                     edge
-=======================  ================================================  =========
-``core_rst_n`` falls     ``part_tready``, ``root_tready``,                  2
+=======================  ================================================  ===========================
+``core_rst_n`` falls     ``part_tready``, ``root_tready``,                 2
                          ``detect_tvalid`` low
-``core_rst_n`` falls     ``STATUS`` bit 1 reads 1                           2, then 2
-                                                                           to 3
-                                                                           fabric
-                                                                           edges
-``core_rst_n`` rises     aborted end-of-stripe beat on ``detect_tdata``,    3
+``core_rst_n`` falls     ``STATUS`` bit 1 reads 1                          2, then 2 to 3 fabric edges
+``core_rst_n`` rises     aborted end-of-stripe beat on ``detect_tdata``,   3
                          ``detect_tvalid`` high
-``core_rst_n`` rises     ``tready`` stays low until a start                
-``fabric_rst_n`` falls   address phases sampled from this edge get ERROR    2
-``fabric_rst_n`` falls   configuration registers at their defaults          3, or
-                                                                           when an
-                                                                           outstanding
-                                                                           request
-                                                                           has ended
-``fabric_rst_n`` rises   address phases sampled from this edge are served   3
-=======================  ================================================  =========
+``core_rst_n`` rises     ``tready`` stays low until a start
+``fabric_rst_n`` falls   address phases sampled from this edge get ERROR   2
+``fabric_rst_n`` falls   configuration registers at their defaults         3, or when an outstanding
+                                                                           request has ended
+``fabric_rst_n`` rises   address phases sampled from this edge are served  3
+=======================  ================================================  ===========================
 
 From power-up with both reset pins low, every control output is known from
 the fourth rising edge of its clock.
