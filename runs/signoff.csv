@@ -28,30 +28,30 @@ dpm_scorer_1_1,synth_cells,53169
 dpm_scorer_1_1,timed_endpoints,81774
 dpm_scorer_1_1,wire_length_um,799671
 dpm_scorer_1_2,bench_stripe_cycles,85997
-dpm_scorer_1_2,cell_area_um2,11798.6
+dpm_scorer_1_2,cell_area_um2,11783.9
 dpm_scorer_1_2,core_area_um2,77096.9
 dpm_scorer_1_2,die_area_um2,78318.4
 dpm_scorer_1_2,excepted_endpoints,1618
 dpm_scorer_1_2,exceptions,15
-dpm_scorer_1_2,hold_slack_ns,0.005606
+dpm_scorer_1_2,hold_slack_ns,0.0059
 dpm_scorer_1_2,max_delays_ns,0.909
 dpm_scorer_1_2,period_ns,0.909
-dpm_scorer_1_2,power_mw,72.8132
-dpm_scorer_1_2,setup_slack_ns,0.030791
-dpm_scorer_1_2,synth_cells,53185
-dpm_scorer_1_2,timed_endpoints,81794
-dpm_scorer_1_2,wire_length_um,802375
+dpm_scorer_1_2,power_mw,72.3296
+dpm_scorer_1_2,setup_slack_ns,0.032573
+dpm_scorer_1_2,synth_cells,53322
+dpm_scorer_1_2,timed_endpoints,81818
+dpm_scorer_1_2,wire_length_um,809866
 dpm_scorer_1_3,bench_stripe_cycles,85997
-dpm_scorer_1_3,cell_area_um2,11822
+dpm_scorer_1_3,cell_area_um2,12037.1
 dpm_scorer_1_3,core_area_um2,77096.9
 dpm_scorer_1_3,die_area_um2,78318.4
 dpm_scorer_1_3,excepted_endpoints,1618
 dpm_scorer_1_3,exceptions,15
-dpm_scorer_1_3,hold_slack_ns,0.002986
+dpm_scorer_1_3,hold_slack_ns,0.005964
 dpm_scorer_1_3,max_delays_ns,0.833
 dpm_scorer_1_3,period_ns,0.833
-dpm_scorer_1_3,power_mw,75.4982
-dpm_scorer_1_3,setup_slack_ns,0.022373
-dpm_scorer_1_3,synth_cells,54052
-dpm_scorer_1_3,timed_endpoints,81794
-dpm_scorer_1_3,wire_length_um,775121
+dpm_scorer_1_3,power_mw,75.1482
+dpm_scorer_1_3,setup_slack_ns,0.024376
+dpm_scorer_1_3,synth_cells,54457
+dpm_scorer_1_3,timed_endpoints,81818
+dpm_scorer_1_3,wire_length_um,841849
