@@ -31,16 +31,15 @@ SPEF back for each corner and repairs only where a check fails. Shift mode
 also needed the fabric clock root balanced against the core clock's (six
 buffers) and a buffer on each scan input kept from repair.
 
-================  ============  ===========
-figure            first try     route-1
-================  ============  ===========
-SRAM hold before  -332 ps       -14 ps
-repair
-hold buffers      12,959        7,904
-router violations 272           0
-setup (sign-off)  -35.5 ps      +34.4 ps
-hold (sign-off)                 +1.5 ps
-================  ============  ===========
+=======================  ============  ===========
+figure                   first try     route-1
+=======================  ============  ===========
+SRAM hold before repair  -332 ps       -14 ps
+hold buffers             12,959        7,904
+router violations        272           0
+setup (sign-off)         -35.5 ps      +34.4 ps
+hold (sign-off)                        +1.5 ps
+=======================  ============  ===========
 
 The 7,904 hold buffers are about twice the specification's estimate. About
 3,350 of the 3,792 endpoints that missed hold before repair were scan hops

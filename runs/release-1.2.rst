@@ -1,255 +1,147 @@
-Release 1.2 (signoff-13 to signoff-19)
-=======================================
+Release 1.2 with the status crossing mended (signoff-34 and signoff-36)
+=======================================================================
 
-Release 1.2 of ``dpm_scorer`` is a new implementation of the block from RTL
-to GDS, with a clock gate on each macro pair, release 1.1's patch in the RTL,
-every functional flip-flop on a scan chain, and the outline, pins and macro
-places of release 1.1. Release 1.2 is commit 2d90192. signoff-19 is ``make
-signoff SIGNOFF_FLAGS=--release`` as one command in a clean clone of 2d90192
-with an empty ``build/``; it ended in 35 min 21 s with exit status 0 and
+This record is of release 1.2 as commit 99be2bc: the 1.1 GHz speed grade,
+laid out anew by its frozen flow from its sources in ``releases/1.2/``, which
+take the same mend of the status crossing as ``rtl/`` (1810891; the faults,
+the mend and the benches are in release-1.3.rst). Release 1.2 as commit
+2d90192 has the faults, and its record is release-1.2-2d90192.rst. The
+constraints, flow, outline, pins and macro places are those of 2d90192.
 
-.. code-block:: text
-
-   SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
-
-with the figures below, record 16 of 16, and every project check passing. CI
-(``.ci/run`` with no HOME) passed in a clean clone of 2d90192 in 12 min 38 s.
-Its netlist and parasitics have the sums of signoff-16's below, and its GDS
-the same sum with the dates fixed.
-
-Release 1.2 was first signed off as 0912df8. A reading of the change then
-merged two pieces of code that it had written twice: the view comparison
-recipes of releases 1.1 and 1.2, and the clock tree step's search for a net's
-nearest pin. The second is a layout input; the layout it gave was byte for
-byte the same, but the layout commit that the views name moved to c7605e3,
-so the views were stamped again (2d90192) and the release run repeated.
-
-signoff-16 is ``make signoff
-SIGNOFF_FLAGS=--release`` run as one command in a clean clone of 0912df8 with
-an empty ``build/``: it built the layout from RTL, equivalence, the feed
-points and the views, and ran the whole sign-off command of release 1.2 and
-the project's checks. It took 40 min 8 s on 15 cores, with CI running beside
-it for the last quarter hour, and ended with exit status 0:
+The layout is a new run of the frozen flow from synthesis, at 8 threads, in
+the work tree, beside release 1.3's. ``signoff run --only slack,electrical``
+passed on it (only-7: setup +32.6 ps, hold +5.9 ps), and signoff-34 recorded
+it, ``signoff run --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,clocks,electrical``
+in a second work tree at 5607da1 that shared the build folder, so that the
+record of release 1.3 beside it could not overwrite its rows; its rows of
+``runs/signoff.csv`` were copied into the main work tree's file:
 
 .. code-block:: text
 
-   PASS  rebuilt      11 of 11 items passed, 2 s
-   PASS  slack        36 of 36 items passed, 318 s
-   PASS  routing      5 of 5 items passed, 846 s
-   PASS  ir           2 of 2 items passed, 1469 s
-   PASS  mutants      2 of 2 items passed, 1475 s
-   PASS  goals        3 of 3 items passed, 0 s
-   PASS  faults       5 of 5 items passed, 128 s
-   PASS  record       16 of 16 items passed, 0 s
-   figures: bench_stripe_cycles=85997 synth_cells=53185 die_area_um2=78318
-     core_area_um2=77097 cell_area_um2=11799 wire_length_um=8.0238e+05 power_mw=72.813
-     period_ns=0.909 setup_slack_ns=0.030791 hold_slack_ns=0.005606 timed_endpoints=81794
-     exceptions=15 excepted_endpoints=1618 max_delays_ns=0.909
-   SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  placement    4 of 4 items passed, 82 s
+   PASS  bench        16 of 16 items passed, 191 s
+   PASS  electrical   13 of 13 items passed, 858 s
+   PASS  slack        36 of 36 items passed, 866 s
+   PASS  routing      5 of 5 items passed, 1012 s
+   PASS  power        4 of 4 items passed, 1629 s
+   PASS  exceptions   3 of 3 items passed, 2198 s
+   PASS  constrained  19 of 19 items passed, 2199 s
+   PASS  clocks       16 of 16 items passed, 2199 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_stripe_cycles=85997 synth_cells=53322 die_area_um2=78318 core_area_um2=77097
+     cell_area_um2=11784 wire_length_um=8.0987e+05 power_mw=72.33 period_ns=0.909
+     setup_slack_ns=0.032573 hold_slack_ns=0.0059 timed_endpoints=81818 exceptions=15
+     excepted_endpoints=1618 max_delays_ns=0.909
 
-The same command then passed ``make power-split``, ``make checks-final``,
-``make powerup-checks`` and ``make powerup-checks-final``, ``make
-eco-mutants``, the five macro clock targets, ``make check-abstract``, ``make
-check-timing-model`` and ``make compare-views``. The pending list holds no
-row.
+Power (``make power-split`` on signoff-34): 72.33 mW, macros 58.89 (fixed
+49.00, clock pins 7.58, other pins and leakage 2.30), sequential 6.58,
+combinational 3.37, clock tree 3.49, leakage 1.96 of it. ``make
+clock-record`` on signoff-34's parasitics, with release 1.2's constraints:
+2,670 hold cells by the count of release 1.3's records (2,966 at 2d90192),
+and 3 of 14 macros within the lead's aim of 30 to 60 ps at FF (4 at
+2d90192). The frozen flow places each pair's gate on the finished register
+tree, and the leads range from -23.1 ps (part feature pair 1) to 120.8 ps
+(transform pair 1) at FF. The worst register paths at SS are the MAC
+array's operand to product paths, about 53 ps of slack.
 
-CI (``.ci/run`` with no HOME, which calls ``make ci``) passed in a clean clone
-of 0912df8 in 12 min 55 s, beside the project's checks of signoff-16: the
-sign-off command's lock, design, bench, mutant and coverage checks of release
-1.2, placement, the floorplan check, equivalence, the early check, the
-project's checks, the power-up benches and both mutant sets on release 1.2's
-RTL, the macro clock tests, and the design and bench checks of release 1.1's
-patched RTL.
+The release run
+---------------
 
-signoff-15 was the same command with ``--record``, in the work tree at
-09a2267 with documents not yet committed, on the same layout. It recorded
-the figures of ``runs/signoff.csv``:
+signoff-36 is ``make signoff-1.2 SIGNOFF_FLAGS=--release`` as one command
+in a clean clone of 99be2bc with an empty ``build/``, placed beside the
+locked files. It started when signoff-35's sign-off command had ended, beside
+signoff-35's project checks, built release 1.2 from RTL to GDS with its
+frozen flow, ran the whole sign-off command of release 1.2 and the project's
+checks, and ended with exit status 0 after 1 h 25 min 41 s:
 
 .. code-block:: text
 
    PASS  rebuilt      11 of 11 items passed, 3 s
-   PASS  slack        36 of 36 items passed, 294 s
-   PASS  equiv        6 of 6 items passed, 455 s
-   PASS  power        4 of 4 items passed, 763 s
-   PASS  ir           2 of 2 items passed, 1005 s
-   PASS  drc          3 of 3 items passed, 1208 s
-   PASS  mutants      2 of 2 items passed, 1214 s
-   PASS  rtl          7 of 7 items passed, 1242 s
-   PASS  goals        3 of 3 items passed, 0 s
-   PASS  faults       5 of 5 items passed, 126 s
-   N/A   record       14 figures were written to runs/signoff.csv, not compared
-   figures: bench_stripe_cycles=85997 synth_cells=53185 die_area_um2=78318
-     core_area_um2=77097 cell_area_um2=11799 wire_length_um=8.0238e+05 power_mw=72.813
-     period_ns=0.909 setup_slack_ns=0.030791 hold_slack_ns=0.005606 timed_endpoints=81794
-     exceptions=15 excepted_endpoints=1618 max_delays_ns=0.909
-   SIGNOFF PASS dpm_scorer_1_2: 30 passed; not applicable: frozen, antenna, levels, record
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  crossings    9 of 9 items passed, 254 s
+   PASS  equiv        6 of 6 items passed, 504 s
+   PASS  slack        36 of 36 items passed, 538 s
+   PASS  lvs          7 of 7 items passed, 652 s
+   PASS  routing      5 of 5 items passed, 2230 s
+   PASS  gatesim      24 of 24 items passed, 2486 s
+   PASS  clocks       16 of 16 items passed, 2609 s
+   PASS  power        4 of 4 items passed, 2625 s
+   PASS  drc          3 of 3 items passed, 2977 s
+   PASS  ir           2 of 2 items passed, 3023 s
+   PASS  rtl          7 of 7 items passed, 3052 s
+   PASS  mutants      2 of 2 items passed, 3054 s
+   PASS  faults       5 of 5 items passed, 292 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_stripe_cycles=85997 synth_cells=53322 die_area_um2=78318 core_area_um2=77097
+     cell_area_um2=11784 wire_length_um=8.0987e+05 power_mw=72.33 period_ns=0.909
+     setup_slack_ns=0.032573 hold_slack_ns=0.0059 timed_endpoints=81818 exceptions=15
+     excepted_endpoints=1618 max_delays_ns=0.909
+   SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
 
-Of the project's checks that followed in signoff-15, the macro clock
-test-mode bench failed on the routed netlist in the phases with ``scan_en``
-high: every macro took every edge, but the chains carried the unknown
-contents of registers without reset into the chip enables, and the monitor
-counted an edge with an unknown chip enable as a failure. The bench now
-judges only the clock in those phases and the netlist runs from random
-contents, as the workload run on a netlist does; it then passed on the RTL
-and the routed netlist, and so did the checks after it (macro clock
-mutants, abstract, timing models, view comparison).
+Every project check that followed passed (``checks: PASS``): ``make
+power-split``, ``make checks-final`` (SLVT 6.93%, 4,404 of 63,573 cells;
+19,455 of 19,455 scan flip-flops on 16 chains, the shift through all of them),
+the power-up benches on the RTL and the routed netlist (23, 20 and 14 cases;
+69, 80 and 56 runs), ``make eco-mutants`` (30: 21 caught, V6 by an assertion
+alone, 8 argued), the five macro clock targets (36 gating mutants, 35 caught,
+T9 argued), ``make check-abstract``, ``make check-timing-model`` (132
+entries within 5 ps, the largest difference 1.1 ps at ``ahb_hrdata[13]``'s
+late clock-to-output at SS), ``make compare-views`` (the abstract equal to
+release 1.1's) and the stripe-end benches on the RTL and the routed netlist
+with their planted faults. The rtl check proved 18,871 of 19,463 registers'
+next states and left 592 of 60,421 compare points to 64 random runs of
+20,000 cycles. IR drop 0.96% on VDD and 1.46% on VSS; the DRC deck judged no
+marker on the 164 of 816 windows it ran. Coverage 99.0% of lines and 98.2%
+of branches; the sign-off mutants 90% and 85%.
 
-Releases 1.0 and 1.1 were built again from the head and signed off with
-``--release`` before this release: signoff-13 (``make signoff-1.0`` in a
-clean clone of abc6cf5, 31 min 14 s) and signoff-14 (``make signoff-1.1`` in a
-clean clone of deeedec, 38 min 2 s), both SIGNOFF PASS, with their project
-checks passing and their netlists, parasitics and GDS equal to their records
-(release 1.0's GDS up to its date fields). After the records of this release
-both were repeated from a clean clone of 634a833 (signoff-17, 24 min 15 s,
-and signoff-18, 28 min 5 s), with the same verdicts and sums.
-
-Power
------
-
-``make power-split`` splits the power of a run from its report, instance
-table and the workload's pin activity; signoff-15 and signoff-16 give the
-same split. The macro model charges 1.345 pJ on
-each edge of a macro's clock pin.
-
-=====================================  ============  ============
-part, mW                               release 1.1   release 1.2
-                                       (signoff-18)  (signoff-16)
-=====================================  ============  ============
-total                                  107.57        72.81
-macros                                 93.33         58.97
-- fixed, 3.5 mW a macro                49.00         49.00
-- macro model, clock pins              41.43         7.58
-- macro model, other pins, leakage     2.90          2.39
-sequential                             6.59          6.47
-combinational                          3.86          3.94
-clock tree                             3.79          3.42
-leakage, all parts                     1.94          1.94
-=====================================  ============  ============
-
-The macros' clock pins now take an edge only at an access (``make
-check-macro-clock``: 0 excess edges on every pair, on the RTL and the routed
-netlist), 18.3% of the workload's cycles on average, and their share fell by
-33.9 mW. The seven gates draw 0.05 mW and the five early tap buffers 0.08 mW
-(signoff-15's instance table). The other parts moved by less than 0.4 mW with
-the new placement and clock tree. Release 1.1's two other levers, flop enables that are high without
-need and the hold cells behind the coarse balance of gated branches, were not
-changed in this release: the sequential share is 6.5 mW of the 72.8, and the
-2,255 hold cells draw 0.05 mW in all (signoff-15's instance table), so
-neither holds a saving comparable to the macro clocks.
-
-Against release 1.1
--------------------
-
-=======================  ======================  ======================
-class                    release 1.1             release 1.2
-                         (signoff-14)            (signoff-16)
-=======================  ======================  ======================
-setup, SS                +51.4 ps                +30.8 ps
-hold, worst              +3.6 ps                 +5.6 ps (shift, FF)
-clocks                   17.7 ps port skew,      18.7 ps port skew,
-                         43.9 ps slew            43.5 ps slew
-DRC                      0 judged markers        0 judged markers
-routing                  0 router violations     0 router violations
-electrical               passes                  passes
-IR drop VDD, VSS         1.56%, 2.28%            1.40%, 1.46%
-synthesized cells        53,169                  53,185
-placed cells             61,730                  64,005
-cell area                11,660 um2              11,799 um2
-wire length              799,671 um              802,375 um
-timed endpoints          81,774                  81,794
-excepted endpoints       1,618                   1,618
-power                    107.6 mW                72.8 mW
-=======================  ======================  ======================
-
-Setup lost 20.6 ps against the layout of release 1.0 that release 1.1
-kept. The worst path is now the bounded crossing from the fabric's width
-register into the core's registered size check
-(``u_config_registers.reg_width[3]`` to ``u_config_sync.size_valid``, bounded
-to one core period); the gating touches neither end of it. The placed cells grew by 2,275: 14 spare
-cells more, the early tap buffers and the gates in place of 14 buffers, and
-hold cells, since the root and part feature pairs still run behind their
-launching registers at the fast corner and the transform pairs far ahead,
-and the flow pads the inputs and read data (2,255 hold cells in all, against
-479 in release 1.0's layout).
-
-Equivalence
------------
-
-equiv proved the routed netlist equal to the synthesized one (19,457
-registers, 1,946 macro inputs, 102 outputs). rtl proved it equal to the RTL
-except 590 of 60,403 compare points, which rest on 64 random runs of 20,000
-cycles (the combiner's ``apply_word`` registers among them), as in the
-earlier releases. The macro clock gates are proved as enables.
-
-Faults and mutants
-------------------
-
-The faults check caught all five planted faults: the withdrawn macro kept by
-the platform script, the gate's enable tied high (``make check-macro-clock``
-printed "over the margin") and tied low (bench, run ``workload``), and the
-core's fabric reset synchronizer of one stage (S2) and of none (S3), both
-caught by ``crossings:reset/fabric_rst_n`` on the synthesized netlist (design
-review R11-02). The mutant check caught 27 of 30 and 17 of 20 in control
-logic; its six survivors are those of releases 1.0 and 1.1 (verification,
-"Mutants"). Coverage was 99.0% of lines and 98.2% of branches.
-
-``make check-macro-clock-mutants`` caught 35 of 36 mutants of the gating
-(T9 argued), and ``make eco-mutants`` 21 of the 30 of release 1.1's patch,
-one more by an assertion, with eight argued (verification, "Release 1.2").
-
-Views
------
-
-``make compare-views`` against release 1.1:
-
-- The abstract is equal: 340 pins, 642 obstruction rectangles, no
-  difference. ``make check-abstract`` passes.
-- The scan chain table lists 19,449 flip-flops in 16 chains of 1,215 or
-  1,216; the three flip-flops of release 1.1's patch are added (chain 5,
-  positions 795, 802 and 815), and every other moved.
-- The timing models of both modes at SS, TT and FF differ in nearly every
-  table entry (61,481 of 76,516 at SS in function over 1 ps or 1%), as a new
-  layout and clock tree must; the largest differences are 290 ps at the
-  corner of ``ahb_hwdata[18]``'s setup table and 286 ps at ``scan_out[10]``'s
-  output at 92 fF. The integration notes ("Release 1.2") give the range of
-  the change by interface; the stream inputs ask for up to 68 ps more hold at
-  the fast corner. Against flat timing of the routed block (``make
-  check-timing-model``) all 132 entries are within 5 ps, the worst 4.0 ps.
-- The spare cell list holds 574 cells in 41 groups.
-
-The text views are committed in ``views/release-1.2/`` and equal the ones
-that signoff-16 built (``rebuilt``, 11 of 11). The large views stay build
-outputs of ``make views``; in signoff-16:
+The routed netlist and parasitics equal those of the work tree that
+signoff-34 timed, byte for byte.
 
 ==========================  ===========  ================================================================
 file                        bytes        SHA-256
 ==========================  ===========  ================================================================
-``dpm_scorer.gds``          109,025,888  dfcf2b67d527fce05e72ff79eb61fca90984973f59847dc66c9d29751dc13477
-``dpm_scorer.v``            9,388,115    24691dc5ee90f8a2c3888ed5efbec73659fabc1986ce461b48357de3d33ff43a
-``dpm_scorer_SS.spef``      62,615,919   443d8864e1c24049fa295c06d559002ef6533de6a39c6e95e28a5035ee892773
-``dpm_scorer_TT.spef``      62,615,965   8c5516815481c18b0d608a32c9070f6a07a52ecd5d0f4e7a5f5701db44640f2c
-``dpm_scorer_FF.spef``      62,615,967   49b90514c7c1d5edf98e931036f1a37db73525be6f3028156b5bc10ae290b58f
+``dpm_scorer.gds``          109,097,562  b259065f587276dfd5375f9c1e13facdcad8142f678e9467d669f005a4ca8baa
+``dpm_scorer.v``            9,327,396    3bad20ed8b1361f31cbaa8dc5ab36871083abbff968c71c7ba0259545ea80c92
+``dpm_scorer_SS.spef``      62,387,912   1d714a65661bb926ac116f6b38d5a29bc9bd0101998587a08d79493126dfe967
+``dpm_scorer_TT.spef``      62,387,963   555c08e3746d556d3cbe4cd5f5ff378673ee5454af45722ba02c3c578b71fa49
+``dpm_scorer_FF.spef``      62,388,061   54ca3f4a68e8775bc59508d703ed39119ca0732a2566323b2e08e19dab56b1f3
 ==========================  ===========  ================================================================
 
-The netlist and the three parasitics files equal those of signoff-15 in the
-work tree byte for byte. The GDS is written by the flow's stream step with
-the build date in its records, as in release 1.0, so its sum changes from
-build to build; with the dates set to one value (``scripts/gds_fixed_date.py``)
-the GDS of signoff-15 and signoff-16 both give 4badab5ed64ffdc6462c....
+Against the release of 2d90192
+------------------------------
+
+=======================  ======================  ======================
+figure                   2d90192                 99be2bc
+                         (signoff-16, -19)       (signoff-34, -36)
+=======================  ======================  ======================
+setup, SS                +30.8 ps                +32.6 ps
+hold, worst              +5.6 ps                 +5.9 ps
+hold cells               2,966                   2,670
+macro leads within aim   4 of 14                 3 of 14
+clocks                   18.7 ps port skew,      23.0 ps port skew,
+                         43.5 ps slew            43.0 ps slew, 35.1 ps
+                                                 skew
+synthesized cells        53,185                  53,322
+placed cells             64,005                  63,573
+cell area                11,799 um2              11,784 um2
+wire length              802,375 um              809,866 um
+timed endpoints          81,794                  81,818
+power                    72.81 mW                72.33 mW
+IR drop VDD, VSS         1.40%, 1.46%            0.96%, 1.46%
+timing models, worst     4.0 ps                  1.1 ps
+mean core clock arrival  329 ps (SS), 201 (FF)   295 ps (SS), 190 (FF)
+=======================  ======================  ======================
+
+The mean clock arrivals are those that the timing models' headers state.
 
 What failed or went unchecked
 -----------------------------
 
-- The macro clock test-mode bench failed once on the routed netlist
-  (above), a fault of the bench.
-- The macro clocks miss their lead: the clock tree step's lead report of release 1.2's layout (flow-8) puts the
-  root feature pair 19 and 35 ps and the part feature pairs' upper macros 9
-  and 13 ps behind their earliest launching registers at the fast corner,
-  although the five early taps of that step fed them from nets up to 141 um
-  away, and the transform pairs 92 to 113 ps ahead, past the aim's span, since
-  the only tree net within their reach is the root's. Hold repair
-  pads the inputs and read data.
-- The RTL check leaves 590 compare points to random cycles.
-- The DRC deck ran on 164 of the die's 816 windows, as in every release.
-- The status and overlap benches run on the netlist from random starts only.
-- No SoC top level read the views, and no test patterns were made.
+- The frozen sources of release 1.2 were changed: the same two edits as in
+  ``rtl/``, so that the 1.1 GHz grade is delivered mended. The copy equals
+  ``rtl/`` file for file.
+- Three of the fourteen macros are clocked within the lead's aim, as the
+  frozen flow gives; release 1.3's flow, which builds the leads, was not
+  applied to this grade.

@@ -6,7 +6,7 @@ same RTL, outline, pins and macro places, with the core clock at 0.833 ns.
 This record is of release 1.3 as commit aab7815, from the layout of f7b456c,
 whose tree builder builds the macro clock gates' branches to the Budgets'
 lead. Release 1.3 was released again from the layout of 4dd7e65, whose
-related clock gates share a feed; its record is release-1.3.rst. Release 1.3 as first released (e1105e9, the layout of 21e0a73) has its
+related clock gates share a feed; its record is release-1.3-5a57dd4.rst. Release 1.3 as first released (e1105e9, the layout of 21e0a73) has its
 own record, release-1.3-e1105e9.rst, and the trials that led from one to the
 other are in trial-1.3-c.rst.
 

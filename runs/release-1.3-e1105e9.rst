@@ -5,7 +5,8 @@ This is the record of release 1.3 as commit e1105e9, whose clock tree step
 fed the macro clock gates from the finished register tree. Release 1.3 was
 released again as aab7815 from the layout of f7b456c, whose tree builder builds the
 macro clock gates' branches (release-1.3-aab7815.rst), and then from the
-layout of 4dd7e65 (release-1.3.rst). The figures below are of the
+layout of 4dd7e65 (release-1.3-5a57dd4.rst), and from the
+mended status crossing (release-1.3.rst). The figures below are of the
 layout of 21e0a73.
 
 Release 1.3 of ``dpm_scorer`` is the 1.2 GHz speed grade of release 1.2: the

@@ -70,6 +70,12 @@ only-4         4dd7e65  sign-off, part  +22.4               +3.0                
 only-5         4dd7e65  sign-off, part
 signoff-31     b15a1f7  sign-off, part  +22.4               +3.0                      63,542  11,822
 signoff-32     5a57dd4  whole, release  +22.4               +3.0                 0    63,542  11,822
+only-6         1810891  sign-off, part  +24.4               +6.0
+only-7         1810891  sign-off, part  +32.6               +5.9
+signoff-33     5607da1  sign-off, part  +24.4               +6.0                      65,693  12,037
+signoff-34     5607da1  sign-off, part  +32.6               +5.9                      63,573  11,784
+signoff-35     99be2bc  whole, release  +24.4               +6.0                 0    65,693  12,037
+signoff-36     99be2bc  whole, release  +32.6               +5.9                 0    63,573  11,784
 =============  =======  ==============  ========  ========  =========  ========  ===  ======  ===========
 
 Power on the sign-off workload, in mW, split by ``make power-split``
@@ -99,6 +105,8 @@ signoff-29     75.10    49.00  8.10   2.46   6.94   4.44        4.15        1.98
 signoff-30     75.10    49.00  8.10   2.46   6.94   4.44        4.15        1.98   1.3
 signoff-31     75.50    49.00  8.10   2.46   6.96   4.34        4.64        1.98   1.3
 signoff-32     75.50    49.00  8.10   2.46   6.96   4.34        4.64        1.98   1.3
+signoff-33     75.15    49.00  8.10   2.52   6.99   4.14        4.39        1.99   1.3
+signoff-34     72.33    49.00  7.58   2.30   6.58   3.37        3.49        1.96   1.2
 =============  =======  =====  =====  =====  =====  ==========  ==========  =====  =======
 
 Notes:
@@ -205,7 +213,7 @@ Notes:
   09a2267 on flow-8's layout: SIGNOFF PASS with 30 checks, power 72.81 mW.
   The macro clock test-mode bench then failed on the routed netlist, since it
   counted edges with an unknown chip enable in shift; it was corrected, and
-  it and the checks after it passed (release-1.2.rst).
+  it and the checks after it passed (release-1.2-2d90192.rst).
 - signoff-16 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
   clean clone of 0912df8, release 1.2: SIGNOFF PASS with 31 checks and every
   project check passing, in 40 min 8 s, with the layout, netlist and
@@ -354,14 +362,39 @@ Notes:
   It passed once more at 85d02a7, with tb/pending's two new rows, in 26 min
   46 s.
 
+- only-6 and only-7 are ``signoff run --only slack,electrical`` on the new
+  layouts of releases 1.3 and 1.2 from the RTL of 1810891, which mends the
+  status crossing (release-1.3.rst): both passed. signoff-33 and signoff-34
+  are ``signoff run --record --only bench,size,placement,routing,power,slack,
+  constrained,exceptions,clocks,electrical`` on them, release 1.3 in the work
+  tree at 5607da1 and release 1.2 beside it in a second work tree at the same
+  commit that shared the build folder: the ten checks passed in each, and
+  they wrote the figures of ``runs/signoff.csv`` that 99be2bc holds.
+  ``make clock-record`` on their parasitics gave 1,945 and 2,670 hold cells.
+- signoff-35 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+  clean clone of 99be2bc beside the locked files, release 1.3 from the
+  layout of 1810891: SIGNOFF PASS with 31 checks, record 16 of 16, every
+  project check passing, the stripe-end benches among them, exit status 0
+  after 2 h 2 min 48 s, with the routed netlist that signoff-33 timed. CI
+  (``.ci/run`` with no HOME) passed in a clean clone of 99be2bc in 38 min
+  55 s beside it.
+- signoff-36 is ``make signoff-1.2 SIGNOFF_FLAGS=--release`` as one command
+  in a clean clone of 99be2bc beside the locked files, release 1.2 from the
+  layout of 1810891, started once signoff-35's sign-off command had ended:
+  SIGNOFF PASS with 31 checks, record 16 of 16, every project check passing,
+  exit status 0 after 1 h 25 min 41 s, with the routed netlist that
+  signoff-34 timed.
+
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
 signoff-6.rst (the closure round), release-1.0.rst (signoff-7, the release),
-release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2.rst
+release-1.1.rst (the ECO, signoff-8 to signoff-12), release-1.2-2d90192.rst
 (release 1.2, signoff-15, signoff-16 and signoff-19, with signoff-13, -14,
 -17 and -18), trial-1.3-a.rst, trial-1.3-b.rst, release-1.3-e1105e9.rst
 (release 1.3 as first released, signoff-21, -24, -25 and -26, with
 signoff-20, -22, -23 and -27), trial-1.3-c.rst, release-1.3-aab7815.rst
 (release 1.3 from the layout of f7b456c, signoff-29 and signoff-30),
-trial-1.3-d.rst, release-1.3.rst (release 1.3 from the layout of 4dd7e65,
-signoff-31 and signoff-32).
+trial-1.3-d.rst, release-1.3-5a57dd4.rst (release 1.3 from the layout of
+4dd7e65, signoff-31 and signoff-32), release-1.3.rst (release 1.3 with the
+status crossing mended, signoff-33 and signoff-35) and release-1.2.rst
+(release 1.2 with the same mend, signoff-34 and signoff-36).

@@ -1,5 +1,5 @@
 trial-1.3-c: macro clock gates built by the tree builder
-=======================================================
+========================================================
 
 Release 1.3 at e1105e9 feeds each macro pair's clock gate from the finished
 register tree (a tap chosen after the tree is built). These trials keep the
