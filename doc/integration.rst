@@ -210,8 +210,9 @@ Scan
 ----
 
 Every functional flip-flop of the block is a scan flip-flop: 19,446 in 16
-chains in releases 1.0 and 1.1, and 19,449 in release 1.2, whose chains are of
-1,215 or 1,216 (``views/release-1.2/dpm_scorer_scan_chains.txt``). In
+chains in releases 1.0 and 1.1, and 19,455 in releases 1.2 and 1.3, whose
+chains are of 1,215 or 1,216 (``views/release-1.2/dpm_scorer_scan_chains.txt``
+and ``views/release-1.3/dpm_scorer_scan_chains.txt``). In
 signoff-6 the chain lengths differ by one flop at most, 0.08% of their mean
 of 1,215.4, by the flow's chain report after the clock tree. The scan
 flip-flop has an inverting output only, so a chain of odd length inverts.
@@ -414,29 +415,32 @@ outline, notch, pins, pin order, layers and grid of release 1.1, so that it
 drops into the same place. Its RTL carries release 1.1's patch and a clock
 gate on each macro pair (macro clock gating), and it was laid out anew, so
 every functional flip-flop, the three that release 1.1 added included, is on
-a scan chain. Its views are in ``views/release-1.2/``. Against release 1.1
-(``make compare-views``):
+a scan chain. Its views are in ``views/release-1.2/``, from the layout of
+1810891 (below). Against release 1.1:
 
 ==================  ==================================================================
 view                difference
 ==================  ==================================================================
 abstract            none: 340 pins, their shapes and order, 642 obstruction
                     rectangles and the size are equal
-scan chains         19,449 flip-flops in 16 chains of 1,215 or 1,216; the three
-                    flip-flops of release 1.1's patch are added, and the order of
-                    every chain is new, so test patterns must be made again
+scan chains         19,455 flip-flops in 16 chains of 1,215 or 1,216; the three
+                    flip-flops of release 1.1's patch and the six of the wider
+                    pending count of the status handshake are added, and the
+                    order of every chain is new, so test patterns must be made
+                    again
 timing models       every port's arcs change with the new layout and clock tree;
                     the arcs and pin capacitances must be reloaded, and the models
                     were checked against flat timing of this layout (``make
                     check-timing-model``)
 constraints         unchanged in content; the macro clock gates are inside the block
-spare cells         574 cells in 41 groups, at new places
+spare cells         560 cells in 40 groups, at new places
 ==================  ==================================================================
 
 The timing models move at every port. The table gives the range of the
 change at the first point of each table (smallest transition and load), in
-function, from ``make compare-views`` of signoff-16's views; a positive change
-is a larger hold or setup requirement or a later output.
+function, from ``make compare-views`` of signoff-16's views, those of
+2d90192; a positive change is a larger hold or setup requirement or a later
+output.
 
 ====================  ======================  ======================  ======================
 ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
@@ -455,16 +459,48 @@ The stream inputs from the HOG block ask for up to 68 ps more hold at the
 fast corner than release 1.1's models did, so the notch interface must be
 timed again at the top level with these models.
 
+Release 1.2's views of 80cb1b1 come from a new layout, that of 1810891,
+made by its own flow from its sources in ``releases/1.2/``, which carry the
+same mend of the status crossing as release 1.3 ("Known limits"). A top level
+that took the views of 2d90192 must take these and time the block again.
+Against the functional models of 2d90192 the first entries
+move as follows (``scripts/model_first_entries.py``, the model of 2d90192
+first, at FF for hold and at SS for setup and clock to output). The largest
+hold asked at the ports at FF falls from 171 ps (``core_rst_n``) to 164 ps
+(``ahb_hwdata[10]``), and is 158 ps at the stream inputs.
+
+====================  ======================  ======================  ======================
+ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
+====================  ======================  ======================  ======================
+``part_t*`` inputs    -74.7 to +21.4          -75.9 to +129.1         -
+``root_t*`` inputs    -49.1 to +10.2          -34.3 to +108.9         -
+``part_tready``,      -                       -                       -131.0 to -25.2
+``root_tready``
+``detect_tready``     -14.3                   +50.2                   -
+``detect_t*``         -                       -                       -92.4 to -5.4
+outputs
+``ahb_h*`` ports      -62.5 to +33.8          -79.8 to +226.0         -37.4 to +153.8
+reset pins            -44.4 to -32.5          +50.6 to +56.0          -
+====================  ======================  ======================  ======================
+
+The abstract equals that of 2d90192 apart from the line that names the
+layout. The scan chain table holds six flip-flops more, in a new order in
+which only chain 0's ``scan_out`` is inverted (seven chains before), and the
+spare cell list holds 560 cells in 40 groups at new places (574 in 41). The
+models agree with flat timing of the routed block within 1.1 ps at
+every port (``make check-timing-model`` in signoff-36).
+
 What changes for the SoC:
 
 - The fourteen macros are clocked only at the edges at which they are
   accessed, which is invisible at the ports. In test mode and in scan shift
   (``test_mode`` or ``scan_en`` high) they take every edge, as before.
-- The block's power on the sign-off workload is 72.8 mW (signoff-16),
-  against 107.6 mW in release 1.1: the macros 59.0 mW (49.0 of them the
-  specification's fixed 3.5 mW a macro, 7.6 the macro model's clock pins),
-  sequential cells 6.5, combinational 3.9 and the clock tree 3.4 mW. The static
-  drop is 1.40% on VDD and 1.46% on VSS with the same bump array.
+- The block's power on the sign-off workload is 72.33 mW (signoff-34),
+  against 107.6 mW in release 1.1: the macros 58.89 mW (49.0 of them the
+  specification's fixed 3.5 mW a macro), sequential cells 6.58, combinational
+  3.37 and the clock tree 3.49 mW, with 1.96 mW of leakage among them. The
+  static drop on VDD and VSS is 0.96%, 1.46% (signoff-36) with the same bump
+  array.
 - The netlist, GDS, parasitics, timing models, scan chain table and spare
   cell list are new and replace release 1.1's.
 
@@ -481,74 +517,111 @@ function, outline, notch, pins, pin order, layers, grid and macro places,
 laid out anew with the core clock at 0.833 ns. The ports' cycles are release
 1.2's, except that a start or commit can end one fabric cycle sooner
 (interface specification, "Start and commit"). Either part takes the same
-place in the SoC. Its views are in ``views/release-1.3/``,
-from the layout of 4dd7e65. The two grades side by side, from signoff-31
-(release 1.3, the layout of 4dd7e65) and signoff-19 (release 1.2):
+place in the SoC. Both grades are laid out from the RTL of 1810891, which
+mends the count of stripes ended ("Known limits"). Release 1.3's sources are
+in ``rtl/`` and its views in ``views/release-1.3/``, from the layout of
+1810891 and committed in 80cb1b1. The two grades side by side, from
+signoff-33 (release 1.3) and signoff-34 (release 1.2), with the static drop
+from signoff-35 and signoff-36 and the hold asked from the views of 80cb1b1:
 
-==============================  ==========================  ==========================
-item                            release 1.2                 release 1.3
-==============================  ==========================  ==========================
-core clock, function            0.909 ns (1.1 GHz)          0.833 ns (1.2 GHz)
-fabric clock, scan shift        2.5 ns, 10 ns               2.5 ns, 10 ns
-uncertainty, core clock         25 ps setup, 8 ps hold      25 ps setup, 8 ps hold
-port budgets                    320 ps, 500 ps, 1.25 ns     320 ps, 500 ps, 1.25 ns
-bounds of the crossings,        909 ps                      833 ps
+==============================  ==============================  ==============================
+item                            release 1.2                     release 1.3
+==============================  ==============================  ==============================
+core clock, function            0.909 ns (1.1 GHz)              0.833 ns (1.2 GHz)
+fabric clock, scan shift        2.5 ns, 10 ns                   2.5 ns, 10 ns
+uncertainty, core clock         25 ps setup, 8 ps hold          25 ps setup, 8 ps hold
+port budgets                    320 ps, 500 ps, 1.25 ns         320 ps, 500 ps, 1.25 ns
+bounds of the crossings,        909 ps                          833 ps
 resets and scan ports
-worst setup slack at SS         +30.8 ps                    +22.4 ps (``part_tlast``)
-hold asked at the ports at FF,  up to 171 ps                up to 221 ps (AHB ports;
-from the models                                             stream inputs 210 ps)
-power on the sign-off workload  72.8 mW                     75.5 mW
-static drop VDD, VSS            1.40%, 1.46%                1.12%, 1.48% (signoff-32)
-==============================  ==========================  ==========================
+worst setup slack at SS         +32.6 ps                        +24.4 ps
+                                                                (``u_mac_array``,
+                                                                ``product_first`` to lane
+                                                                17's ``sum[23]``)
+worst hold slack                +5.9 ps                         +6.0 ps
+hold asked at the ports at FF,  up to 164 ps (AHB ports),       up to 208 ps (``core_rst_n``),
+from the models                 stream inputs up to 158 ps      stream inputs up to 192 ps
+power on the sign-off workload  72.33 mW                        75.15 mW
+static drop VDD, VSS            0.96%, 1.46% (signoff-36)           1.14%, 1.49% (signoff-35)
+==============================  ==============================  ==============================
 
-Release 1.3's core clock reaches its registers at 385 ps on average at SS and
-237 ps at FF (the timing models' notes), 40 and 17 ps later than in the layout
-of f7b456c (release 1.3 at aab7815), since the feed buffers of related clock
-gates made the tree longer. The hold asked at a port is the largest first entry
-(smallest transitions) of the hold tables of the functional models at FF,
-counted from the block's clock pin. Against release 1.2's models, the first
-entries move by interface as follows (``scripts/model_first_entries.py`` on
-the functional models of ``views/release-1.2/`` and ``views/release-1.3/``,
-at FF for hold and at SS for setup and clock to output); a positive change is
-a larger requirement or a later output. This replaces the table of the views
-of 8b472ba that these notes gave before; its method was not written down,
-and the script gives release 1.2's largest hold as that table did (171 ps).
+Release 1.3's core clock reaches its registers at 345.8 ps on average at SS
+and 226.1 ps at FF (the notes in the timing models' headers), against 384.5
+and 237.2 ps in the views of 5a57dd4. The hold asked at a port is the largest
+first entry (smallest transitions) of the hold tables of the functional
+models at FF, counted from the block's clock pin. Against release 1.2's
+models, the first entries move by interface as follows
+(``scripts/model_first_entries.py`` on the functional models of
+``views/release-1.2/`` and ``views/release-1.3/``, at FF for hold and at SS
+for setup and clock to output); a positive change is a larger requirement or
+a later output.
 
 ====================  ======================  ======================  ======================
 ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
 ====================  ======================  ======================  ======================
-``part_t*`` inputs    -9.1 to +54.9           -153.1 to +55.1         -
-``root_t*`` inputs    -3.6 to +71.0           -159.5 to +13.3         -
-``part_tready``,      -                       -                       -41.6 to +27.0
+``part_t*`` inputs    +10.0 to +114.2         -142.9 to +29.8         -
+``root_t*`` inputs    -11.2 to +86.9          -139.6 to +53.2         -
+``part_tready``,      -                       -                       -32.6 to +31.9
 ``root_tready``
-``detect_tready``     +44.7                   -135.5                  -
-``detect_t*``         -                       -                       -19.7 to +56.6
+``detect_tready``     +51.2                   -139.6                  -
+``detect_t*``         -                       -                       -10.8 to +117.8
 outputs
-``ahb_h*`` ports      +30.4 to +102.5         -147.2 to +164.5        +114.0 to +275.5
-reset pins            +30.9 to +45.6          -61.9 to +91.2          -
+``ahb_h*`` ports      -33.3 to +88.3          -162.9 to +109.1        -55.4 to +196.9
+reset pins            +61.6 to +84.6          -93.0 to -41.4          -
 ====================  ======================  ======================  ======================
 
 A top level that holds the notch interface with release 1.2's models must
 time it again with release 1.3's, at the new period: the stream inputs ask
-for up to 71 ps more hold at the fast corner, the AHB ports up to 103 ps. A
-top level that took the views of release 1.3 at aab7815 must time them again
-too: the largest hold asked rises from 198 to 221 ps. The
-abstract is equal to release 1.2's (340 pins, their shapes and order, the
-obstructions and the size), and the scan chain table keeps 19,449
-flip-flops in 16 chains of 1,215 or 1,216 in a new order, so test patterns
-must be made again. The spare cell list holds 574 cells in 41 groups at new
-places.
+for up to 114 ps more hold at the fast corner, the AHB ports up to 88 ps.
+
+A top level that took release 1.3's views of 5a57dd4 must take those of
+80cb1b1 and time the block again. Against the functional models of 5a57dd4
+the first entries move as follows (the same script, the model of 5a57dd4
+first). The largest hold asked at the ports at FF falls from 221 to 208 ps,
+but the part stream's control inputs ask for up to 45.0 ps more
+(``part_tlast``), and setup entries at SS rise by up to 161.9 ps
+(``ahb_hwrite``).
+
+====================  ======================  ======================  ======================
+ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
+====================  ======================  ======================  ======================
+``part_t*`` inputs    -41.0 to +45.0          -81.0 to +145.5         -
+``root_t*`` inputs    -47.7 to +20.9          -38.0 to +120.4         -
+``part_tready``,      -                       -                       -84.8 to -57.4
+``root_tready``
+``detect_tready``     -7.8                    +46.1                   -
+``detect_t*``         -                       -                       -57.3 to +44.2
+outputs
+``ahb_h*`` ports      -92.8 to -9.0           -80.2 to +161.9         -168.1 to +15.5
+reset pins            -16.5 to +9.2           -114.0 to +68.3         -
+====================  ======================  ======================  ======================
+
+The abstract equals that of 5a57dd4 apart from the line that names the
+layout, and equals release 1.2's (340 pins, their shapes and order, the
+obstructions and the size). The scan chain table holds 19,455 flip-flops,
+six more than before, in chain 0 of 1,215 and fifteen chains of 1,216, in a
+new order in which only chain 0's ``scan_out`` is inverted (seven chains
+before), so test patterns must be made again. The spare cell list holds 588
+cells in 42 groups at new places (574 in 41).
 
 The models of release 1.3 agree with flat timing of the routed block within
-1.0 ps at every port (``make check-timing-model`` on the layout of 4dd7e65).
-In the layout of 8b472ba, timing repair had moved the buffer of ``root_tlast``
-99 um from its pin, and the 15 fF of wire on the port put its model 6.6 ps
-off flat timing. The ECO gives a port a buffer beside its pin wherever the
-first load stands more than 20 um away: in the layout of 4dd7e65, 25 buffers
-at 24 inputs (``part_tlast``, ``part_tuser``, ``root_tlast``, ``root_tuser``,
-``root_tvalid``, ``scan_en``, ``test_mode``, ``ahb_hwdata[19]`` and the 16
-``scan_in`` bits; ``scan_in[1]`` took a second one in the last functional
-round).
+1.1 ps at every port (``make check-timing-model`` in signoff-35). The
+wire from a pin to a distant first load would show in the port's model as
+load, so the ECO gives an input a buffer beside its pin wherever a load on
+the port's net is not a buffer within 20 um of the pin. In the layout of
+1810891 it placed 66 such buffers, each within 3.4 um of its pin, at 65
+inputs (``scan_in[1]`` took a second one in the ECO's last round):
+
+===========  ======  =======  ====================================================
+interface    inputs  buffers  ports
+===========  ======  =======  ====================================================
+part stream  20      20       18 ``part_tdata`` bits, ``part_tuser``,
+                              ``part_tvalid``
+root stream  16      16       14 ``root_tdata`` bits, ``root_tlast``,
+                              ``root_tuser``
+AHB-Lite     11      11       six ``ahb_hwdata`` bits, ``ahb_hsize[2:0]``,
+                              ``ahb_haddr[2]``, ``ahb_hwrite``
+scan, test   18      19       ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+===========  ======  =======  ====================================================
 
 What does not change: the outline and notch, every pin's layer, shape and
 place, the supply straps and feed points, the ports' protocols, their cycles
@@ -632,6 +705,13 @@ and the scan clock, and the port budgets in ps.
 Known limits
 ------------
 
+- Releases 1.0 and 1.1 (frozen sources) and the earlier builds of releases
+  1.2 (2d90192) and 1.3 (5a57dd4 and before) count stripe ends wrongly in
+  ``STATUS`` bits 15:8 in two cases: ten or more ends queued faster than the
+  status handshake's round trip lose ends, and a core reset that holds in the
+  cycle of a stripe's end beat drops the beat but counts the stripe
+  (specification, "RTL freeze", last row). A top level of release 1.2 or 1.3
+  must take the views of 80cb1b1 or later.
 - The macros have a typical timing view only, derated by 10% at every corner,
   so every timing figure on a path through a macro is an estimate.
 - The power-up clears of release 1.1 (design review, P-04) and the
@@ -664,20 +744,20 @@ Known limits
   reset synchronizers in function and the scan ports carry nothing there.
   Without these exceptions it is asked for the arcs, which span, over the
   tables of release 1.3's models (``views/release-1.3/``, the layout of
-  4dd7e65):
+  1810891):
 
   =================  ======================  ===============  ================
   pin                arc                     FF (ps)          SS (ps)
   =================  ======================  ===============  ================
-  ``core_rst_n``     setup, ``core_clk``     -137.1 to -66.2  -209.4 to -115.9
-  ``core_rst_n``     hold, ``core_clk``      153.4 to 223.4   265.4 to 359.3
-  ``fabric_rst_n``   setup, ``core_clk``     -86.6 to -6.6    -117.3 to +6.0
-  ``fabric_rst_n``   setup, ``fabric_clk``   -152.6 to -82.9  -254.4 to -159.1
-  ``fabric_rst_n``   hold, ``core_clk``      144.6 to 215.4   254.2 to 347.5
-  ``fabric_rst_n``   hold, ``fabric_clk``    165.1 to 230.2   299.9 to 390.6
-  ``scan_in[0]``     setup, ``fabric_clk``   -154.5 to -94.2  -246.5 to -162.1
-  ``scan_in[15:1]``  setup, ``core_clk``     -170.1 to +31.8  -271.1 to +77.1
-  ``scan_out``       ``core_clk`` to output  283.3 to 923.9   479.6 to 1,203.5
+  ``core_rst_n``     setup, ``core_clk``     -116.7 to -51.5  -138.0 to -48.1
+  ``core_rst_n``     hold, ``core_clk``      158.2 to 224.3   231.4 to 321.9
+  ``fabric_rst_n``   setup, ``core_clk``     -151.4 to -85.5  -201.2 to -108.4
+  ``fabric_rst_n``   setup, ``fabric_clk``   -144.1 to -79.1  -232.6 to -134.5
+  ``fabric_rst_n``   hold, ``core_clk``      156.0 to 221.9   227.1 to 317.9
+  ``fabric_rst_n``   hold, ``fabric_clk``    148.6 to 213.7   258.4 to 355.1
+  ``scan_in[0]``     setup, ``fabric_clk``   -131.7 to -72.4  -210.1 to -125.2
+  ``scan_in[15:1]``  setup, ``core_clk``     -152.5 to -9.0   -231.7 to +18.4
+  ``scan_out``       ``core_clk`` to output  272.3 to 611.1   452.5 to 861.3
   =================  ======================  ===============  ================
 
 Sources of the figures
@@ -695,4 +775,17 @@ scan chains                 the flow's chain report after the clock tree, and th
                             chain view
 feed points                 ``scripts/power_sources.py`` on the routed DEF
 static drop, power          the sign-off command's ``ir`` and ``power`` checks
+power split                 ``make power-split``
+slack                       the sign-off command's ``slack`` check
+mean clock arrival          the notes in the timing models' headers (``make views``)
+first entries, hold asked   ``scripts/model_first_entries.py OLD.lib NEW.lib`` on the
+at the ports                functional models, at FF for hold and at SS for setup and
+                            clock to output
+reset and scan arcs         the least and greatest entry of every table of the arcs
+                            in the functional models at FF and SS
+model against flat timing   ``make check-timing-model``
+port buffers                the ECO's port buffer messages in the flow's logs, and the
+                            port buffers of the routed DEF
+abstract, spare cells       the committed views against those of 2d90192 and 5a57dd4,
+                            and the header of the spare cell list
 ==========================  ===========================================================

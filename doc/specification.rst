@@ -800,21 +800,21 @@ branches that part near the root. Two gates are linked when at least 16
 registers link them, they stand within 40 um of each other and they hang from
 the same clock net, and linked gates form groups, so that a group can reach
 further than 40 um through a chain of links; the macro clock gates stay out.
-On release 1.3's placement this gives 15 groups of 64 gates, and the layout of
-4dd7e65 holds 1,222 hold cells where that of f7b456c held 2,037
-(trial-1.3-d.rst). The tree builder copies some of the buffers and hangs part
+This gives 15 groups, of 64 gates in the layout of 4dd7e65 and of 52 in that
+of 1810891. The layout of 4dd7e65 holds 1,222 hold cells where that of
+f7b456c held 2,037 (trial-1.3-d.rst), and that of 1810891 holds 1,945. The tree builder copies some of the buffers and hangs part
 of a group from a copy: the part input stage's staging gate hangs from a copy
 of its group's buffer, and the input stages' ``write_data`` took more hold
 cells than before (part 206 against 106, root 164 against 59; the cause
-was read for the part stage alone). The tree comes
-out later (the core registers at 385 ps on average at SS, against 345), so
-the timing models ask more hold at the ports (integration notes, "Release
+was read for the part stage alone). The tree came out later in the layout
+of 4dd7e65 (the core registers at 385 ps on average at SS, against 345 at
+f7b456c) and at 346 ps in that of 1810891 (integration notes, "Release
 1.3"). The leads at the fast corner are 35.8 to 49.8 ps in the layout of
-4dd7e65.
+4dd7e65 and 34.0 to 50.6 ps in that of 1810891.
 
 The ECO adds a buffer beside the pin of every input whose first cell stands
 more than 20 um from the pin, because timing repair can replace an input's
 port buffer by one near its loads, and a timing model has no place for the
 wire back to the pin (six ports in the layout of 21e0a73, 25 in those of
-f7b456c and 4dd7e65).
+f7b456c and 4dd7e65, 65 in that of 1810891).
 

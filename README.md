@@ -12,10 +12,10 @@ release 1.3 clocks the core at 1.2 GHz (0.833 ns), release 1.2 at 1.1 GHz.
 
 ![routed block, cells coloured by unit](runs/layout.png)
 
-The picture is the routed block of release 1.3 (the layout of 4dd7e65, signoff-32): the L with the
+The picture is the routed block of release 1.3 (the layout of 1810891, signoff-35): the L with the
 HOG block's notch at the upper right, the seven macro pairs outlined and
 named, the standard cells coloured by the unit they belong to, grey for cells
-that the flow inserted, the 41 spare cell groups in magenta and the pins in
+that the flow inserted, the 42 spare cell groups in magenta and the pins in
 red.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
@@ -34,13 +34,23 @@ and their records are in [runs/](runs/runs.rst), the hand-off views of release
 
 ## Releases
 
-**Release 1.3** is commit 5a57dd4, the 1.2 GHz speed grade of release 1.2:
+**Release 1.3** is commit 99be2bc, the 1.2 GHz speed grade of release 1.2:
 the core clock runs at 0.833 ns at SS 0.63 V 100 C with 5% OCV, with release
 1.2's function, outline, notch, pins, layers, grid and macro places, and its
 cycle timing except that a start or commit can end one fabric cycle sooner
 (interface specification, "Start and commit"), so that chip integration can
 use either part. What changed since release 1.2:
 
+- Status crossing (specification, "RTL freeze", last row; both grades): the
+  count of stripes ended in `STATUS` lost four ends when ten or more were
+  queued faster than the status handshake passes them, and counted a stripe
+  whose end beat a core reset had dropped. The handshake's pending count is
+  eight bits wide, and the end and abort pushes are qualified by the core
+  reset. Both grades were laid out anew from the mended sources (the layouts
+  of 1810891), and two benches test both cases at both rated clocks on the
+  RTL and the routed netlists, with each fault planted back as a check of
+  the benches (`make check-status-ends`, `-netlist`, `-faults`; verification
+  plan, "Stripe ends").
 - Constraints: `core_clk` at 833 ps, and the six bounds of one core period
   (crossings, lockup latches, reset pins, scan ports) at 833 ps. Every other
   figure is release 1.2's. The RTL is release 1.2's; the speed plan
@@ -60,18 +70,22 @@ use either part. What changed since release 1.2:
   ([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)). From 4dd7e65 clock gates
   whose registers pass data to each other through at most two cells (the
   distance transform's stages, each read stage's read and transport gates,
-  each input stage's beat and staging gates, 64 gates in 15 groups) are fed
+  each input stage's beat and staging gates, 52 gates in 15 groups in the
+  layout of 1810891) are fed
   by a clock buffer of their own before the tree is built, so that their
   branches share the tree down to it: the hold cells fell from 2,037 to
-  1,222 ([runs/trial-1.3-d.rst](runs/trial-1.3-d.rst)).
+  1,222 in the layout of 4dd7e65
+  ([runs/trial-1.3-d.rst](runs/trial-1.3-d.rst)), and the layout of 1810891
+  holds 1,945.
 - ECO: an input gets a buffer beside its pin wherever repair left its first
-  load more than 20 um away (25 buffers at 24 inputs, 17 of them `scan_in`),
+  load more than 20 um away (66 buffers at 65 inputs in the layout of
+  1810891, 25 at 24 in that of 4dd7e65),
   so that the timing models agree with flat timing
   ([runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst), "Port
   buffers").
-- Release 1.2's sources are frozen in `releases/1.2/` (`make signoff-1.2`),
-  with its faults on the frozen copy; its views are stamped with the commit of
-  the frozen sources and are otherwise unchanged.
+- Release 1.2's sources stand in `releases/1.2/` (`make signoff-1.2`), with
+  its own constraints, flow and configuration faults; its RTL equals `rtl/`,
+  the status crossing's mend included.
 - Records give the power split, the hold cells, the macro clock leads at FF
   and SS and the ten worst setup paths with their launch and capture clock
   arrivals (`make clock-record`); the worst path is the path of the worst
@@ -87,36 +101,32 @@ use either part. What changed since release 1.2:
   The sign-off target runs every project check and fails at the end if one
   failed.
 - Views in [views/release-1.3/](views/release-1.3/), from the layout of
-  4dd7e65: the abstract equals release 1.2's; the timing models, constraints,
+  1810891: the abstract equals release 1.2's; the timing models, constraints,
   scan chain table and spare cell list are new
   ([doc/integration.rst](doc/integration.rst), "Release 1.3", sets the two
   grades side by side).
 
-signoff-32, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of 5a57dd4 with an empty `build/`, beside the locked files, built
+signoff-35, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
+clean clone of 99be2bc with an empty `build/`, beside the locked files, built
 release 1.3 from RTL to GDS, its equivalence, feed points and views, and ran
-the whole sign-off of release 1.3 and the project's checks in 1 h 40 min
-24 s. It ended with exit status 0, and the sign-off command with
+the whole sign-off of release 1.3 and the project's checks, the stripe-end
+benches among them, in 2 h 2 min 48 s. It ended with exit status 0, and the
+sign-off command with
 
     SIGNOFF PASS dpm_scorer_1_3: 31 passed; not applicable: frozen, antenna, levels
 
-record 16 of 16. The worst setup path at 0.833 ns is the stream input
-`part_tlast` to the part input stage's `mode[1]`, +22.4 ps at SS within its
-320 ps budget, captured at 358.4 ps; the worst path between registers is
-lane 26's `sum[0]` to the adder tree's `tree1[6][24]`, +30.1 ps, launched at
-420.7 ps and captured at 364.8 ps (release 1.2: `weight_operand[121]` to
-lane 15's `product[15]`, +30.8 ps at 0.909 ns, launched at 358.0 and
-captured at 304.0 ps). The layout holds 1,222 hold cells against release
-1.2's 2,966 by the same count (aab7815: 2,037), and every one of its fourteen
-macros is clocked within the aim of 30 to 60 ps ahead of its launching
-registers at FF (35.8 to 49.8 ps), against four of fourteen in release 1.2.
-The power on release 1.2's workload is 75.5 mW: macros 59.6 (fixed 49.0,
-clock pins 8.1, other pins and leakage 2.5), sequential 7.0, combinational
-4.3 and clock tree 4.6, leakage 2.0 of it. Its record is
+record 16 of 16. The worst setup path at 0.833 ns is the MAC array's
+`product_first` to lane 17's `sum[23]`, +24.4 ps at SS, launched at 366.1 ps
+and captured at 326.5 ps. The layout holds 1,945 hold cells (5a57dd4:
+1,222), and every one of its fourteen macros is clocked within the aim of 30
+to 60 ps ahead of its launching registers at FF (34.0 to 50.6 ps). The power
+on release 1.2's workload is 75.1 mW: macros 59.6 (fixed 49.0, clock pins
+8.1, other pins and leakage 2.5), sequential 7.0, combinational 4.1 and clock
+tree 4.4, leakage 2.0 of it. Its record is
 [runs/release-1.3.rst](runs/release-1.3.rst). CI (`.ci/run`, with no HOME)
-passed in a clean clone of 5a57dd4 in 26 min 23 s, beside the first half
-hour of signoff-32.
+passed in a clean clone of 99be2bc in 38 min 55 s, beside signoff-35.
 
+Earlier builds of release 1.3 have the two faults of the status crossing.
 Release 1.3 was first released as e1105e9 (signoff-26, SIGNOFF PASS), whose
 clock tree step fed the macro clock gates from the finished register tree:
 five of its fourteen macros were within the lead's aim and it held 2,453
@@ -130,14 +140,27 @@ setup +20.3 ps. Its record is
 between the two (68b7b59, signoff-28 with `--record`) passed the whole
 sign-off command with every macro within the aim, but held 74,560 placed
 cells, since the clock tree step's repair read the copy of the macro view
-([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)).
+([runs/trial-1.3-c.rst](runs/trial-1.3-c.rst)). It was then released as
+5a57dd4 (signoff-32, SIGNOFF PASS, record 16 of 16), from the layout of
+4dd7e65, whose related clock gates share a feed buffer: 1,222 hold cells,
+worst setup +22.4 ps. Its record is
+[runs/release-1.3-5a57dd4.rst](runs/release-1.3-5a57dd4.rst).
 
-**Release 1.2** is commit 2d90192, built now from `releases/1.2/` by `make
-signoff-1.2`. signoff-23, `make signoff-1.2 SIGNOFF_FLAGS=--release` in a
-clean clone of b7f1c0b, gave `SIGNOFF PASS dpm_scorer_1_2: 31 passed; not
-applicable: frozen, antenna, levels`, record 16 of 16, with its project checks
-passing and release 1.2's netlist (24691dc5...), in 94 min 19 s beside
-release 1.3's runs. It is a new implementation of the block,
+**Release 1.2** is commit 99be2bc, built from `releases/1.2/` by `make
+signoff-1.2`, whose sources take the status crossing's mend of release 1.3
+(above) and equal `rtl/`. Its layout is a new run of its frozen flow (the
+layout of 1810891). signoff-36, `make signoff-1.2 SIGNOFF_FLAGS=--release` as one
+command in a clean clone of 99be2bc beside the locked files, after
+signoff-35's sign-off command had ended, gave `SIGNOFF PASS dpm_scorer_1_2:
+31 passed; not applicable: frozen, antenna, levels`, record 16 of 16, with
+every project check passing, the stripe-end benches among them, and exit
+status 0 after 1 h 25 min 41 s: setup +32.6 ps at 0.909 ns, hold +5.9 ps,
+72.3 mW, 2,670 hold cells. Its record is
+[runs/release-1.2.rst](runs/release-1.2.rst). Release 1.2 as 2d90192 has the two faults,
+and its record is
+[runs/release-1.2-2d90192.rst](runs/release-1.2-2d90192.rst).
+
+Release 1.2 is a new implementation of the block,
 from RTL to GDS, with the outline, pins and macro places of release 1.1, so
 that chip integration can drop it in. What changed since release 1.1:
 
@@ -151,8 +174,9 @@ that chip integration can drop it in. What changed since release 1.1:
 - The RTL in `rtl/` carries release 1.1's patch. Release 1.0's sources are
   frozen in `releases/1.0/`, from which releases 1.0 and 1.1 still build.
 - Every functional flip-flop is scanned, the three that release 1.1 added
-  included (R11-01): 19,449 in 16 chains of 1,215 or 1,216. The 574 spare
-  cells in 41 groups are placed with the design and stay off the chains.
+  included (R11-01): 19,455 in 16 chains of 1,215 or 1,216 (19,449 before
+  the status crossing's mend). The spare cells (560 in 40 groups in the
+  layout of 1810891) are placed with the design and stay off the chains.
 - The layout: each pair's gate stands where release 1.1's macro clock buffers
   stood and takes the register tree at the macros' lead, through a buffer of
   its own from an earlier net where no near one is early enough; the scan
@@ -167,29 +191,16 @@ that chip integration can drop it in. What changed since release 1.1:
 - The views: the abstract equals release 1.1's; the timing models, scan chain
   table and spare cell list are new.
 
-signoff-19, `make signoff SIGNOFF_FLAGS=--release` run as one command in a
-clean clone of 2d90192 with an empty `build/`, built release 1.2 from RTL to
-GDS, its equivalence, feed points and views, and ran the whole sign-off of
-release 1.2 and the project's checks in 35 min 21 s. It ended with
-
-    SIGNOFF PASS dpm_scorer_1_2: 31 passed; not applicable: frozen, antenna, levels
-
-and every project check passed. Its record is
-[runs/release-1.2.rst](runs/release-1.2.rst): report excerpts, the power split
-against release 1.1, each class against release 1.1, the faults and mutants,
-the view comparisons and the sums of the GDS, netlist and parasitics. CI
-(`.ci/run`, with no HOME) passed in a clean clone of 2d90192 in 12 min 38 s, beside
-the last quarter hour of signoff-19.
-Release 1.2 was first signed off as 0912df8 (signoff-16, 40 min 8 s, CI
-passed); a reading of the change then merged two pieces of code that it had
-written twice, one of them in the clock tree step, which left the layout byte
-for byte as it was but moved the layout commit that the views name, so the
-views were stamped again and the release run repeated. Commits after 2d90192
-change documents and records only.
+As 2d90192, release 1.2 passed signoff-19 (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone, SIGNOFF PASS with 31 checks, 35
+min 21 s, CI passed) and, from a clean clone of b7f1c0b, signoff-23; it was
+first signed off as 0912df8 (signoff-16).
 
 **Release 1.1** is commit 482ccea: release 1.0's routed block with a
 functional ECO that fixes the power-up findings O-01 and O-02, and 560 spare
-cells. Its record is [runs/release-1.1.rst](runs/release-1.1.rst) (signoff-12,
+cells. Its sources keep both faults of the status crossing that releases 1.2
+and 1.3 mend: `STATUS` loses ends in bursts of ten or more, and counts a
+stripe whose end beat a core reset dropped. Its record is [runs/release-1.1.rst](runs/release-1.1.rst) (signoff-12,
 SIGNOFF PASS with 32 checks). `make signoff-1.1` builds release 1.0's layout
 from the frozen sources, the ECO and its views, and signs it off with
 `signoff/dpm_scorer_1_1.toml`. signoff-14, `make signoff-1.1
@@ -205,7 +216,8 @@ netlist of its record (d2377304...) and its project checks passing.
 
 **Release 1.0** is commit 547e854, with the record
 [runs/release-1.0.rst](runs/release-1.0.rst) (signoff-7, SIGNOFF PASS with 31
-checks). `make signoff-1.0` builds and signs it off with
+checks). Its frozen sources keep both faults of the status
+crossing, as release 1.1's do. `make signoff-1.0` builds and signs it off with
 `signoff/dpm_scorer.toml`. signoff-13, `make signoff-1.0
 SIGNOFF_FLAGS=--release` in a clean clone of abc6cf5, gave `SIGNOFF PASS
 dpm_scorer: 31 passed; not applicable: frozen, antenna, levels` in 31 min 14
@@ -226,48 +238,50 @@ otherwise unchanged.
 
 ## Status
 
-Release 1.3 passes sign-off at 0.833 ns: signoff-32 above gave **SIGNOFF PASS**,
-record 16 of 16, and every project check passed.
-The table gives the run and commit of each figure: the layout of 4dd7e65 was
-recorded by signoff-31 (``signoff run --record`` of the ten checks that give
-the recorded figures, in the work tree at b15a1f7) and signed off whole by
-signoff-32 at 5a57dd4; the clock record is `make clock-record` on
-signoff-31's parasitics. Commits after 5a57dd4 change documents and records
-only.
+Release 1.3 passes sign-off at 0.833 ns and release 1.2 at 0.909 ns, both
+with the status crossing mended: signoff-35 and signoff-36 above gave
+**SIGNOFF PASS**, record 16 of 16, and every project check passed. The
+table gives the run and commit of each figure: the layouts of 1810891 were
+recorded by signoff-33 and signoff-34 (``signoff run --record`` of the ten
+checks that give the recorded figures, in work trees at 5607da1) and signed
+off whole by signoff-35 and signoff-36 at 99be2bc; the clock records are
+`make clock-record` on signoff-33's and signoff-34's parasitics. Commits
+after 99be2bc change documents and records only.
 
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
-|---|---|---|---|---|---|
-| workload stripe (W = 20, H = 12) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +22.4 ps, `part_tlast` to the part input stage's `mode[1]`, captured at 358.4 ps; worst register path +30.1 ps, lane 26's sum to the adder tree, launch 420.7 and capture 364.8 ps | +30.8 ps, `weight_operand[121]` to lane 15's product, launch 358.0 and capture 304.0 ps | signoff-31, b15a1f7; arrivals by `make clock-record` on signoff-31 | signoff-19, 2d90192; arrivals by `make clock-record` on signoff-23 (b7f1c0b) |
-| hold | met at SS, TT and FF in both modes | +3.0 ps worst (FF, `root_tdata[55]`, both modes) | +5.6 ps | signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| hold cells | near release 1.0's 479 (speed plan) | **missed**: 1,222 (aab7815: 2,037; e1105e9: 2,453) | 2,966 by the same count | `make clock-record` on signoff-31, b15a1f7 | `make clock-record` on signoff-23 (b7f1c0b) |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 35.8 to 49.8 ps (aab7815: 35.0 to 59.0; e1105e9: 5 of 14) | 4 of 14 within; root feature pair 10.5 and 16.5 ps behind | `make clock-record` on signoff-31, b15a1f7 | `make clock-record` on signoff-23 (b7f1c0b) |
-| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 14.2 ps port skew, 50.9 ps slew, 46.1 ps skew | 18.7 ps port skew, 43.5 ps slew | signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| cells | about 50,000, at most 100,000 | 54,052 synthesized, 63,542 placed (574 of them spares) | 53,185, 64,005 | signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| SLVT share | at most 28% of cells | 9.2% | passes | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
-| IR drop | at most 3% of VDD per rail | 1.12% VDD, 1.48% VSS | 1.40%, 1.46% | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
-| power | at most 80 mW on release 1.2's workload | 75.5 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 7.0, combinational 4.3, clock tree 4.6; leakage 2.0 of it | 72.8 mW | signoff-31, b15a1f7, `make power-split` | signoff-19, 2d90192 |
-| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | the same | signoff-32, 5a57dd4; routing signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 592 of 19,457 registers' next states, on 64 random runs of 20,000 cycles | 590 points | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
-| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,794 endpoints | the same | signoff-31, b15a1f7 | signoff-19, 2d90192 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | the same | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
-| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
-| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-32, 5a57dd4 | signoff-19, 2d90192 |
-| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,449 flip-flops, all flushed | the same | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
-| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist | the same | signoff-32, 5a57dd4, `make check-macro-clock`, `-netlist` | signoff-19, 2d90192 |
-| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9), at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-32, 5a57dd4, `make check-macro-clock-mutants`, `make check-ratio-1.3-macro-clock-mutants` | signoff-19, 2d90192 |
-| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued, at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-32, 5a57dd4, `make eco-mutants`, `make check-ratio-1.3-mutants` | signoff-19, 2d90192 |
-| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-32, 5a57dd4, `make powerup-checks`, `-final` | signoff-19, 2d90192 |
-| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist; the mutants at 0.833 ns in 74 runs, each with the monitor's period | not run | signoff-32, 5a57dd4, `make check-ratio-1.3`, `-netlist` | - |
-| abstract | notch free, every pin on its edge; against the previous release | passes; equal to release 1.2's | equal to release 1.1's | signoff-32, 5a57dd4, `make check-abstract`, `make compare-views` | signoff-19, 2d90192 |
-| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.0 ps | 132 of 132, worst 4.0 ps | signoff-32, 5a57dd4, `make check-timing-model` | signoff-19, 2d90192 |
-| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-32, 5a57dd4, `make checks-final` | signoff-19, 2d90192 |
+| --- | --- | --- | --- | --- | --- |
+| workload stripe (W = 20, H = 12) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +24.4 ps, the MAC array's `product_first` to lane 17's `sum[23]`, launch 366.1 and capture 326.5 ps | +32.6 ps; `detect_tready` to the detection FIFO's `full` in the clock record, captured at 281.3 ps | signoff-35, 99be2bc; arrivals by `make clock-record` on signoff-33 | signoff-36, 99be2bc; the path by `make clock-record` on signoff-34 |
+| hold | met at SS, TT and FF in both modes | +6.0 ps worst (FF, shift mode; +7.8 ps in function) | +5.9 ps | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| hold cells | near release 1.0's 479 (speed plan) | **missed**: 1,945 (5a57dd4: 1,222; aab7815: 2,037; e1105e9: 2,453) | 2,670 by the same count (2d90192: 2,966) | `make clock-record` on signoff-33, 5607da1 | `make clock-record` on signoff-34, 5607da1 |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 34.0 to 50.6 ps (5a57dd4: 35.8 to 49.8) | 3 of 14 within, -23.1 to 120.8 ps (2d90192: 4 of 14) | `make clock-record` on signoff-33, 5607da1 | `make clock-record` on signoff-34, 5607da1 |
+| clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 16.2 ps port skew, 38.6 ps slew, 39.2 ps skew | 23.0 ps port skew, 43.0 ps slew, 35.1 ps skew | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| cells | about 50,000, at most 100,000 | 54,457 synthesized, 65,693 placed (588 of them spares) | 53,322, 63,573 (560 spares) | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| SLVT share | at most 28% of cells | 10.6% | 6.9% | signoff-35, 99be2bc, `make checks-final` | signoff-36, 99be2bc, `make checks-final` |
+| IR drop | at most 3% of VDD per rail | 1.14% VDD, 1.49% VSS | 0.96% VDD, 1.46% VSS | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| power | at most 80 mW on release 1.2's workload | 75.1 mW: macros 59.6 (fixed 49.0, clock pins 8.1, other pins and leakage 2.5), sequential 7.0, combinational 4.1, clock tree 4.4; leakage 2.0 of it | 72.3 mW: macros 58.9, sequential 6.6, combinational 3.4, clock tree 3.5 | signoff-35, 99be2bc, `make power-split` | signoff-36, 99be2bc, `make power-split` |
+| DRC, LVS, routing | clean | 0 judged markers, 0 router violations, LVS passes | 0 judged markers, 0 router violations, LVS passes | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| equivalence | final netlist equals the RTL | equiv proof; rtl proof except 593 of 19,463 registers' next states, on 64 random runs of 20,000 cycles | equiv proof; rtl proof except 592 of 19,463 registers' next states, on 64 random runs of 20,000 cycles | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| timing exceptions | each with a reason, none a blanket | 15, covering 1,618 of 81,818 endpoints | the same | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0%, 98.2%; 90%, 85% | 99.0%, 98.2%; 90%, 85% | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| faults of the configuration | each caught | 5 of 5 | 5 of 5 | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 | 11 of 11 | signoff-35, 99be2bc | signoff-36, 99be2bc |
+| scan | 16 chains within 2%, every functional flip-flop | 16 chains of 1,215 or 1,216, 19,455 flip-flops, all flushed | the same, 19,455 flip-flops | signoff-35, 99be2bc, `make checks-final` | signoff-36, 99be2bc, `make checks-final` |
+| stripe ends | every end counted once, none that a core reset dropped (interface specification, `STATUS`) | 28 cases at 0.833 and at 0.909 ns on the RTL and the routed netlist; both faults caught when planted back | the same | signoff-35, 99be2bc, `make check-status-ends`, `-netlist`, `-faults` | signoff-36, 99be2bc |
+| macro clocks | no edge without an access | 0 excess edges on every pair, RTL and routed netlist | the same | signoff-35, 99be2bc, `make check-macro-clock`, `-netlist` | signoff-36, 99be2bc |
+| mutants of the gating | none survives unlisted | 36: 35 caught, 1 argued (T9), at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-35, 99be2bc, `make check-macro-clock-mutants`, `make check-ratio-1.3-macro-clock-mutants` | signoff-36, 99be2bc |
+| mutants of release 1.1's patch | none survives unlisted | 30: 21 caught, 1 by an assertion alone, 8 argued, at 0.909 ns and at 0.833 ns | the same at 0.909 ns | signoff-35, 99be2bc, `make eco-mutants`, `make check-ratio-1.3-mutants` | signoff-36, 99be2bc |
+| power-up | no stale stripe end or start from either release order, at the minimum resets | 23 start, 20 status and 14 overlap cases on the RTL, 69, 80 and 56 runs on the routed netlist | the same | signoff-35, 99be2bc, `make powerup-checks`, `-final` | signoff-36, 99be2bc |
+| power-up, crossing and macro clock benches at 0.833 ns | pass on the RTL and the routed netlist | 10 checks, 82 runs on the RTL; 7 checks, 236 runs on the routed netlist; the mutants at 0.833 ns in 74 runs, each with the monitor's period | not run | signoff-35, 99be2bc, `make check-ratio-1.3`, `-netlist` | - |
+| abstract | notch free, every pin on its edge; against the previous release | passes; equal to 5a57dd4's and release 1.2's but for the layout line | passes; equal to release 1.1's and to 2d90192's but for the layout line | signoff-35, 99be2bc, `make check-abstract`, `make compare-views` | signoff-36, 99be2bc |
+| timing models | within 5 ps of flat timing | 132 of 132 entries within, worst 1.1 ps | 132 of 132, worst 1.1 ps | signoff-35, 99be2bc, `make check-timing-model` | signoff-36, 99be2bc |
+| no 256x256 macro, reset from unknown | none in the build; control outputs known after reset | passes on the RTL and the routed netlist | the same | signoff-35, 99be2bc, `make checks-final` | signoff-36, 99be2bc |
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
 the hold cell count, the gated branches' balance at SS, the copies of
 `product_first` that the speed plan names and that were not made, and the
-order in which releases 1.0 to 1.2 were signed off again. The sign-off
+order in which releases 1.0 and 1.1 were signed off again. The sign-off
 command reads one pending list, and the locked one is `tb/pending`, so there
 is no `signoff/pending`. The keys (`release_1_3:...`) are the project's own,
 since none is a check of the sign-off command. The main figures of the last
@@ -275,47 +289,62 @@ recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
 What remains open, with the reason:
 
-- Hold repair is not near release 1.0's 479 cells: the layout holds 1,222
-  hold cells (aab7815: 2,037; e1105e9: 2,453; release 1.2: 2,966 by the same
-  count). Feeding related clock gates from a buffer of their own removed
-  those of the distance transform's `row_word` (357 to none) and most of the
-  read stages' `transport_data` (398 to 82); the largest groups now are the
-  input stages' `write_data` (part 206, root 164; the tree builder hung the
-  staging gate from a copy of the group's buffer), the scan hops (161) and
-  the MAC array's `weight_operand` (93). The ECO pads every end under its
-  margin of 10 ps. Turning the builder's copies off (trial b) made the tree
-  earlier but the ECO's shift round then added 392 hold cells.
-- The feed buffers made the tree later: the core registers are clocked at
-  385 ps on average at SS, against 345 at aab7815, so the timing models ask up to
-  221 ps of hold at the ports at FF, against 198 at aab7815
-  ([doc/integration.rst](doc/integration.rst), "Release 1.3").
-- The gated branches are not balanced at SS: the register paths among the
-  ten worst setup paths lose 40 to 58 ps between late launch and early
-  capture, OCV included, 23 to 35 ps of it given back as common path
-  (aab7815: 49 to 51; release 1.2's worst path lost 54). The MAC array's
+- Hold repair is not near release 1.0's 479 cells: the layout of 1810891
+  holds 1,945 hold cells, against 1,222 in the layout of 4dd7e65 from the
+  same flow (aab7815: 2,037; e1105e9: 2,453; release 1.2 from the layout of
+  1810891: 2,670 by the same count). The new layout run, whose RTL adds six
+  flip-flops, gave 723 more, so the count moves that much between runs; its
+  groups by endpoint were not taken. At 4dd7e65, feeding related clock
+  gates from a buffer of their own had removed those of the distance
+  transform's `row_word` and most of the read stages' `transport_data`, and
+  the largest groups were the input stages' `write_data`, the scan hops and
+  the MAC array's `weight_operand`. The ECO pads every end under its margin
+  of 10 ps.
+- The core registers are clocked at 346 ps on average at SS and 226 ps at
+  FF (the timing models' headers; 385 and 237 at 5a57dd4), and the timing
+  models ask for hold at the ports as the integration notes give ("Release
+  1.3").
+- The gated branches are not balanced at SS: the ten worst setup paths, all
+  register paths of the MAC array, lose 39.5 to 56.6 ps between late launch
+  and early capture, OCV included, 11.9 to 29.3 ps of it given back as common
+  path (5a57dd4: 40 to 58; aab7815: 49 to 51). The MAC array's
   operand gate and the lanes' gates are linked through the multipliers, not
   through two cells, so they are not grouped. The copies of
   `product_first` and the input stage's gates at the pins, which the speed
-  plan named, were not made, since their classes met without them.
+  plan named, were not made. Their classes meet, and `product_first` to lane
+  17's sum holds the worst setup path (+24.4 ps).
 - The macros' lead is built at the slow corner from an insertion delay of
   90 ps in a copy of the macro view that only the clock tree step reads; at
-  FF the leads spread from 35.8 to 49.8 ps. One delay serves all 14 macros,
+  FF the leads spread from 34.0 to 50.6 ps. Release 1.2's frozen flow puts 3
+  of 14 macros within the aim. One delay serves all 14 macros,
   since they are one cell.
-- The ECO puts 25 port buffers at 24 inputs (17 of them `scan_in`, and
-  `scan_in[1]` twice, since the last functional round found its first buffer
-  too far again). The rule mends in the ECO what timing repair did earlier,
-  and a BUFx2 there costs an input 27 to 34 ps of setup slack (measured at
-  e1105e9); keeping the port buffers from repair was not tried.
+- The ECO puts 66 port buffers at 65 inputs in the layout of 1810891 (53 in
+  the functional round, 12 in the shift round, and a second one at
+  `scan_in[1]` in the check round), against 25 at 24 inputs in the layout of
+  4dd7e65: timing repair left that many first loads more than 20 um from
+  their pins, and why the new run left more was not looked into. The rule
+  mends in the ECO what timing repair did earlier, and a BUFx2 there costs an
+  input 27 to 34 ps of setup slack (measured at e1105e9); keeping the port
+  buffers from repair was not tried.
 - The layout's inputs stamp covers every flow file, so a change to the ECO
   alone builds the layout again from synthesis.
-- The releases 1.0, 1.1 and 1.2 were signed off again with `--release`
-  one or two at a time beside release 1.3's first runs, not two at a time
-  before them. Release 1.0's run with the lock check (signoff-27) came after
-  release 1.3's first release run. None was run again after the layouts of
-  f7b456c and 4dd7e65, whose flow changes stand outside their frozen
-  sources.
+- The flow's message FLW 978 names both a clock group (`flow/pre_cts.tcl`)
+  and a spare cell group (`eco/spare_cells.tcl`). Both are layout inputs, so
+  they were left as they are.
+- Releases 1.0 and 1.1 keep both faults of the status crossing in their
+  frozen sources. They were signed off again with `--release` one at a time
+  beside release 1.3's first runs, not before them; release 1.0's run with
+  the lock check (signoff-27) came after release 1.3's first release run.
+  Neither was run again after the layouts of f7b456c, 4dd7e65 and 1810891,
+  whose changes stand outside their frozen sources.
+- The stripe-end benches judge the ports: a mix of two stripes in `STATUS`
+  that lasts one copy is seen only by a monitor in the status crossing, on
+  the RTL, and the runs use one fabric phase. With 256 or more ends waiting,
+  the count stays right modulo 256 but the fields show the last end only
+  after the next one; no bench reaches that many (verification plan,
+  "Stripe ends").
 - The sign-off command's equivalence of the routed netlist with the RTL (rtl)
-  rests on 20,000 random cycles for 592 of its 60,403 compare points (the
+  rests on 20,000 random cycles for 593 of its 60,421 compare points (the
   combiner's `apply_word` registers among them); equiv is a full proof.
 - Mutant T9 of the gating (the gate's enable and test enable pins swapped)
   changes no edge in any mode and survives; only a structural check of the
@@ -329,7 +358,7 @@ What remains open, with the reason:
   the bench cannot set ([doc/verification.rst](doc/verification.rst)).
 - Of the further recovery that release 1.1's power report pointed to, none
   was attempted: flop enables that are high without need (sequential cells
-  7.0 mW in release 1.3), the clock tree (4.6 mW) and the hold cells (design
+  7.0 mW in release 1.3), the clock tree (4.4 mW) and the hold cells (design
   review R12-03). The power goal is met by the macro clock gates alone. The macro places are those of release
   1.1, since neither report gave a reason to move them.
 - The power-up clears rely on the clock periods of the interface
@@ -358,6 +387,11 @@ What remains open, with the reason:
   benches against their RTL targets; and release 1.3's clock tree hooks
   (`flow/tree_repair.tcl`, `flow/pre_cts.tcl`) against the frozen clock tree
   hooks of releases 1.0 and 1.2, whose repair and gate placement they keep.
+  Among the stripe-end benches it lists the two benches' headers against
+  each other, the bound monitor's port list against the status crossing's,
+  which a bound module must repeat, and the fault target's loop in
+  `tools/status_ends.mk` against the loop of the plain runs, which it runs
+  again on a patched copy.
 
 ## Building and testing
 
@@ -374,9 +408,11 @@ share, the absence of the 256x256 macro from every file of the build, and a
 shift simulation through all 16 scan chains. It then runs release 1.1's
 power-up and overlap benches and the benches for its patch's mutants on
 release 1.3's RTL (`make powerup-checks`), the mutants of the patch (`make
-eco-mutants`), the macro clock tests and their mutants, and the sign-off
+eco-mutants`), the macro clock tests and their mutants, the benches at
+release 1.3's clock ratio, the stripe-end benches with their planted faults
+(`make check-status-ends check-status-ends-faults`), and the sign-off
 command's design and bench checks on release 1.1's patched RTL, built from
-the frozen sources. It takes about 15 minutes on 8 cores.
+the frozen sources. It takes about 25 minutes on 8 cores.
 
 Release 1.3 is built from `rtl/`, `constraints/` and `flow/` into `build/`.
 Each earlier release is built from frozen sources with its own sign-off
@@ -412,6 +448,7 @@ add `--record` or `--release`) and the project's checks of that release.
 | `make powerup-checks`, `make powerup-checks-final` | release 1.1's power-up and overlap benches and the benches of release 1.2 for its patch, on the RTL and the routed netlist |
 | `make eco-mutants` | the 30 mutants of release 1.1's patch against those benches |
 | `make check-ratio-1.3`, `-netlist`, `-mutants`, `-macro-clock-mutants` | the power-up, crossing and macro clock benches at 0.833 ns against 2.5 ns on the RTL and the routed netlist, from copies of the locked benches, and the patch's and the gating's mutants against them |
+| `make check-status-ends`, `-netlist`, `-faults`; `make status-ends-figures` | the stripe-end benches (bursts of ends, a core reset meeting an end beat) at 0.833 and 0.909 ns on the RTL and the routed netlist, each fault of the status crossing planted back in a copy of the RTL, and the timing figures of `STATUS` |
 | `make power-split` | the power split of a sign-off run (`POWER_RUN`, by default the release's own) |
 | `make clock-record RECORD_RUN=...` | the macro clock leads at SS and FF, the ten worst setup paths with launch and capture arrivals, and the hold cells, from the release's sign-off run |
 | `make path-classes PATHS_STAGE=place` or `cts` | setup endpoints by the speed plan's path classes on the placed or clock tree database |
