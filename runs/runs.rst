@@ -384,6 +384,8 @@ Notes:
   SIGNOFF PASS with 31 checks, record 16 of 16, every project check passing,
   exit status 0 after 1 h 25 min 41 s, with the routed netlist that
   signoff-34 timed.
+- CI (``.ci/run`` with no HOME) passed again in a clean clone of 29c6f90,
+  which changes documents and records only after 99be2bc, in 26 min 5 s.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
