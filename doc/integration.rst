@@ -465,9 +465,10 @@ same mend of the status crossing as release 1.3 ("Known limits"). A top level
 that took the views of 2d90192 must take these and time the block again.
 Against the functional models of 2d90192 the first entries
 move as follows (``scripts/model_first_entries.py``, the model of 2d90192
-first, at FF for hold and at SS for setup and clock to output). The largest
-hold asked at the ports at FF falls from 171 ps (``core_rst_n``) to 164 ps
-(``ahb_hwdata[10]``), and is 158 ps at the stream inputs.
+first, at FF for hold and at SS for setup and clock to output). Reset pins
+aside, which a top level bounds without a hold check ("Known limits"), the
+largest hold asked at the ports at FF falls from 169 ps to 164 ps, both at
+the AHB ports, and is 158 ps at the stream inputs.
 
 ====================  ======================  ======================  ======================
 ports                 hold at FF (ps)         setup at SS (ps)        clock to output at SS
@@ -538,10 +539,11 @@ worst setup slack at SS         +32.6 ps                        +24.4 ps
                                                                 ``product_first`` to lane
                                                                 17's ``sum[23]``)
 worst hold slack                +5.9 ps                         +6.0 ps
-hold asked at the ports at FF,  up to 164 ps (AHB ports),       up to 208 ps (``core_rst_n``),
-from the models                 stream inputs up to 158 ps      stream inputs up to 192 ps
+hold asked at the ports at FF,  up to 164 ps (AHB ports),       up to 193 ps (``detect_tready``),
+from the models, reset pins     stream inputs up to 158 ps      stream inputs up to 192 ps
+aside
 power on the sign-off workload  72.33 mW                        75.15 mW
-static drop VDD, VSS            0.96%, 1.46% (signoff-36)           1.14%, 1.49% (signoff-35)
+static drop VDD, VSS            0.96%, 1.46% (signoff-36)       1.14%, 1.49% (signoff-35)
 ==============================  ==============================  ==============================
 
 Release 1.3's core clock reaches its registers at 345.8 ps on average at SS
@@ -576,8 +578,8 @@ for up to 114 ps more hold at the fast corner, the AHB ports up to 88 ps.
 A top level that took release 1.3's views of 5a57dd4 must take those of
 80cb1b1 and time the block again. Against the functional models of 5a57dd4
 the first entries move as follows (the same script, the model of 5a57dd4
-first). The largest hold asked at the ports at FF falls from 221 to 208 ps,
-but the part stream's control inputs ask for up to 45.0 ps more
+first). Reset pins aside, the largest hold asked at the ports at FF falls
+from 221 to 193 ps, but the part stream's control inputs ask for up to 45.0 ps more
 (``part_tlast``), and setup entries at SS rise by up to 161.9 ps
 (``ahb_hwrite``).
 
@@ -780,8 +782,10 @@ slack                       the sign-off command's ``slack`` check
 mean clock arrival          the notes in the timing models' headers (``make views``)
 first entries, hold asked   ``scripts/model_first_entries.py OLD.lib NEW.lib`` on the
 at the ports                functional models, at FF for hold and at SS for setup and
-                            clock to output
-reset and scan arcs         the least and greatest entry of every table of the arcs
+                            clock to output; the hold asked is the largest of its
+                            interfaces, the reset pins' aside
+reset and scan arcs         ``scripts/model_first_entries.py --arcs FF.lib SS.lib``:
+                            the least and greatest entry of every table of the arcs
                             in the functional models at FF and SS
 model against flat timing   ``make check-timing-model``
 port buffers                the ECO's port buffer messages in the flow's logs, and the

@@ -7,6 +7,7 @@ SCRIPTS = Path(__file__).resolve().parent
 sys.path.insert(0, str(SCRIPTS))
 
 import macro_map_pictures  # noqa: E402
+import model_first_entries  # noqa: E402
 import pin_table  # noqa: E402
 from layout_image import DefError  # noqa: E402
 
@@ -96,3 +97,44 @@ def test_pin_side_follows_orientation(tmp_path):
 def test_rectangle_has_no_notch():
     with pytest.raises(DefError, match="not an L"):
         macro_map_pictures.notch_box([(0, 0), (0, 10), (20, 10), (20, 0)])
+
+
+def arc_model(tmp_path, name, scan_out=True, unit="1ps"):
+    def pin(pin_name, kind, clock, values):
+        table = "rise_constraint" if kind != "rising_edge" else "cell_rise"
+        return (f'  pin ("{pin_name}") {{\n    timing () {{\n      related_pin : "{clock}";\n'
+                f'      timing_type : {kind};\n      {table} (table) {{\n        index_1 ("1, 2");\n'
+                f'        values ("{values}");\n      }}\n    }}\n  }}\n')
+    pins = [pin("core_rst_n", "setup_rising", "core_clk", "-10.0, -20.0"),
+            pin("core_rst_n", "hold_rising", "core_clk", "150.0, 160.5"),
+            pin("fabric_rst_n", "setup_rising", "core_clk", "-5.0, -6.0"),
+            pin("fabric_rst_n", "setup_rising", "fabric_clk", "-7.0, -8.0"),
+            pin("fabric_rst_n", "hold_rising", "core_clk", "140.0, 141.0"),
+            pin("fabric_rst_n", "hold_rising", "fabric_clk", "130.0, 131.0"),
+            pin("scan_in[0]", "setup_rising", "fabric_clk", "-1.0, -2.0"),
+            pin("scan_in[1]", "setup_rising", "core_clk", "-3.0, 4.0"),
+            pin("scan_in[15]", "setup_rising", "core_clk", "-9.0, 1.0")]
+    if scan_out:
+        pins.append(pin("scan_out[0]", "rising_edge", "core_clk", "300.0, 310.0"))
+    text = f'library (x) {{\n  time_unit : "{unit}";\ncell (dpm_scorer) {{\n' + "".join(pins) + "}\n}\n"
+    path = tmp_path / name
+    path.write_text(text)
+    return path
+
+
+def test_arc_ranges_cover_whole_tables(tmp_path):
+    ranges = model_first_entries.arc_ranges(arc_model(tmp_path, "ff.lib"))
+    table = {(label, kind, clock): (low, high) for label, kind, clock, low, high in ranges}
+    assert table[("core_rst_n", "hold", "core_clk")] == (150.0, 160.5)
+    assert table[("scan_in[15:1]", "setup", "core_clk")] == (-9.0, 4.0)
+    assert table[("scan_out", "rising_edge", "core_clk")] == (300.0, 310.0)
+
+
+def test_arc_ranges_fail_on_a_missing_arc(tmp_path):
+    with pytest.raises(SystemExit, match="no rising_edge arc of scan_out"):
+        model_first_entries.arc_ranges(arc_model(tmp_path, "bad.lib", scan_out=False))
+
+
+def test_arc_ranges_fail_on_a_model_not_in_ps(tmp_path):
+    with pytest.raises(SystemExit, match="not in ps"):
+        model_first_entries.arc_ranges(arc_model(tmp_path, "ns.lib", unit="1ns"))
