@@ -802,7 +802,8 @@ the same clock net, and linked gates form groups, so that a group can reach
 further than 40 um through a chain of links; the macro clock gates stay out.
 This gives 15 groups, of 64 gates in the layout of 4dd7e65 and of 52 in that
 of 1810891. The layout of 4dd7e65 holds 1,222 hold cells where that of
-f7b456c held 2,037 (trial-1.3-d.rst), and that of 1810891 holds 1,945. The tree builder copies some of the buffers and hangs part
+f7b456c held 2,037 (trial-1.3-d.rst), and that of 1810891 holds 1,945. The
+tree builder copies some of the buffers and hangs part
 of a group from a copy: the part input stage's staging gate hangs from a copy
 of its group's buffer, and the input stages' ``write_data`` took more hold
 cells than before (part 206 against 106, root 164 against 59; the cause
@@ -812,8 +813,8 @@ f7b456c) and at 346 ps in that of 1810891 (integration notes, "Release
 1.3"). The leads at the fast corner are 35.8 to 49.8 ps in the layout of
 4dd7e65 and 34.0 to 50.6 ps in that of 1810891.
 
-The ECO adds a buffer beside the pin of every input whose first cell stands
-more than 20 um from the pin, because timing repair can replace an input's
+The ECO adds a buffer beside the pin of every input with a load on its net
+that is not a buffer within 20 um of the pin, because timing repair can replace an input's
 port buffer by one near its loads, and a timing model has no place for the
 wire back to the pin (six ports in the layout of 21e0a73, 25 in those of
 f7b456c and 4dd7e65, 65 in that of 1810891).

@@ -30,7 +30,7 @@ Both faults were seen in simulation at both rated core clocks (0.833 and
   Both pushes are now qualified with the reset.
 
 The change is one row of the specification's RTL freeze table. It adds six
-flip-flops (19,455 registers against 19,449) and no port. Releases 1.0 and
+flip-flops (19,455 scan flip-flops against 19,449) and no port. Releases 1.0 and
 1.1 keep their frozen sources, and with them both faults.
 
 Benches
@@ -59,7 +59,13 @@ a copy (``tests/faults/``) and passed: the two-bit count was caught by the
 burst bench in 12 cases at 0.833 ns and 13 at 0.909 ns, and the unqualified
 pushes by the reset bench where the reset held from the end beat's cycle,
 at both periods. Both benches also passed on the routed netlists of both
-releases from the layouts of 1810891.
+releases from the layouts of 1810891. The figures of the interface
+specification, ``STATUS``, come from ``make status-ends-figures`` on the
+mended RTL, with bursts of 4 and 30 at ten fabric phases (verification plan,
+"Stripe ends"). Before the release commit, ``make powerup-checks-final`` on
+the work tree's routed netlist passed (69, 80 and 56 runs), which showed that
+the status release bench's stand-in for the handshake reads the eight-bit
+count from the netlist.
 
 The layout
 ----------
@@ -225,8 +231,8 @@ What failed or went unchecked
   1,945 and stay far above release 1.0's 479 (tb/pending), and no cause was
   looked for beyond the count.
 - The ECO put 66 port buffers at 65 inputs, against 25 at 24 inputs in the
-  layout of 4dd7e65: timing repair left that many first loads more than
-  20 um from their pins. The cause was not looked into. The models agree
+  layout of 4dd7e65: timing repair left that many inputs without a buffer
+  within 20 um of the pin. The cause was not looked into. The models agree
   with flat timing within 1.1 ps.
 - The benches judge the ports. A mix of two stripes that lasts one copy is
   seen only by the monitor in the status crossing, on the RTL, and the runs

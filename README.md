@@ -77,8 +77,8 @@ use either part. What changed since release 1.2:
   1,222 in the layout of 4dd7e65
   ([runs/trial-1.3-d.rst](runs/trial-1.3-d.rst)), and the layout of 1810891
   holds 1,945.
-- ECO: an input gets a buffer beside its pin wherever repair left its first
-  load more than 20 um away (66 buffers at 65 inputs in the layout of
+- ECO: an input gets a buffer beside its pin wherever a load on its net is
+  not a buffer within 20 um of the pin (66 buffers at 65 inputs in the layout of
   1810891, 25 at 24 in that of 4dd7e65),
   so that the timing models agree with flat timing
   ([runs/release-1.3-e1105e9.rst](runs/release-1.3-e1105e9.rst), "Port
@@ -251,10 +251,10 @@ after 99be2bc change documents and records only.
 | target | specification | release 1.3 | release 1.2 | run, commit (1.3) | run, commit (1.2) |
 | --- | --- | --- | --- | --- | --- |
 | workload stripe (W = 20, H = 12) | at most 87,000 cycles | 85,997 cycles | 85,997 cycles | signoff-35, 99be2bc | signoff-36, 99be2bc |
-| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +24.4 ps, the MAC array's `product_first` to lane 17's `sum[23]`, launch 366.1 and capture 326.5 ps | +32.6 ps; `detect_tready` to the detection FIFO's `full` in the clock record, captured at 281.3 ps | signoff-35, 99be2bc; arrivals by `make clock-record` on signoff-33 | signoff-36, 99be2bc; the path by `make clock-record` on signoff-34 |
+| core clock, setup | 0.833 ns (1.2: 0.909 ns) at SS 0.63 V 100 C, 5% OCV | +24.4 ps, the MAC array's `product_first` to lane 17's `sum[23]`, launch 366.1 and capture 326.5 ps | +32.6 ps; the clock record's worst path is `detect_tready` to the detection FIFO's `full`, +33.9 ps by its own timing, captured at 281.3 ps | signoff-35, 99be2bc; arrivals by `make clock-record` on signoff-33 | signoff-36, 99be2bc; the path by `make clock-record` on signoff-34 |
 | hold | met at SS, TT and FF in both modes | +6.0 ps worst (FF, shift mode; +7.8 ps in function) | +5.9 ps | signoff-35, 99be2bc | signoff-36, 99be2bc |
 | hold cells | near release 1.0's 479 (speed plan) | **missed**: 1,945 (5a57dd4: 1,222; aab7815: 2,037; e1105e9: 2,453) | 2,670 by the same count (2d90192: 2,966) | `make clock-record` on signoff-33, 5607da1 | `make clock-record` on signoff-34, 5607da1 |
-| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 34.0 to 50.6 ps (5a57dd4: 35.8 to 49.8) | 3 of 14 within, -23.1 to 120.8 ps (2d90192: 4 of 14) | `make clock-record` on signoff-33, 5607da1 | `make clock-record` on signoff-34, 5607da1 |
+| macro clock leads at FF | 30 to 60 ps (Budgets) | 14 of 14 within, 34.0 to 50.6 ps (5a57dd4: 35.8 to 49.8) | **missed**: 3 of 14 within, -23.1 to 120.8 ps (2d90192: 4 of 14) | `make clock-record` on signoff-33, 5607da1 | `make clock-record` on signoff-34, 5607da1 |
 | clocks | port registers within 5% or 30 ps, clock slew at most 60 ps | 16.2 ps port skew, 38.6 ps slew, 39.2 ps skew | 23.0 ps port skew, 43.0 ps slew, 35.1 ps skew | signoff-35, 99be2bc | signoff-36, 99be2bc |
 | outline | die area at most 78,400 um2 | 78,318 um2, as release 1.2 | 78,318 um2 | signoff-35, 99be2bc | signoff-36, 99be2bc |
 | cells | about 50,000, at most 100,000 | 54,457 synthesized, 65,693 placed (588 of them spares) | 53,322, 63,573 (560 spares) | signoff-35, 99be2bc | signoff-36, 99be2bc |
@@ -280,10 +280,11 @@ after 99be2bc change documents and records only.
 
 Open items stand in [tb/pending](tb/pending), a row each with its figure:
 the hold cell count, the gated branches' balance at SS, the copies of
-`product_first` that the speed plan names and that were not made, and the
-order in which releases 1.0 and 1.1 were signed off again. The sign-off
+`product_first` that the speed plan names and that were not made, the order
+in which releases 1.0 and 1.1 were signed off again, and release 1.2's macro
+clock leads. The sign-off
 command reads one pending list, and the locked one is `tb/pending`, so there
-is no `signoff/pending`. The keys (`release_1_3:...`) are the project's own,
+is no `signoff/pending`. The keys (`release_1_3:...`, `release_1_2:...`) are the project's own,
 since none is a check of the sign-off command. The main figures of the last
 recorded run are in [runs/signoff.csv](runs/signoff.csv).
 
@@ -321,8 +322,8 @@ What remains open, with the reason:
 - The ECO puts 66 port buffers at 65 inputs in the layout of 1810891 (53 in
   the functional round, 12 in the shift round, and a second one at
   `scan_in[1]` in the check round), against 25 at 24 inputs in the layout of
-  4dd7e65: timing repair left that many first loads more than 20 um from
-  their pins, and why the new run left more was not looked into. The rule
+  4dd7e65: timing repair left that many inputs without a buffer within
+  20 um of the pin, and why the new run left more was not looked into. The rule
   mends in the ECO what timing repair did earlier, and a BUFx2 there costs an
   input 27 to 34 ps of setup slack (measured at e1105e9); keeping the port
   buffers from repair was not tried.
