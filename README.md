@@ -329,6 +329,10 @@ What remains open, with the reason:
   buffers from repair was not tried.
 - The layout's inputs stamp covers every flow file, so a change to the ECO
   alone builds the layout again from synthesis.
+- `releases/1.2/rtl/` repeats `rtl/` file for file, so the status crossing's
+  mend was made in both. Pointing release 1.2's design file at `rtl/` would
+  move the layout commit that its views name and call for another release
+  run, and was not done.
 - The flow's message FLW 978 names both a clock group (`flow/pre_cts.tcl`)
   and a spare cell group (`eco/spare_cells.tcl`). Both are layout inputs, so
   they were left as they are.
