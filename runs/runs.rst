@@ -386,6 +386,8 @@ Notes:
   signoff-34 timed.
 - CI (``.ci/run`` with no HOME) passed again in a clean clone of 29c6f90,
   which changes documents and records only after 99be2bc, in 26 min 5 s.
+  It passed once more at 28afb2d, with the arc ranges of
+  ``scripts/model_first_entries.py --arcs`` and their tests, in 26 min 58 s.
 
 Records: first-synthesis.rst, first-placement.rst, first-route.rst,
 signoff-1.rst, signoff-3.rst (the second to fourth runs), signoff-5.rst,
